@@ -1,0 +1,801 @@
+Nowata-FAL interface
+====================
+
+Nowata-FAL sits between the pin front end of four device sites and the host.
+Each site delivers one 16-bit compare-fail vector and its mask on every cycle
+of its own site clock. The block turns every unmasked fail into a 32-bit fail
+record, merges the records of the four sites into a fail memory of 4,096
+records, and lets the host read them over a 32-bit AHB-Lite slave on the
+fabric clock. This document gives what is seen at the ports and registers,
+fully enough to verify the block from it.
+
+The block has two levels. The partition ``fal_site`` is placed four times
+(``u_site0`` to ``u_site3``) inside the top ``fal_top``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used in mode
+   * - ``site0_clk`` to ``site3_clk``
+     - 140 MHz (7.142 ns)
+     - tester timing generator, southwest corner
+     - ``func``
+   * - ``fab_clk``
+     - 100 MHz (10 ns)
+     - system fabric, north edge
+     - ``func``
+   * - ``scan_clk``
+     - 25 MHz (40 ns)
+     - tester, southwest corner
+     - ``shift``
+
+The site clocks are asynchronous to each other and to ``fab_clk``. Each site
+clock may be stopped and restarted alone (see `Clock stop and restart`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Active
+     - Assertion
+     - Release
+   * - ``siteN_rst_n``
+     - low
+     - asynchronous
+     - asynchronous at the pin; the partition synchronises it to the ungated
+       ``siteN_clk`` with two flops, and a third flop passes the release only
+       while the site clock runs
+   * - ``fab_rst_n``
+     - low
+     - asynchronous
+     - synchronous to ``fab_clk``, made by the system as HRESETn is
+
+Top ports (``fal_top``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``siteN_clk``
+     - in
+     - 1
+     - own
+     - south, west end
+     - site N clock (N = 0 to 3)
+   * - ``siteN_rst_n``
+     - in
+     - 1
+     - async
+     - south, under partition N
+     - site N reset
+   * - ``siteN_vec_valid``
+     - in
+     - 1
+     - ``siteN_clk``
+     - south, under partition N
+     - a vector is presented in this cycle
+   * - ``siteN_vec_first``
+     - in
+     - 1
+     - ``siteN_clk``
+     - south, under partition N
+     - this vector is the first cycle of an unload window
+   * - ``siteN_vec_fail``
+     - in
+     - 16
+     - ``siteN_clk``
+     - south, under partition N
+     - compare fail, one bit per scan-out channel, 1 = fail
+   * - ``siteN_vec_mask``
+     - in
+     - 16
+     - ``siteN_clk``
+     - south, under partition N
+     - compare mask, 1 = the channel is not compared in this cycle
+   * - ``siteN_status``
+     - out
+     - 4
+     - ``siteN_clk``
+     - south, under partition N
+     - site status (see `Site status bits`_)
+   * - ``fab_clk``
+     - in
+     - 1
+     - own
+     - north, centre
+     - fabric clock
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - fabric reset (HRESETn)
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - AHB-Lite slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``fab_clk``
+     - north, centre
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - north, centre
+     - IDLE 0, BUSY 1, NONSEQ 2, SEQ 3
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - 1 = write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - north, centre
+     - transfer size; only 2 (32 bits) is accepted
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - north, centre
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - previous transfer on the bus has ended
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - this slave ends its data phase; from a flop
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - north, centre
+     - 0 OKAY, 1 ERROR (two-cycle response); from a flop
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - north, centre
+     - read data; from flops
+   * - ``scan_clk``
+     - in
+     - 1
+     - own
+     - west, south end
+     - scan shift clock
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west, south end
+     - 1 selects ``scan_clk`` on every clock root and takes the site resets
+       from their pins
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - west, south end
+     - 1 = shift
+   * - ``scan_in``
+     - in
+     - 22
+     - ``scan_clk``
+     - west, south end
+     - chain inputs (see `Scan chains`_)
+   * - ``scan_out``
+     - out
+     - 22
+     - ``scan_clk``
+     - west, south end
+     - chain outputs
+
+Partition ports (``fal_site``)
+------------------------------
+
+The partition carries only signals of one clock domain on each edge. Every
+output is driven by a flop. The parameter ``STREAMS`` is the chain map's
+capacity in streams (64 planned, 32 to 96 accepted, a multiple of 16); the top
+never overrides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``site_clk``
+     - in
+     - 1
+     - own
+     - south, centre
+     - site clock, ungated
+   * - ``site_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - site reset, raw from the top pin
+   * - ``vec_valid``, ``vec_first``
+     - in
+     - 1 each
+     - ``site_clk``
+     - south
+     - from the top's vector port register
+   * - ``vec_fail``, ``vec_mask``
+     - in
+     - 16 each
+     - ``site_clk``
+     - south
+     - from the top's vector port register
+   * - ``status``
+     - out
+     - 4
+     - ``site_clk``
+     - south
+     - to the top's status port register
+   * - ``site_rst_sync_n``
+     - out
+     - 1
+     - ``site_clk``
+     - south
+     - the synchronised site reset; clears the top's status port register
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south, west end
+     - reset bypass in ``shift``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south, west end
+     - shift enable, also the clock gate's test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - ``scan_clk``
+     - chains 0 to 2 south, west end; chain 3 north
+     - chains 0 to 2 on ``site_clk``, chain 3 on ``fab_clk``
+   * - ``fab_clk``
+     - in
+     - 1
+     - own
+     - north
+     - fabric clock
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - ``fab_clk``
+     - north
+     - fabric reset
+   * - ``clk_stop_req``
+     - in
+     - 1
+     - ``fab_clk``
+     - north
+     - stop request, a level from the top's control register
+   * - ``rec_valid``
+     - out
+     - 1
+     - ``fab_clk``
+     - north
+     - a fail record is offered
+   * - ``rec_data``
+     - out
+     - 32
+     - ``fab_clk``
+     - north
+     - the record; bits 31:30 are 0
+   * - ``rec_ready``
+     - in
+     - 1
+     - ``fab_clk``
+     - north
+     - the top takes the record in this cycle
+   * - ``cfg_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - north
+     - one-cycle pulse: ``cfg_data`` is a mailbox command
+   * - ``cfg_data``
+     - in
+     - 32
+     - ``fab_clk``
+     - north
+     - mailbox command
+   * - ``cfg_busy``
+     - out
+     - 1
+     - ``fab_clk``
+     - north
+     - the mailbox holds a command the site has not taken, or the site is
+       in reset
+   * - ``stat_sel``
+     - in
+     - 3
+     - ``fab_clk``
+     - north
+     - selects a status word
+   * - ``stat_data``
+     - out
+     - 32
+     - ``fab_clk``
+     - north
+     - the status word that ``stat_sel`` selected one cycle earlier
+
+Vectors and windows
+-------------------
+
+A site accepts a vector in a cycle when ``vec_valid`` is high, the site is out
+of reset and its clock runs. A site never stalls an accepted vector, so a
+front end that obeys the accept bit (see `Clock stop and restart`_) has every
+vector accepted.
+
+Vectors are counted in unload windows. A vector with ``vec_first`` high opens
+a new window at window cycle ``t = 0`` and moves the site to the next pattern
+number. Every further accepted vector adds one to ``t``. The first window after
+a site reset is pattern 0. Vectors accepted while no window is open (after a
+reset, or after END_OF_TEST, until the next ``vec_first``) are discarded and
+counted as unframed. Vectors at ``t`` of 1,024 or more are discarded and
+counted as overrun, because a bitmap bank holds 1,024 window cycles.
+
+Channel ``c`` (bit ``c`` of ``vec_fail`` and ``vec_mask``) interleaves ``I``
+unload streams, where ``I`` is the interleave register (2 to ``STREAMS/16``,
+reset value 4). In window cycle ``t`` the bit of channel ``c`` belongs to
+
+* stream ``s = 16 * (t mod I) + c``
+* position ``p = t div I``
+
+A bit is a fail when ``vec_fail[c]`` is 1 and ``vec_mask[c]`` is 0. The chain
+map holds each stream's length ``L[s]`` (10 bits) and scan domain ``D[s]`` (2
+bits). A fail in the window of pattern ``n`` belongs to pattern ``n`` when
+``p < L[s]`` and to pattern ``n + 1`` otherwise, because the streams shorter
+than the window have started to unload the next pattern. The record keeps the
+window position ``p`` in both cases.
+
+Example: with ``I = 4``, ``L[5] = 3`` and a window of pattern 7, a fail on
+channel 5 at ``t = 8`` is stream 5 at position 2 and belongs to pattern 7. The
+same fail at ``t = 12`` is position 3, which is not below the length, so it is
+recorded as stream 5, position 3, pattern 8.
+
+Each fail is reported exactly once, as one fail record, unless its bitmap word
+is lost (see `Drain deadline`_). A fail repeated at the same pattern, stream
+and position cannot occur, because each window cycle is seen once.
+
+END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
+site then counts pattern ``n + 1`` as complete, drains it like the others and
+leaves no window open. The next ``vec_first`` opens pattern ``n + 2``. The
+command takes effect after every vector accepted before the command reaches
+the site.
+
+Bitmaps and drain
+-----------------
+
+The fails of a pattern are collected in one of two bitmap banks (pattern
+``n`` in bank ``n mod 2``). Window cycle ``t`` is word ``t div 4`` and lane
+``t mod 4`` of the bank, and channel ``c`` is bit ``16 * (t mod 4) + c`` of
+the 64-bit word. The drain reads a word once all its lanes are written (the
+pattern's window has passed ``t = 4w + 3``, or the window is closed), turns
+every set bit back into stream and position with the interleave in force, and
+sends one fail record for each. Within one pattern, a site's records leave in
+ascending window cycle and then channel order. Records of two patterns may
+interleave. The interleave and the chain map must be changed only while no
+window is open (after a reset, or once END_OF_TEST has drained), because a
+change applies at once to the attribution and to the decoding of bits already
+stored.
+
+Drain deadline
+--------------
+
+A word of pattern ``n`` must be drained before bank ``n mod 2`` takes bits of
+pattern ``n + 2`` into the same word (next-pattern fails in window ``n + 1``),
+and at the latest when the window of pattern ``n + 2`` opens. A word that is
+still undrained at that point is lost: its fails are never reported, never
+reported under another pattern, and the site adds one to its lost-word
+counter and sets status bit 3. For each pattern with lost words, a loss
+record gives the pattern and the number of words. If a loss record is still
+waiting to leave when another is due, the two are sent as one record that
+names the later pattern and holds the sum of the counts, saturated at 511.
+Words are lost only when records back up (record FIFO full, fail memory
+full) or when fails are denser than one record per site cycle over a window.
+
+Record formats
+--------------
+
+Fail record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - site number, 0 in the partition, filled in by the merge
+   * - 29
+     - 0 (fail record)
+   * - 28:22
+     - stream ``s``
+   * - 21:13
+     - position ``p``
+   * - 12:11
+     - scan domain ``D[s]`` from the chain map
+   * - 10:9
+     - launch-on-capture pulse of that domain, from the capture table
+   * - 8:0
+     - pattern number, low 9 bits
+
+Loss record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - site number
+   * - 29
+     - 1 (event record)
+   * - 28:26
+     - 0 (words lost)
+   * - 25:18
+     - 0
+   * - 17:9
+     - words lost, 1 to 511
+   * - 8:0
+     - pattern number, low 9 bits
+
+The chain map's domain and the capture table are read when the record is
+built.
+
+Record FIFO and merge
+---------------------
+
+Each partition holds 256 records in its record FIFO, plus one in the
+prefetch register that drives ``rec_data``. The partition offers a record
+while ``rec_valid`` is high and drops it at the rising edge of ``fab_clk``
+where ``rec_ready`` is also high. ``rec_ready`` may be high without
+``rec_valid``. When the FIFO is full the drain waits, and records back up
+into the bitmaps.
+
+The merge takes one record per fabric cycle from the four sites in
+round-robin order, sets bits 31:30 to the site number and writes the record
+into the fail memory. Switching from one site to another costs no cycle. The
+order of records of different sites is free, and the records of one site keep
+their order. When the fail memory is full the merge waits.
+
+Fail memory
+-----------
+
+The fail memory holds 4,096 records as a circular buffer. ``FM_WPTR`` counts
+records written and ``FM_RPTR`` records freed by the host, both modulo 8,192,
+and slot ``FM_WPTR mod 4096`` is written next. ``FM_COUNT`` is
+``(FM_WPTR - FM_RPTR) mod 8192``, from 0 to 4,096. The host reads slot ``i``
+at address ``0x4000 + 4 * i`` and frees slots by writing ``FM_RPTR``. A read
+of a slot returns the record written there when the slot was written before
+the read's address phase and has not been freed; otherwise its value is not
+specified.
+
+Sequential reads (HTRANS SEQ with the address of the previous read plus 4)
+of written slots are served from a read-ahead buffer with no wait state, so
+the host can read one record per fabric cycle. Any other read of the window
+(NONSEQ, or SEQ that does not follow on) takes two wait states. A merge write
+has priority over a read-ahead fetch of the same SRAM, and the read-ahead is
+deep enough that this never adds a wait state to a sequential burst.
+
+AHB-Lite slave
+--------------
+
+The slave accepts 32-bit transfers (``ahb_hsize`` = 2) to the addresses
+below. Every other transfer gets a two-cycle ERROR response and has no
+effect: a size other than 32 bits, an unmapped address, a write to the fail
+memory window, a write to a busy mailbox or to the mailbox of a site in
+reset, and a write to ``FM_RPTR`` that would free more slots than
+``FM_COUNT`` holds. Writes to read-only registers are ignored with OKAY.
+IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout``,
+``ahb_hresp`` and ``ahb_hrdata`` come from flops, and ``ahb_hreadyout`` is
+high in reset. The slave takes a transfer in the first cycle after
+``fab_rst_n`` is released.
+
+Register reads and writes have no wait state, except the fail memory window
+(see above) and the STAT words, which take two wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x46414C01
+     - block identifier
+   * - 0x0004
+     - ``CTRL``
+     - RW
+     - 0
+     - bit N: stop request for site N (1 = stop); bits 31:4 read 0
+   * - 0x0010
+     - ``FM_WPTR``
+     - R
+     - 0
+     - bits 12:0, records written modulo 8,192
+   * - 0x0014
+     - ``FM_RPTR``
+     - RW
+     - 0
+     - bits 12:0, records freed modulo 8,192
+   * - 0x0018
+     - ``FM_COUNT``
+     - R
+     - 0
+     - bits 12:0, records held, 0 to 4,096
+   * - 0x0100 + 0x40 N
+     - ``MBOX`` N
+     - RW
+     - 0
+     - write: a command to site N's mailbox; read: bit 0 busy, bit 1 site N in
+       reset
+   * - 0x0120 + 0x40 N + 4 k
+     - ``STAT`` N k
+     - R
+     - 0
+     - status word ``k`` (0 to 7) of site N
+   * - 0x4000 to 0x7FFC
+     - fail memory window
+     - R
+     - not specified
+     - slot ``(address - 0x4000) / 4``
+
+Mailbox
+-------
+
+A write to ``MBOX`` N passes one 32-bit command to site N. The mailbox is busy
+from the address phase of the write that it accepts until the site has taken
+the command, so a second write in the next transfer gets ERROR, and the first
+command takes effect. A site takes a command within 4 fabric cycles plus 4
+site cycles while its clock runs, and when it restarts if it is stopped. Bits
+31:28 give the operation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Operand bits
+     - Effect
+   * - 0x1
+     - SET_STREAM
+     - 22:16 stream ``s``, 13:12 domain, 9:0 length
+     - writes chain map entry ``s``
+   * - 0x2
+     - SET_INTERLEAVE
+     - 2:0 interleave ``I``
+     - sets the interleave
+   * - 0x3
+     - SET_CAPTURE
+     - 5:4 domain ``d``, 1:0 pulse
+     - writes capture table entry ``d``
+   * - 0x4
+     - END_OF_TEST
+     - none
+     - closes the open window and drains every bitmap
+   * - 0x5
+     - CLEAR_COUNTERS
+     - none
+     - clears the site's counters and status bit 3
+
+A command with another operation, a stream ``s`` not below ``STREAMS`` or an
+interleave outside 2 to ``STREAMS/16`` changes nothing and sets the
+command-error bit of STAT word 0.
+
+Chain map reset values are length 0x3FF and domain 0 for every stream. The
+capture table resets to pulse 0 for every domain.
+
+Site status bits
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - accept
+     - the site takes vectors; 0 in reset, from a stop request until the
+       restart, and in the first cycles after a restart
+   * - 1
+     - stopped
+     - the gated site clock is stopped
+   * - 2
+     - backlog
+     - the record FIFO is full
+   * - 3
+     - loss
+     - a bitmap word has been lost since the last site reset or
+       CLEAR_COUNTERS
+
+``siteN_status`` shows the partition's status one site cycle later, through
+the top's status port register, which the partition's synchronised reset
+clears. All four bits are 0 while the site is in reset.
+
+STAT words
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Contents
+   * - 0
+     - bit 0 accept, bit 1 stopped, bit 2 in reset, bit 3 window open, bit 4
+       drained (no undrained word, nothing waiting in the tagger or for the
+       FIFO), bit 5 command error (sticky), bits 31:16 pattern number
+   * - 1
+     - vectors accepted, 16 bits, wrapping
+   * - 2
+     - fails seen (unmasked fail bits of framed vectors), 16 bits, wrapping
+   * - 3
+     - fail records written to the record FIFO, 16 bits, wrapping
+   * - 4
+     - words lost, 16 bits, saturating
+   * - 5
+     - bits 15:0 unframed vectors, bits 31:16 overrun vectors, each wrapping
+   * - 6
+     - bits 2:0 interleave, bits 15:8 ``STREAMS``
+   * - 7
+     - 0
+
+The fabric side holds a copy of these words that the site refreshes through
+a handshake while its clock runs. A read returns a value that the counter
+held no more than 24 fabric cycles before the read. While the site is
+stopped its counters do not move, and the copy keeps their last values.
+
+Clock stop and restart
+----------------------
+
+Writing 1 to ``CTRL`` bit N requests a stop of site N. The partition
+synchronises the request on the ungated site clock, drops the accept bit at
+once and closes the clock gate a fixed number of cycles later, so that every
+vector that the front end sent before it saw accept fall is still taken in.
+Writing 0 restarts the site: the gate opens straight from the synchroniser,
+and accept rises a few cycles after the first gated pulses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+   * - last gated pulse after the stop request (``CTRL`` bit set)
+     - 9 site cycles
+   * - first full gated pulse after the restart request (``CTRL`` bit cleared)
+     - 4 site periods
+   * - high phase of any gated pulse
+     - at least 45% of the period
+
+The front end is expected to drive a vector in the cycle after any rising
+edge of ``siteN_clk`` at which it samples ``siteN_status[0]`` high, and no
+vector after an edge at which it samples it low. Every vector so driven is
+accepted. The window count stops with the clock and continues after the
+restart. State, configuration and SRAM contents hold through a stop. A
+stopped site still delivers the records already in its record FIFO, since
+the FIFO's read side runs on ``fab_clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``siteN_rst_n``
+     - Site N only. ``siteN_status`` falls to 0 at once. The window, pattern
+       number, bitmaps (their fails are discarded), tagger, counters, chain
+       map, interleave and capture table return to their reset values.
+       Records already in the record FIFO survive and are merged exactly once,
+       and a record being written into the FIFO is either written whole or
+       not at all. ``MBOX`` N reads busy and in reset, and writes to it get
+       ERROR; a command not yet taken is discarded. The clock stop state does
+       not change. A release while the site is stopped waits for the restart.
+       After the release the site takes vectors as soon as accept rises, and
+       the first ``vec_first`` opens pattern 0.
+   * - ``fab_rst_n``
+     - Fabric side only. ``CTRL`` returns to 0, so every stopped site restarts.
+       The fail memory is emptied (``FM_WPTR``, ``FM_RPTR`` and ``FM_COUNT``
+       read 0) and at most two records of each site that the merge had taken
+       from the partition are discarded with it. Records in the record FIFOs,
+       the prefetch registers included, survive and are merged after the
+       release. A mailbox command not yet taken by its site is discarded. The
+       sites go on taking vectors throughout.
+   * - all together
+     - Everything above, and the record FIFOs are emptied.
+
+``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The first vector,
+AHB read and AHB write after each release are served normally.
+
+Scan chains
+-----------
+
+In mode ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) every clock root
+carries ``scan_clk``, the clock gates are forced open, and each chain shifts
+from its ``scan_in`` bit to its ``scan_out`` bit on the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+   * - 4N to 4N + 2
+     - partition N, site clock root (partition chains 0 to 2)
+   * - 4N + 3
+     - partition N, fabric clock root (partition chain 3)
+   * - 16 + N
+     - the top's port registers of site N
+   * - 20, 21
+     - the top's fabric clock registers
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two writes to one ``MBOX`` in consecutive transfers
+     - the first is taken, the second gets ERROR
+   * - a write to ``MBOX`` N while site N is in reset
+     - ERROR, no effect
+   * - drain read and bitmap write to one bank in one cycle
+     - the write goes first; the read waits
+   * - merge write and read-ahead fetch to one fail memory SRAM
+     - the write goes first; the fetch waits, with no added wait state on a
+       sequential burst
+   * - records of several sites ready in one cycle
+     - round robin; the order between sites is free
+   * - record FIFO full
+     - the drain waits; vectors are still accepted; words may be lost
+   * - fail memory full
+     - the merge waits; the record FIFOs fill
+   * - drain deadline missed
+     - the word is lost and counted, never merged with a later pattern
+   * - ``FM_RPTR`` write and a merge write in one cycle
+     - both take effect; ``FM_COUNT`` counts both
+   * - a STAT read while its counter moves
+     - the old or the new value; the order is free
+   * - stop request and site reset
+     - independent; neither changes the other
