@@ -340,6 +340,14 @@ never overrides it.
      - north
      - the mailbox holds a command the site has not taken, or the site is
        in reset
+   * - ``site_in_reset``
+     - out
+     - 1
+     - ``fab_clk``
+     - north
+     - the site is in reset as the site logic sees it: set at once by
+       ``site_rst_n``, cleared a few fabric cycles after the synchronised
+       release
    * - ``stat_sel``
      - in
      - 3
@@ -393,10 +401,11 @@ is lost (see `Drain deadline`_). A fail repeated at the same pattern, stream
 and position cannot occur, because each window cycle is seen once.
 
 END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
-site then counts pattern ``n + 1`` as complete, drains it like the others and
-leaves no window open. The next ``vec_first`` opens pattern ``n + 2``. The
-command takes effect after every vector accepted before the command reaches
-the site.
+site then counts pattern ``n + 1`` as complete and leaves no window open.
+Nothing is dropped: patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
+next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
+the older patterns at that moment is lost and counted. The command takes
+effect after every vector accepted before the command reaches the site.
 
 Bitmaps and drain
 -----------------
@@ -500,15 +509,18 @@ The fail memory holds 4,096 records as a circular buffer. ``FM_WPTR`` counts
 records written and ``FM_RPTR`` records freed by the host, both modulo 8,192,
 and slot ``FM_WPTR mod 4096`` is written next. ``FM_COUNT`` is
 ``(FM_WPTR - FM_RPTR) mod 8192``, from 0 to 4,096. The host reads slot ``i``
-at address ``0x4000 + 4 * i`` and frees slots by writing ``FM_RPTR``. A read
-of a slot returns the record written there when the slot was written before
-the read's address phase and has not been freed; otherwise its value is not
-specified.
+at address ``0x4000 + 4 * i`` and frees slots by writing ``FM_RPTR`` (bits 12:0
+of the write data are used). A record counts as written from the cycle in which ``FM_WPTR`` includes
+it. A read of a slot returns the record written there when the read's address
+phase is in that cycle or later and the slot has not been freed; otherwise its
+value is not specified.
 
 Sequential reads (HTRANS SEQ with the address of the previous read plus 4)
 of written slots are served from a read-ahead buffer with no wait state, so
 the host can read one record per fabric cycle. Any other read of the window
-(NONSEQ, or SEQ that does not follow on) takes two wait states. A merge write
+(NONSEQ, or SEQ that does not follow on) takes two wait states. A sequential
+stream survives IDLE and BUSY transfers and cycles in which the slave is not
+selected, and ends with any other transfer to the slave. A merge write
 has priority over a read-ahead fetch of the same SRAM, and the read-ahead is
 deep enough that this never adds a wait state to a sequential burst.
 
@@ -517,7 +529,8 @@ AHB-Lite slave
 
 The slave accepts 32-bit transfers (``ahb_hsize`` = 2) to the addresses
 below. Every other transfer gets a two-cycle ERROR response and has no
-effect: a size other than 32 bits, an unmapped address, a write to the fail
+effect: a size other than 32 bits, an address that is not a multiple of 4,
+an unmapped address, a write to the fail
 memory window, a write to a busy mailbox or to the mailbox of a site in
 reset, and a write to ``FM_RPTR`` that would free more slots than
 ``FM_COUNT`` holds. Writes to read-only registers are ignored with OKAY.
@@ -526,8 +539,10 @@ IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout``,
 high in reset. The slave takes a transfer in the first cycle after
 ``fab_rst_n`` is released.
 
-Register reads and writes have no wait state, except the fail memory window
-(see above) and the STAT words, which take two wait states.
+Register reads and writes have no wait state, except reads of the fail
+memory window (see above) and of the STAT words, which take two wait states,
+and writes to ``FM_RPTR``, which take one, in which the write data is
+checked.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +582,7 @@ Register reads and writes have no wait state, except the fail memory window
      - RW
      - 0
      - write: a command to site N's mailbox; read: bit 0 busy, bit 1 site N in
-       reset
+       reset (``site_in_reset`` of partition N)
    * - 0x0120 + 0x40 N + 4 k
      - ``STAT`` N k
      - R
@@ -747,6 +762,12 @@ Resets
 ``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The first vector,
 AHB read and AHB write after each release are served normally.
 
+At power-up all five resets must be asserted together while every clock runs
+for at least 8 ``fab_clk`` cycles and 8 cycles of each site clock, with every
+``CTRL`` stop bit at its reset value. The clock gate control has no reset of
+its own (so that no reset can cut a gated pulse short), and it takes its state
+from the stop bits through the synchroniser within those cycles.
+
 Scan chains
 -----------
 
@@ -785,6 +806,8 @@ Ordering where requests meet
    * - merge write and read-ahead fetch to one fail memory SRAM
      - the write goes first; the fetch waits, with no added wait state on a
        sequential burst
+   * - non-sequential window read and merge write in one cycle
+     - the read goes first; the merge waits one cycle
    * - records of several sites ready in one cycle
      - round robin; the order between sites is free
    * - record FIFO full

@@ -1,0 +1,206 @@
+Nowata-FAL design review
+========================
+
+Before any design work the plan was reviewed against the requirements by
+reviewers who had no part in it. They worked concrete cases through it step by
+step, recomputed its budgets and reported only faults that they could show.
+Every finding was accepted and the plan was changed as listed. DR-15 to DR-17
+came up later, while the budgets in the specification were derived, and were
+handled the same way. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Merged records were 64 bits, read as two 32-bit AHB reads with a wait
+       state each. The host then empties one record in four fabric cycles.
+       With four sites supplying records, the 2,048-record memory fills in
+       about 2,700 cycles and the merge drops to 25%.
+     - high
+     - Merged records are 32 bits, two to a word, 4,096 in all. Sequential
+       reads of the fail memory window come from a read-ahead register per
+       SRAM with no wait state.
+     - ``+test=workload`` (``merge_rate_pct`` at least 100 over a run that
+       fills the memory), ``+test=burst``
+   * - DR-02
+     - Raising ``STREAMS`` to 96 changed the phase to ``k = t mod 6``, so at
+       ``t = 4`` channel 5's bit was decoded as stream 69, position 0, instead
+       of stream 5, position 1.
+     - high
+     - The interleave ``I`` is a configuration register (2 to
+       ``STREAMS/16``, reset 4). ``STREAMS`` sets only the chain map's
+       capacity.
+     - ``+test=interleave`` at ``I`` = 2, 4 and ``STREAMS/16`` against the
+       model
+   * - DR-03
+     - Two back-to-back writes to one mailbox both got OKAY, because busy was
+       set only by the first write's data capture. The second overwrote the
+       first before the site took it.
+     - medium
+     - Busy counts from the address phase of an accepted write, so the
+       pipelined second write gets ERROR.
+     - ``+test=mailbox``
+   * - DR-04
+     - The drain read a word left by an earlier pattern and reported its bits
+       again, or read a word one edge before its last lane's write reached the
+       SRAM and missed that fail.
+     - medium
+     - A word is complete once its last lane's write has reached the SRAM. The
+       drain reads only dirty words and clears the flag in the cycle its read
+       issues.
+     - ``+test=reuse`` (a fail in lane 3 followed by none, and a word that
+       fails in pattern n but not in n+2)
+   * - DR-05
+     - The first write to a word set ones under the mask but left stale bits
+       of pattern n-2 in its own lane (random bits after power-up), which were
+       reported again as fails of pattern n.
+     - high
+     - The first write to a clean word enables all 64 mask bits, writing the
+       lane's fail bits as ones and every other bit as zero.
+     - ``+test=reuse``, also on the netlist from a random SRAM start
+   * - DR-06
+     - Accept fell two or three cycles after the gate closed. Vectors sent in
+       between were overwritten in the ungated port register during the stop,
+       and the window count slipped for the rest of the window.
+     - high
+     - The synchroniser output drops accept at once and closes the gate after
+       a fixed delay that covers the status and vector round trip. On restart
+       the gate opens first and accept rises after. The synchronised site
+       reset clears the top's status port register.
+     - stop and restart simulation (tests/stop_restart), front end obeying
+       accept, stop latency at most 9 cycles
+   * - DR-07
+     - With the clock control on the site reset, either the clock ran through
+       a reset while a stop was requested and the release passed during the
+       stop, or a restart requested during a reset waited for the whole
+       reset.
+     - high
+     - The site reset never reaches the stop synchroniser or the gate control.
+       A site reset neither starts nor stops the clock.
+     - stop and restart simulation (tests/stop_restart) with site resets
+       while stopped and restarts during a reset
+   * - DR-08
+     - The top synchronised ``fab_rst_n`` again. A master released by HRESETn
+       wrote in the first cycle while the slave was still in reset, got OKAY,
+       and the write was lost.
+     - high
+     - ``fab_rst_n`` is HRESETn, released synchronously by the system. The
+       slave and the partitions' fabric side leave reset on the same edge, and
+       the release is timed from the pin.
+     - ``+test=resets`` (AHB write and read in the first cycle after the
+       release)
+   * - DR-09
+     - A reset of one domain cleared the FIFO pointers, the prefetch register
+       and ``rec_valid`` while the other domain sampled them. The merge could
+       take a corrupt record, or the Gray synchroniser could see a multi-bit
+       jump.
+     - medium
+     - Pointers and the read queue are cleared only while both domains are in
+       reset. A reset of one domain resets only its own producer or consumer.
+     - ``+test=resets`` (each domain alone in mid-traffic, every record merged
+       exactly once)
+   * - DR-10
+     - The port registers were clocked off the trunk at about 2.7 ns, while
+       the partition's registers sit at about 5.1 ns. That is 2.4 ns of skew
+       in one domain and a 2 ns hold miss into the partition. The fabric tree
+       had the same fault.
+     - high
+     - Skew is balanced register to register across the levels. The port
+       register branch gets the partition's internal latency, and the fabric
+       tree is built to the partitions' internal fabric sinks.
+     - flat timing script at slow and fast (skew per domain at most 0.6 ns,
+       hold at the boundary)
+   * - DR-11
+     - In ``shift`` one ``scan_clk`` covers both trees of a partition. Its
+       fabric-side port registers sat 1.4 ns from the mean against a window of
+       1.2 ns, and at the top the scan clock reached the fabric mux 1.6 ns
+       after the site muxes.
+     - high
+     - The partition's fabric tree is built to the site tree's insertion. The
+       scan clock enters at the southwest corner and its path to the fabric
+       mux is matched.
+     - signoff clocks check in mode shift, flat timing script in ``shift``
+   * - DR-12
+     - One dirty flag per word. Take ``I`` = 4 and every length 256, so a
+       window is 1,024 cycles and no bit goes to the next pattern. Pattern n
+       fails in word 200. The fail memory is full, so the drain is held for
+       over a window. Window n+1 writes nothing to this bank, so no deadline
+       arrives and word 200 stays dirty. In window n+2 a new fail hits word
+       200, the flag is set, so only the new bits are written. The drain later
+       reports pattern n's fails as pattern n+2's and counts no loss.
+     - high
+     - 256 separate next flags for next-pattern words. When a window opens,
+       whatever remains of the pattern two back is counted as lost and
+       dropped, and the next flags become that bank's dirty flags.
+     - ``+test=backpressure`` (fail memory full over a window, fails in word
+       200 of patterns n and n+2), ``+test=reuse``
+   * - DR-13
+     - A site reset clears the producer's valid flop at once. The write
+       pointer, not reset, has its enable fall inside its setup time. Eight
+       bits due to change (01111111 to 10000000) may change in part, and the
+       pointer can land on 255, so the fabric side reads over 100 records
+       never written. ``fab_rst_n`` does the same to the read pointer through
+       the pop request.
+     - high
+     - Pointers move on push and pop bits passed through two flops that reset
+       only with the pointers. Records travel beside them in flops without
+       reset. Pushes in flight count toward full, and an eight-entry read queue
+       covers the added delay.
+     - ``+test=resets`` (each reset alone with the pointer at 127 and at 255,
+       every record merged once)
+   * - DR-14
+     - The fabric reset cleared the stop synchroniser and the gate control
+       asynchronously. It could change the gate enable during a low phase
+       and leave a short site clock pulse, in a stopped or a running site.
+     - high
+     - The stop synchroniser and the gate control have no asynchronous reset.
+       The stop bit's reset value passes through them on the ungated clock,
+       and a shift register gives the closing delay.
+     - stop and restart simulation (tests/stop_restart) with fabric resets
+       during stops and runs, measuring every gated pulse width
+   * - DR-15
+     - A site has been stopped, so all four closing stages hold the request.
+       The host clears the stop bit and sets it again on the next transfer.
+       The synchroniser output falls at edge R and rises at R+2. The gate
+       opens at R+1, and with accept rising after the first pulse the status
+       register holds 1 at R+1. At R+2 the fourth stage still holds the old
+       request, so the gate closes at once and R+2 is the last gated edge. The
+       top's status port register is high at R+2 and R+3, the front end sends
+       two vectors, and they reach the vector port register at R+4 and R+5
+       with no gated edge to take them. The window count slips by two.
+     - high
+     - Accept rises only once the closing shift register has emptied. A stop
+       request that comes before then can still close the gate early, but
+       accept has stayed low, so no vector is on its way.
+     - stop and restart simulation (tests/stop_restart) with the stop bit
+       cleared and set on consecutive transfers
+   * - DR-16
+     - The merge writes record 2w, the low half of word w in SRAM k, in cycle
+       c. The read-ahead fetches word w into register k in cycle c+1, before
+       record 2w+1 exists. The merge writes record 2w+1 in cycle c+2. The
+       host's sequential read of slot 2w+1 has its address phase in c+3,
+       after that write, so the interface requires the new record, but
+       register k returns the old half, the record of 4,096 slots earlier.
+     - medium
+     - A merge write that hits a word held in a read-ahead register also
+       writes the held copy.
+     - ``+test=burst`` with the host reading right behind the merge
+   * - DR-17
+     - The partition bounds every crossing from the fabric clock at 7.0 ns,
+       ``clk_stop_req`` included. The stop bit is cleared at 0 ns and the
+       request reaches the first synchroniser flop at 7.0 ns. A site edge at
+       7.1 ns misses it by its setup time. The flop takes it at 14.24 ns, the
+       synchroniser output falls at 21.38 ns, and the first gated edge comes
+       at 28.53 ns at the ungated branch and up to 0.6 ns later at the gated
+       sinks, past four periods (28.57 ns).
+     - medium
+     - ``clk_stop_req`` gets its own bound of 4.0 ns from the stop register's
+       clock edge to the first synchroniser flop, 3.0 ns at the top and
+       1.0 ns in the partition. The restart then takes at most 3.7 periods.
+     - flat timing script (``clk_stop_req`` path against 4.0 ns)

@@ -1,0 +1,193 @@
+Nowata-FAL integration notes
+============================
+
+Nowata-FAL is delivered as one hard block, ``fal_top``, of about 3.76 mm by
+1.93 mm in IHP SG13G2 (planned). It contains four ``fal_site`` partitions and
+four fail memory SRAMs and needs no logic outside it beyond the pin front end
+and an AHB-Lite master. The pin ASIC places two of these blocks, each with its
+own clocks and resets. The ports, registers and their behaviour are given in
+the *Nowata-FAL interface*. How the block is built is described in the
+*Nowata-FAL specification*.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - ``fal_top`` with the partitions and SRAMs merged in
+   * - LEF
+     - outline, pins with their layers, routing obstructions and supply pins
+   * - Liberty
+     - one timing model per corner: slow (1.08 V, 125 C), fast (1.32 V) and
+       typical (1.20 V, 25 C), with the clock insertion delays
+   * - Netlist
+     - gate-level Verilog of ``fal_top`` and ``fal_site``
+   * - SPEF
+     - extracted parasitics of both levels, per corner
+   * - SDC
+     - one file per mode, ``func`` and ``shift``
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Mode
+   * - ``site0_clk`` to ``site3_clk``
+     - 140 MHz
+     - south edge, west end
+     - ``func``
+   * - ``fab_clk``
+     - 100 MHz
+     - north edge, centre
+     - ``func``
+   * - ``scan_clk``
+     - 25 MHz
+     - west edge, south end
+     - ``shift``
+
+All four site clocks and the scan clock enter at the southwest corner, so the
+chip's clock routes for them should end there. The site clocks may be
+asynchronous to each other and to ``fab_clk``, and each can be stopped and
+restarted alone through the ``CTRL`` register. Drive every clock with a duty
+cycle close to 50%. The 45% minimum high phase at the gated sinks is met by
+the balance of our own tree, starting from 50% at the pin, so any duty-cycle
+error at the pin comes out of that margin.
+
+The clocks reach the block's registers up to 5.1 ns after the pin. The Liberty
+views give the measured insertion delay once the block is built. Port budgets
+count from the mean clock arrival at the block's port registers, not from the
+pin, so the chip must balance its launch and capture clocks for these ports
+against that insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget at the block
+   * - ``siteN_vec_*``
+     - ``siteN_clk``
+     - input valid at most 3.2 ns after the edge
+   * - ``siteN_status``
+     - ``siteN_clk``
+     - output needs 2.9 ns before the next edge
+   * - AHB-Lite inputs and ``fab_rst_n``
+     - ``fab_clk``
+     - input valid at most 5.0 ns after the edge
+   * - AHB-Lite outputs
+     - ``fab_clk``
+     - output needs 4.5 ns before the next edge
+
+Hold at these ports is checked with inputs that change no earlier than the
+clock edge at the port registers.
+
+Front end
+---------
+
+The front end must obey the accept bit, ``siteN_status[0]``, as stated in the
+*Nowata-FAL interface*, section Clock stop and restart. It drives a vector in
+the cycle after an edge at which it sampled accept high, and none after an
+edge at which it sampled it low. Every vector sent that way is taken, across
+stops, restarts and resets. Accept is low during a site reset, from a stop
+request until after the restart, and for a few cycles after each restart. A
+front end that ignores accept loses vectors at every stop, and the window
+count of that site is wrong until the next ``vec_first``.
+
+Resets
+------
+
+``fab_rst_n`` is the bus's HRESETn. It may assert at any time and must be
+released on a ``fab_clk`` edge by the bus system, together with the master.
+The block's fabric side then takes a transfer in the first cycle after the
+release. The four site resets may assert and release at any time, and the
+block synchronises their release on the ungated site clock. A release that
+arrives while the site is stopped waits for the restart. What each reset does
+alone is given in the *Nowata-FAL interface*, section Resets.
+
+At power-up, assert all five resets together and keep them asserted while
+every clock runs for at least eight ``fab_clk`` cycles. The stop
+synchroniser and the clock gate control of each site have no reset of their
+own. They take the stop bit's reset value over six edges of the site clock,
+and the record FIFOs' joint reset needs two edges of each clock to leave
+reset cleanly. Until then a site's gated clock may be on or off.
+
+In mode ``shift`` the resets act straight from their pins, without
+synchronisers, so hold every reset deasserted while shifting.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - site and fabric clocks
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every clock root, clock gates forced open
+
+``scan_mode`` is static and selects ``scan_clk`` on every clock root. There
+are 22 chains, shifted on the rising edge of ``scan_clk``. Their order and
+which registers they hold are listed in the *Nowata-FAL interface*, section
+Scan chains. Chain lengths are set by the stitching in placement and can be
+read from the netlist of each build.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, on the top level's TopMetal2
+stripes, which the LEF shows as its supply pins. The SRAMs' array supply is
+joined to VDD inside the block. The block's own static IR drop is limited to
+3% per rail, shared as 1.5% inside each partition and 1.5% at the top,
+measured from the block's supply pins. The drop in the chip's grid up to those
+pins is not part of that share and must be budgeted by the chip.
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South, west end
+     - ``site0_clk`` to ``site3_clk``
+   * - South, under partition N
+     - ``siteN_rst_n``, ``siteN_vec_valid``, ``siteN_vec_first``,
+       ``siteN_vec_fail``, ``siteN_vec_mask``, ``siteN_status``
+   * - West, south end
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - North, centre
+     - ``fab_clk``, ``fab_rst_n`` and all AHB-Lite ports
+
+Partition 0 is the westmost. Block signals use every layer up to TopMetal1
+and the block's grid covers it in TopMetal2, so chip signals must be routed
+around the block.
+
+Open items
+----------
+
+No sign-off has passed yet, and the README has the current status. Every
+figure in these notes is planned, and the block size and insertion delays are
+estimates until the partition and the top are routed. The bound of 4.0 ns on
+the stop request path, which the restart latency needs, is not yet in the
+constraints.
