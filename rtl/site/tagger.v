@@ -1,0 +1,271 @@
+// Record builder. Drained words wait in two slots and their set bits leave
+// lowest first, one per cycle, as 32-bit fail records with stream, position,
+// domain and pulse. Loss records go ahead of fail records, and a loss that is
+// due while another still waits is merged into it.
+
+module tagger (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        land_valid,
+    input  wire        land_bank,
+    input  wire [8:0]  land_pattern,
+    input  wire [6:0]  land_quotient,
+    input  wire [2:0]  land_remainder,
+    input  wire [63:0] read_data0,
+    input  wire [63:0] read_data1,
+
+    input  wire        loss_valid,
+    input  wire [8:0]  loss_pattern,
+    input  wire [8:0]  loss_count,
+
+    input  wire        cmd_valid,
+    input  wire [31:0] cmd_data,
+    input  wire [2:0]  interleave,
+
+    output wire [2:0]  domain_phase,
+    output wire [3:0]  domain_channel,
+    input  wire [1:0]  domain,
+
+    output reg         wr_valid,
+    output reg  [31:0] wr_data,
+    input  wire        wr_ready,
+
+    output wire        word_done,
+    output wire        record_written,
+    output wire        idle
+);
+
+    reg  [7:0]  capture_table;
+
+    reg         active_valid;
+    reg  [63:0] active_word;
+    reg  [8:0]  active_pattern;
+    reg  [6:0]  active_quotient;
+    reg  [2:0]  active_remainder;
+    reg         spare_valid;
+    reg  [63:0] spare_word;
+    reg  [8:0]  spare_pattern;
+    reg  [6:0]  spare_quotient;
+    reg  [2:0]  spare_remainder;
+    wire [63:0] land_word;
+
+    reg  [63:0] bits_upto;
+    reg  [63:0] bits_below;
+    reg  [5:0]  bit_index;
+    wire [63:0] remaining;
+    wire        last_bit;
+    wire        take_bit;
+    wire        active_free;
+
+    reg         pick_valid;
+    reg  [5:0]  pick_index;
+    reg  [8:0]  pick_pattern;
+    reg  [6:0]  pick_quotient;
+    reg  [2:0]  pick_remainder;
+    wire        pick_free;
+    wire        pick_out;
+
+    reg         loss_waiting;
+    reg  [8:0]  loss_waiting_pattern;
+    reg  [8:0]  loss_waiting_count;
+    wire        output_hold;
+    wire        loss_out;
+    wire        loss_merge_output;
+    wire [9:0]  waiting_sum;
+    wire [9:0]  output_sum;
+    wire [8:0]  waiting_merged;
+    wire [8:0]  output_merged;
+    wire [8:0]  loss_out_count;
+
+    wire [4:0]  lane_cycle;
+    reg  [1:0]  lane_quotient;
+    reg  [2:0]  lane_remainder;
+    wire [6:0]  stream;
+    wire [8:0]  position;
+    wire [1:0]  pulse;
+    wire [31:0] fail_record;
+
+    integer j;
+
+    // capture table
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_table <= 8'd0;
+        end else if (cmd_valid && cmd_data[31:28] == 4'h3) begin
+            capture_table[cmd_data[5:4] * 2 +: 2] <= cmd_data[1:0];
+        end
+    end
+
+    // lowest set bit of the active word, from a log-depth prefix OR
+    always @(*) begin
+        bits_upto = active_word;
+        bits_upto = bits_upto | {bits_upto[62:0], 1'b0};
+        bits_upto = bits_upto | {bits_upto[61:0], 2'b0};
+        bits_upto = bits_upto | {bits_upto[59:0], 4'b0};
+        bits_upto = bits_upto | {bits_upto[55:0], 8'b0};
+        bits_upto = bits_upto | {bits_upto[47:0], 16'b0};
+        bits_upto = bits_upto | {bits_upto[31:0], 32'b0};
+        bits_below = {bits_upto[62:0], 1'b0};
+    end
+
+    always @(*) begin
+        bit_index = 6'd0;
+        for (j = 0; j < 64; j = j + 1) begin
+            if (active_word[j] && !bits_below[j]) begin
+                bit_index = bit_index | j[5:0];
+            end
+        end
+    end
+
+    assign remaining = active_word & bits_below;
+    assign last_bit = ~|remaining;
+
+    // output stage and loss records
+    assign output_hold = wr_valid & ~wr_ready;
+    assign loss_out = loss_waiting & ~output_hold;
+    assign loss_merge_output = output_hold & wr_data[29] & loss_valid;
+    assign pick_out = pick_valid & ~output_hold & ~loss_waiting;
+    assign pick_free = ~pick_valid | pick_out;
+    assign take_bit = active_valid & pick_free;
+    assign word_done = take_bit & last_bit;
+    assign active_free = ~active_valid | word_done;
+
+    // word slots
+    assign land_word = land_bank ? read_data1 : read_data0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            if (active_free) begin
+                active_valid <= spare_valid | land_valid;
+            end
+            if (active_free) begin
+                spare_valid <= spare_valid & land_valid;
+            end else begin
+                spare_valid <= spare_valid | land_valid;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (active_free && spare_valid) begin
+            active_word <= spare_word;
+            active_pattern <= spare_pattern;
+            active_quotient <= spare_quotient;
+            active_remainder <= spare_remainder;
+        end else if (active_free) begin
+            active_word <= land_word;
+            active_pattern <= land_pattern;
+            active_quotient <= land_quotient;
+            active_remainder <= land_remainder;
+        end else if (take_bit) begin
+            active_word <= remaining;
+        end
+
+        if (land_valid && (spare_valid || !active_free)) begin
+            spare_word <= land_word;
+            spare_pattern <= land_pattern;
+            spare_quotient <= land_quotient;
+            spare_remainder <= land_remainder;
+        end
+    end
+
+    // picked bit
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+        end else if (pick_free) begin
+            pick_valid <= take_bit;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_bit) begin
+            pick_index <= bit_index;
+            pick_pattern <= active_pattern;
+            pick_quotient <= active_quotient;
+            pick_remainder <= active_remainder;
+        end
+    end
+
+    // stream and position: the lane is the last base-4 digit of the division
+    assign lane_cycle = {pick_remainder, pick_index[5:4]};
+
+    always @(*) begin
+        if (lane_cycle >= {2'b00, interleave} + {1'b0, interleave, 1'b0}) begin
+            lane_quotient = 2'd3;
+            lane_remainder = lane_cycle[2:0] - interleave - {interleave[1:0], 1'b0};
+        end else if (lane_cycle >= {1'b0, interleave, 1'b0}) begin
+            lane_quotient = 2'd2;
+            lane_remainder = lane_cycle[2:0] - {interleave[1:0], 1'b0};
+        end else if (lane_cycle >= {2'b00, interleave}) begin
+            lane_quotient = 2'd1;
+            lane_remainder = lane_cycle[2:0] - interleave;
+        end else begin
+            lane_quotient = 2'd0;
+            lane_remainder = lane_cycle[2:0];
+        end
+    end
+
+    assign stream = {lane_remainder, pick_index[3:0]};
+    assign position = {pick_quotient, lane_quotient};
+    assign domain_phase = lane_remainder;
+    assign domain_channel = pick_index[3:0];
+    assign pulse = capture_table[domain * 2 +: 2];
+    assign fail_record = {2'b00, 1'b0, stream, position, domain, pulse, pick_pattern};
+
+    // loss counts saturate at 511
+    assign waiting_sum = {1'b0, loss_waiting_count} + {1'b0, loss_count};
+    assign output_sum = {1'b0, wr_data[17:9]} + {1'b0, loss_count};
+    assign waiting_merged = waiting_sum[9] ? 9'h1FF : waiting_sum[8:0];
+    assign output_merged = output_sum[9] ? 9'h1FF : output_sum[8:0];
+    assign loss_out_count = loss_valid ? waiting_merged : loss_waiting_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loss_waiting <= 1'b0;
+            loss_waiting_pattern <= 9'd0;
+            loss_waiting_count <= 9'd0;
+        end else if (loss_out) begin
+            loss_waiting <= 1'b0;
+        end else if (loss_valid && !loss_merge_output) begin
+            loss_waiting <= 1'b1;
+            loss_waiting_pattern <= loss_pattern;
+            if (loss_waiting) begin
+                loss_waiting_count <= waiting_merged;
+            end else begin
+                loss_waiting_count <= loss_count;
+            end
+        end
+    end
+
+    // record register at the FIFO's write side
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wr_valid <= 1'b0;
+        end else if (!loss_merge_output && !output_hold) begin
+            wr_valid <= loss_out | pick_out;
+        end
+    end
+
+    // The record has no reset: the FIFO copies it beside the push bit, and a
+    // site reset must not clear it under a push that is already on its way.
+    always @(posedge clk) begin
+        if (loss_merge_output) begin
+            wr_data[17:0] <= {output_merged, loss_pattern};
+        end else if (!output_hold) begin
+            if (loss_out) begin
+                wr_data <= {2'b00, 1'b1, 3'd0, 8'd0, loss_out_count, loss_valid ? loss_pattern : loss_waiting_pattern};
+            end else if (pick_out) begin
+                wr_data <= fail_record;
+            end
+        end
+    end
+
+    assign record_written = wr_valid & wr_ready & ~wr_data[29];
+    assign idle = ~active_valid & ~spare_valid & ~pick_valid & ~wr_valid & ~loss_waiting;
+
+endmodule
