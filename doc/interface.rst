@@ -541,8 +541,8 @@ high in reset. The slave takes a transfer in the first cycle after
 
 Register reads and writes have no wait state, except reads of the fail
 memory window (see above) and of the STAT words, which take two wait states,
-and writes to ``FM_RPTR``, which take one, in which the write data is
-checked.
+and writes to ``FM_RPTR``, which take two, because the write data is
+registered and checked before the write takes effect.
 
 .. list-table::
    :header-rows: 1

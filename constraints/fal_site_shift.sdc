@@ -1,0 +1,33 @@
+# fal_site, mode shift
+
+# clocks
+# One scan clock drives both roots, so the site and fabric trees are timed as one domain.
+create_clock -name scan_clk -period 40.0 [get_ports {site_clk fab_clk}]
+set_clock_uncertainty -setup 0.3 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# test controls
+# scan_mode is static in test: it takes the site reset from its pin.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en is held high for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+
+# boundary
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# every port on the scan clock
+set scan_side [at_mean_arrival scan_clk]
+set timed_inputs [get_ports {site_rst_n fab_rst_n clk_stop_req vec_* rec_ready cfg_valid cfg_data[*] stat_sel[*] scan_in[*]}]
+set_input_delay {*}$scan_side -max 10.0 $timed_inputs
+set_input_delay {*}$scan_side -min 0.1 $timed_inputs
+set_output_delay {*}$scan_side -max 10.0 [all_outputs]
+set_output_delay {*}$scan_side -min 0.0 [all_outputs]

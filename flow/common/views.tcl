@@ -1,0 +1,16 @@
+# Timing view of the partition for one corner, and its LEF abstract. One corner a session, since
+# with several loaded every view takes the slow corner's clock-to-output.
+
+set corner $::env(VIEW_CORNER)
+read_db $::env(VIEW_ODB)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib
+}
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

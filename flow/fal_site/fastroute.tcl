@@ -1,0 +1,4 @@
+# signal layers for the router's estimates and for global routing
+
+set_routing_layers -signal Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.05

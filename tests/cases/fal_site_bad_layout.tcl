@@ -1,0 +1,51 @@
+# A placed fal_site spoilt four ways, for the layout check to reject: bank 0 turned MX, vec_valid
+# moved to the north edge, a cell pushed into the keep-out of bank 1, and chain 3 cut from its
+# scan output.
+
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $::env(FAL_BANK0_INST) [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocationOrient MX
+        $inst setPlacementStatus FIRM
+    }
+    if {[[$inst getMaster] isBlock] && [string match $::env(FAL_BANK1_INST) [$inst getName]]} {
+        set bank1 [$inst getBBox]
+    }
+}
+
+set die [$block getDieArea]
+foreach pin [[$block findBTerm vec_valid] getBPins] {
+    foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set x [$box xMin]
+        set width [$box getDX]
+        set height [$box getDY]
+    }
+    odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create [$block findBTerm vec_valid]]
+odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
+$pin setPlacementStatus PLACED
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sg13g2_inv_1"} {
+        $inst setLocation [expr {[$bank1 xMin] + 20000}] [expr {[$bank1 yMin] - 3780}]
+        break
+    }
+}
+
+set scan_out [$block findBTerm scan_out\[3\]]
+foreach iterm [[$scan_out getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+            if {[$input isInputSignal]} {
+                $input disconnect
+            }
+        }
+    }
+}
+
+write_def $::env(DEF_FILE)
