@@ -1,0 +1,234 @@
+# fal_site: synthesis with gatesyn, layout with laypnr on OpenROAD-flow-scripts, equivalence with
+# eqcheck. Outputs under build/fal_site.
+
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+
+SITE ?= $(BUILD)/fal_site
+SITE_STAMPS := $(SITE)/stamps
+# STREAMS as the RTL sets it, unless given here for a study
+SITE_STREAMS ?=
+SITE_FILE_LIST := rtl/fal_site.f
+SITE_RTL ?= $(shell cat $(SITE_FILE_LIST))
+SITE_SDC := constraints/fal_site_func.sdc
+SITE_NETLIST := $(SITE)/synth/fal_site.v
+SITE_WORK := $(SITE)/orfs
+SITE_RESULTS := $(SITE_WORK)/results/ihp-sg13g2/fal_site/base
+SITE_REPORTS := $(SITE_WORK)/reports/ihp-sg13g2/fal_site/base
+SITE_LOGS := $(SITE_WORK)/logs/ihp-sg13g2/fal_site/base
+SITE_SIZE_MK := $(SITE)/size.mk
+SITE_PLACED_DEF := $(SITE)/fal_site_placed.def
+SITE_VIEWS := $(SITE)/views
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SITE_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# views of the placed partition for the top level
+FAL_SITE_LEF := $(SITE_VIEWS)/fal_site.lef
+FAL_SITE_LIB_SLOW := $(SITE_VIEWS)/fal_site_slow.lib
+FAL_SITE_LIB_FAST := $(SITE_VIEWS)/fal_site_fast.lib
+FAL_SITE_LIB_TYP := $(SITE_VIEWS)/fal_site_typ.lib
+
+SITE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fal_site/config.mk \
+    WORK_HOME=$(SITE_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    FAL_SITE_RTL="$(abspath $(SITE_RTL))" FAL_SITE_NETLIST=$(SITE_NETLIST) \
+    FAL_SITE_SIZE_MK=$(SITE_SIZE_MK)
+
+.PHONY: fal_site-synth fal_site-floorplan fal_site-place fal_site-cts fal_site-route \
+        fal_site-final fal_site-abstract ci-site fal_site-eqcheck fal_site-early \
+        fal_site-check-layout fal_site-check-layout-bad
+synth: fal_site-synth
+floorplan: fal_site-floorplan
+place: fal_site-place
+cts: fal_site-cts
+route: fal_site-route
+final: fal_site-final
+abstract: fal_site-abstract
+ci: ci-site
+
+fal_site-synth: $(SITE_STAMPS)/synth.done
+fal_site-floorplan: $(SITE_STAMPS)/floorplan.done
+fal_site-place: $(SITE_STAMPS)/place.done
+fal_site-cts: $(SITE_STAMPS)/cts.done
+fal_site-route: $(SITE_STAMPS)/route.done
+fal_site-final: $(SITE_STAMPS)/final.done
+fal_site-abstract: $(SITE_STAMPS)/abstract.done
+
+# synthesis
+SITE_SYNTH_SETTINGS = SYNTH_TOP=fal_site SYNTH_PARAMETERS="$(if $(SITE_STREAMS),STREAMS=$(SITE_STREAMS))" \
+    SYNTH_LIBS="$(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+    SYNTH_LEFS="$(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
+    SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
+
+$(SITE_STAMPS)/synth.inputs: FORCE
+	$(call content_stamp,$@,$(SITE_RTL) $(SITE_FILE_LIST) $(SITE_SDC) tools/synth.tcl,$(SITE_SYNTH_SETTINGS))
+
+$(SITE_STAMPS)/synth.done: $(SITE_STAMPS)/synth.inputs
+	rm -rf $(SITE)/synth && mkdir -p $(SITE)/synth
+	$(SITE_SYNTH_SETTINGS) SYNTH_OUT=$(SITE_NETLIST) SYNTH_THREADS=$(THREADS) \
+	SYNTH_SOURCES="$(SITE_RTL)" SYNTH_SDC=$(SITE_SDC) SYNTH_STAGES=$(SITE)/synth/stages \
+	$(GATESYN) tools/synth.tcl > $(SITE)/synth/synth.log 2>&1 || { tail -40 $(SITE)/synth/synth.log; exit 1; }
+	grep -E '^(cells|registers|area) ' $(SITE)/synth/synth.log | tee $(SITE)/synth/counts.txt
+	touch $@
+
+# floorplan: outline from the synthesized area, SRAMs, pins, grid, scan swap
+$(SITE_STAMPS)/floorplan.inputs: $(SITE_STAMPS)/synth.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/synth.inputs flow/fal_site/config.mk flow/fal_site/size.tcl \
+	    flow/fal_site/floorplan.tcl flow/fal_site/pins.tcl flow/fal_site/macros.tcl flow/fal_site/rows.tcl \
+	    flow/fal_site/pdn.tcl flow/fal_site/tracks.tcl flow/fal_site/fastroute.tcl flow/common/scan_swap.tcl)
+
+$(SITE_STAMPS)/floorplan.done: $(SITE_STAMPS)/floorplan.inputs $(SITE_STAMPS)/synth.done
+	rm -rf $(SITE_WORK) $(SITE_SIZE_MK)
+	mkdir -p $(SITE_RESULTS)
+	cp $(SITE_NETLIST) $(SITE_RESULTS)/1_2_yosys.v
+	cp $(SITE_SDC) $(SITE_RESULTS)/1_2_yosys.sdc
+	$(SITE_ORFS) do-1_synth
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/fal_site/size.tcl RUN_LOG_NAME_STEM=2_0_size \
+	    FAL_SYNTH_ODB=$(SITE_RESULTS)/1_synth.odb
+	$(SITE_ORFS) do-floorplan
+	touch $@
+
+# placement, with the scan chains stitched after the first global placement
+$(SITE_STAMPS)/place.inputs: $(SITE_STAMPS)/floorplan.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/floorplan.inputs flow/fal_site/stitch.tcl flow/common/scan_stitch.tcl)
+
+$(SITE_STAMPS)/place.done: $(SITE_STAMPS)/place.inputs $(SITE_STAMPS)/floorplan.done
+	rm -f $(SITE_RESULTS)/3_* $(SITE_PLACED_DEF)
+	$(SITE_ORFS) do-place
+	ODB_FILE=$(SITE_RESULTS)/3_place.odb DEF_FILE=$(SITE_PLACED_DEF) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(SITE)/write_def.log
+	touch $@
+
+# clock tree and timing repair
+$(SITE_STAMPS)/cts.inputs: $(SITE_STAMPS)/place.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/place.inputs flow/fal_site/cts.tcl)
+
+$(SITE_STAMPS)/cts.done: $(SITE_STAMPS)/cts.inputs $(SITE_STAMPS)/place.done
+	rm -f $(SITE_RESULTS)/4_*
+	$(SITE_ORFS) do-cts
+	touch $@
+
+# routing and the final database
+$(SITE_STAMPS)/route.inputs: $(SITE_STAMPS)/cts.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/cts.inputs flow/fal_site/global_route.tcl)
+
+$(SITE_STAMPS)/route.done: $(SITE_STAMPS)/route.inputs $(SITE_STAMPS)/cts.done
+	rm -f $(SITE_RESULTS)/5_*
+	$(SITE_ORFS) do-route
+	touch $@
+
+$(SITE_STAMPS)/final.done: $(SITE_STAMPS)/route.done
+	rm -f $(SITE_RESULTS)/6_*
+	$(SITE_ORFS) do-final
+	touch $@
+
+# timing reports and picture
+$(SITE)/place_report.txt: $(SITE_STAMPS)/place.done flow/common/report_place.tcl
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+	    REPORT_STAGE=3_place > $@.log 2>&1
+	grep -E '^(core|instances|==|setup|hold)' $@.log > $@
+	cat $@
+
+$(SITE)/cts_report.txt: $(SITE_STAMPS)/cts.done flow/common/report_place.tcl
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=4_report \
+	    REPORT_STAGE=4_cts > $@.log 2>&1
+	grep -E '^(core|instances|==|setup|hold)' $@.log > $@
+	cat $@
+
+$(SITE)/fal_site_placed.png: $(SITE_STAMPS)/place.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
+	PICTURE_DEF=$(SITE_PLACED_DEF) PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/common/picture.tcl > $@.log 2>&1
+
+# floorplan and scan targets on the placed partition
+SITE_LAYOUT_LEFS = $(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+fal_site-check-layout: $(SITE_STAMPS)/place.done
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=3_check_layout \
+	    LAYOUT_LEFS="$(SITE_LAYOUT_LEFS)" LAYOUT_DEF=$(SITE_PLACED_DEF) > $(SITE)/check_layout.log 2>&1
+	grep -E '^(FAULT|chain|utilisation|[0-9]+ )' $(SITE)/check_layout.log
+	grep -q '^0 faults$$' $(SITE)/check_layout.log
+
+# The check must reject the spoilt layout of tests/cases, with each of its faults.
+fal_site-check-layout-bad: $(SITE_STAMPS)/place.done
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/fal_site_bad_layout.tcl RUN_LOG_NAME_STEM=3_bad_layout \
+	    ODB_FILE=$(SITE_RESULTS)/3_place.odb DEF_FILE=$(SITE)/bad_layout.def > $(SITE)/bad_layout.log 2>&1
+	-$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=3_check_layout_bad \
+	    LAYOUT_LEFS="$(SITE_LAYOUT_LEFS)" LAYOUT_DEF=$(SITE)/bad_layout.def > $(SITE)/check_layout_bad.log 2>&1
+	grep '^FAULT' $(SITE)/check_layout_bad.log
+	grep -qE '^[1-9][0-9]* faults$$' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT SRAM .*bank.*0.* is MX, the floorplan has it R0' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT port vec_valid on the north edge' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT cell .* lies in the keep-out of .*bank.*1' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT chain 3 branches or breaks' $(SITE)/check_layout_bad.log
+	@echo "layout check rejects the spoilt layout, as it must"
+
+# CI gate on the placed partition: unconstrained endpoints, constraints that match nothing, illegal
+# SRAMs, open supplies
+SITE_ASYNC_INPUTS = site_rst_n
+fal_site-gate: $(SITE_STAMPS)/place.done
+	mkdir -p $(SITE)/gate
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=3_gate \
+	    CHECK_ODB=$(SITE_RESULTS)/3_place.odb CHECK_DIR=$(SITE)/gate CHECK_ASYNC_INPUTS="$(SITE_ASYNC_INPUTS)" \
+	    > $(SITE)/gate/gate.log 2>&1 || true
+	grep -E '^(FAULT|[0-9]+ faults)|STA-03[0-9][0-9]|STA-04[0-9][0-9]' $(SITE)/gate/gate.log || true
+	! grep -qE '\[WARNING STA-0(36[0-9]|47[0-9])\]' $(SITE)/gate/gate.log
+	grep -q '^0 faults$$' $(SITE)/gate/gate.log
+
+# equivalence of the placed netlist against the RTL, scan held off and its outputs left out
+SITE_EQ = $(realpath $(SITE))/eqcheck
+SITE_EQ_LIBS = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+space := $(subst ,, )
+comma := ,
+fal_site-eqcheck: $(SITE_STAMPS)/place.done
+	rm -rf $(SITE_EQ) && mkdir -p $(SITE_EQ)/in
+	ODB_FILE=$(SITE_RESULTS)/3_place.odb NETLIST_FILE=$(SITE_EQ)/in/net.v DROP_PORTS='scan_out*' \
+	$(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $(SITE_EQ)/write_netlist.log 2>&1
+	cp $(SITE_EQ_LIBS) $(SITE_EQ)/in/
+	cp -r $(SITE)/synth/stages $(SITE_EQ)/in/stages
+	cd $(SITE_EQ) && $(GATESYN) ref --top fal_site $(if $(SITE_STREAMS),-G STREAMS=$(SITE_STREAMS)) $(foreach lib,$(SITE_EQ_LIBS),--lib in/$(notdir $(lib))) \
+	    --remove-port scan_out --findings findings.txt -o in/ref.v $(abspath $(SITE_RTL)) > ref.log 2>&1
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'fal_site'" \
+	    "verilog_design2_top: 'fal_site'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SITE_EQ_LIBS),'in/$(notdir $(lib))'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['site_clk', 'fab_clk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: 900" \
+	    "report_json: report.json" > $(SITE_EQ)/job.yaml
+	cd $(SITE_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# views for the top level, from the placed database until the routed one exists
+SITE_VIEW_ODB ?= $(SITE_RESULTS)/3_place.odb
+SITE_VIEW_SDC := $(SITE_VIEWS)/fal_site_view.sdc
+$(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/place.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/place.inputs flow/common/views.tcl,$(SITE_VIEW_ODB))
+
+$(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/place.done
+	rm -rf $(SITE_VIEWS) && mkdir -p $(SITE_VIEWS)
+	grep -v '^set_driving_cell' $(SITE_SDC) > $(SITE_VIEW_SDC)
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	    VIEW_CORNER=slow VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_SLOW) VIEW_LEF=$(FAL_SITE_LEF)
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	    VIEW_CORNER=fast VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_FAST)
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typ \
+	    VIEW_CORNER=typ VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_TYP)
+	test -s $(FAL_SITE_LEF) && test -s $(FAL_SITE_LIB_SLOW) && test -s $(FAL_SITE_LIB_FAST) && test -s $(FAL_SITE_LIB_TYP)
+	touch $@
+
+# early sign-off of the placed partition
+fal_site-early: $(SITE_STAMPS)/place.done
+	signoff run signoff/fal_site.toml --early $(SITE_PLACED_DEF) --out $(SITE)/so_early
+
+# CI: the flow through global placement and everything that judges it
+ci-site: fal_site-place fal_site-gate fal_site-check-layout fal_site-check-layout-bad fal_site-eqcheck fal_site-early
