@@ -100,7 +100,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=interleave +interleave=2",
+      "+test=interleave +interleave=4",
+      "+test=interleave +interleave=max",
+      "+test=directed",
+      "+test=mailbox",
+      "+test=site_reset",
+      "+test=fab_reset",
+      "+test=backlog",
+      "+test=stop"
     ]
   },
   "spec": "doc/specification.rst",

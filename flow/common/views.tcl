@@ -6,7 +6,13 @@ read_db $::env(VIEW_ODB)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
+
+# With a clock tree in the database, the view carries the tree's delay from the clock pins.
+set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
 read_sdc $::env(VIEW_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 

@@ -31,7 +31,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # floorplan
-# The outline comes from the synthesized area (size.tcl); see the floorplan section of the plan.
+# Outline from the synthesized area (size.tcl), derived as in the specification's floorplan section.
 export FAL_UTILISATION = 0.53
 export FAL_ASPECT = 1.6
 export FAL_SCAN_GROWTH_UM2 = 14.52
@@ -75,6 +75,7 @@ export PLACE_DENSITY = 0.60
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FAL_SITE_SDC = $(SDC_FILE)
+export FAL_SITE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/fal_site_shift.sdc
 export POST_CTS_TCL = $(FAL_SITE_FLOW)/cts.tcl
 export FAL_CLOCK_DELAY_CELL = sg13g2_buf_4
 

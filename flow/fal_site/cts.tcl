@@ -1,8 +1,12 @@
-# after the tree: port budgets count from the mean clock arrival, so the constraints are read
-# again with the tree in place, then timing is repaired
+# After the tree. Port budgets count from the mean clock arrival, so both modes' constraints are
+# read again with the tree in place; timing is then repaired in both.
 
 set ::clock_tree_built 1
+
+# functional mode on the flow's corners
+set_mode func
 read_sdc $::env(FAL_SITE_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # fabric tree delayed to the site tree's mean insertion
@@ -23,6 +27,21 @@ for {set added 0} {$added < 24} {incr added} {
 }
 utl::info FLW 930 [format "fabric clock root: %d buffers added, site tree mean later by %.3f ns" $added $gap]
 
+# shift mode beside it
+# Its scenes come before its constraints, so that the port budgets find the tree's arrivals.
+# Hold repair then also covers the paths between the two roots, which only the scan clock times.
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $::env(FAL_SITE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+foreach scene {slow fast shift_slow shift_fast} {
+    utl::info FLW 931 [format "%s: setup %.3f ns, hold %.3f ns" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
