@@ -26,7 +26,7 @@ STDCELL_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 SITE_SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
-# views of the placed partition for the top level
+# views of the partition for the top level
 FAL_SITE_LEF := $(SITE_VIEWS)/fal_site.lef
 FAL_SITE_LIB_SLOW := $(SITE_VIEWS)/fal_site_slow.lib
 FAL_SITE_LIB_FAST := $(SITE_VIEWS)/fal_site_fast.lib
@@ -105,7 +105,7 @@ $(SITE_STAMPS)/place.done: $(SITE_STAMPS)/place.inputs $(SITE_STAMPS)/floorplan.
 
 # clock tree and timing repair
 $(SITE_STAMPS)/cts.inputs: $(SITE_STAMPS)/place.inputs FORCE
-	$(call content_stamp,$@,$(SITE_STAMPS)/place.inputs flow/fal_site/cts.tcl)
+	$(call content_stamp,$@,$(SITE_STAMPS)/place.inputs flow/fal_site/cts.tcl constraints/fal_site_shift.sdc)
 
 $(SITE_STAMPS)/cts.done: $(SITE_STAMPS)/cts.inputs $(SITE_STAMPS)/place.done
 	rm -f $(SITE_RESULTS)/4_*
@@ -208,21 +208,24 @@ fal_site-eqcheck: $(SITE_STAMPS)/place.done
 	    "report_json: report.json" > $(SITE_EQ)/job.yaml
 	cd $(SITE_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
-# views for the top level, from the placed database until the routed one exists
-SITE_VIEW_ODB ?= $(SITE_RESULTS)/3_place.odb
+# views for the top level, from the database with its clock tree until the routed one exists
+SITE_VIEW_STAGE ?= cts
+SITE_VIEW_ODB = $(SITE_RESULTS)/$(if $(filter cts,$(SITE_VIEW_STAGE)),4_cts,3_place).odb
 SITE_VIEW_SDC := $(SITE_VIEWS)/fal_site_view.sdc
-$(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/place.inputs FORCE
-	$(call content_stamp,$@,$(SITE_STAMPS)/place.inputs flow/common/views.tcl,$(SITE_VIEW_ODB))
+SITE_VIEW_ARGS = VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) \
+    VIEW_CLOCK_TREE=$(if $(filter cts,$(SITE_VIEW_STAGE)),1,0)
+$(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/cts.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/cts.inputs flow/common/views.tcl,$(SITE_VIEW_STAGE))
 
-$(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/place.done
+$(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/$(SITE_VIEW_STAGE).done
 	rm -rf $(SITE_VIEWS) && mkdir -p $(SITE_VIEWS)
 	grep -v '^set_driving_cell' $(SITE_SDC) > $(SITE_VIEW_SDC)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	    VIEW_CORNER=slow VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_SLOW) VIEW_LEF=$(FAL_SITE_LEF)
+	    VIEW_CORNER=slow $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_SLOW) VIEW_LEF=$(FAL_SITE_LEF)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	    VIEW_CORNER=fast VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_FAST)
+	    VIEW_CORNER=fast $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_FAST)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typ \
-	    VIEW_CORNER=typ VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) VIEW_LIB=$(FAL_SITE_LIB_TYP)
+	    VIEW_CORNER=typ $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_TYP)
 	test -s $(FAL_SITE_LEF) && test -s $(FAL_SITE_LIB_SLOW) && test -s $(FAL_SITE_LIB_FAST) && test -s $(FAL_SITE_LIB_TYP)
 	touch $@
 
