@@ -73,5 +73,8 @@ set_false_path -hold -from [get_clocks site_clk] -to [get_clocks fab_clk]
 # Fabric to site: the stop request, the fabric reset, the mailbox word and the read pointer, all
 # synchronised or held as above.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks site_clk]
+# The stop request also sets the restart latency. With its 3.0 ns at the top, 1.0 ns here keeps
+# the first full gated pulse within four site periods of the stop bit's change.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports clk_stop_req] -to [get_clocks site_clk]
 # Same crossings as above: hold between unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks site_clk]

@@ -5,8 +5,8 @@ Before any design work the plan was reviewed against the requirements by
 reviewers who had no part in it. They worked concrete cases through it step by
 step, recomputed its budgets and reported only faults that they could show.
 Every finding was accepted and the plan was changed as listed. DR-15 to DR-17
-came up later, while the budgets in the specification were derived, and were
-handled the same way. Bench runs are named by their plusargs.
+came up later, while the budgets in the specification were derived, and DR-18
+in the first placement runs; they were handled the same way. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,20 @@ handled the same way. Bench runs are named by their plusargs.
        clock edge to the first synchroniser flop, 3.0 ns at the top and
        1.0 ns in the partition. The restart then takes at most 3.7 periods.
      - flat timing script (``clk_stop_req`` path against 4.0 ns)
+   * - DR-18
+     - The first placement of the partition followed the plan's band order,
+       with the input stage, chain map and attribution under bank 1. The
+       dirty flags and drain then split across bank 1, and about 635 nets
+       had to cross the two channels beside it, where global routing finds
+       334 tracks. Global routing overflowed there (two placements out of
+       three stopped in global routing).
+     - high
+     - Bank 1 sits against the south edge, pins facing north, and the input
+       stage, chain map and attribution share the band between the banks with
+       the bank registers, flags and drain. The site pins reach the band
+       through the columns beside bank 1: about 50 south-edge pins against
+       roughly 150 vertical tracks a layer in each 75 um column. The
+       attribution-to-bank write path becomes shorter, since both now sit in
+       one band.
+     - partition routing run in ``runs/`` (global route overflow and
+       detailed route violations)

@@ -561,8 +561,10 @@ the estimate of 16,000 cells.
 With the core 1.6 times as tall as it is wide, the width is
 ``sqrt(1,288,000 / 1.6)`` = 897 um and the height 1,436 um (380 rows of
 3.78 um). A margin of ten sites and two rows brings the outline to about
-907 um by 1,452 um. These figures rest on the cell estimate and will move with
-the first synthesis.
+907 um by 1,452 um. These figures rest on the cell estimate. The first
+synthesis gave 21,365 cells and 337,000 um\ :sup:`2` of standard cells, from
+which the floorplan script computed a core of 934 um by 1,497 um, and the
+abstract came to 943.7 um by 1,512 um (see the runs in ``runs/``).
 
 The banks fix the minimum width. A bank is 784.5 um wide, it needs a 10 um
 halo on each side, and the wiring between the south band and the bank band
@@ -577,18 +579,25 @@ turned upright only if the outline still does not fit.
 
 From south to north the partition holds:
 
-#. the input stage, chain map and attribution, under the site pins on the
-   south edge,
-#. bank 1, turned MX so that its pins face north,
-#. a band with the bank write and read registers, the dirty flags and the
-   drain,
+#. bank 1 against the south edge, turned MX so that its pins face north,
+#. a band with the input stage, the chain map, the attribution, the bank
+   write and read registers, the dirty flags and the drain,
 #. bank 0 in R0 with its pins facing south into that band,
 #. the tagger and the FIFO write side,
 #. the two-port SRAM against the north edge in R0 with its pins facing south,
    and the fabric-side logic and north-edge pins in the column beside it.
 
-The logic bands share the height the SRAMs leave, about 1,062 um, as 40% for
-the south band and 30% each for the bank band and the tagger band. All SRAM
+The site pins on the south edge reach the band through the columns of about
+75 um on each side of bank 1. The logic shares the height that the SRAMs leave
+as 55% for the band between the banks and 45% for the tagger band. The plan
+first put the input stage, chain map and attribution in a band of their own
+under bank 1. That layout overflowed in global routing, because the dirty
+flag and drain logic then split across bank 1 and about 635 nets had to pass
+the two narrow channels beside it, where 334 tracks exist (DR-18 in the
+*Nowata-FAL design review*). With the input logic between the banks, every
+bank-related net stays in one band.
+
+All SRAM
 pins are on Metal2 along one long edge, so the macros stay in R0 or MX, where
 Metal2 meets them in its preferred direction. Signals use Metal1 to Metal5.
 The grid uses Metal5 stripes, which also cross the SRAMs' Metal4 supply pins,
