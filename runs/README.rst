@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with 5% OCV and the setup uncertainty, unless the row says
+otherwise. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS site / fab (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - fal_site synthesis, STREAMS 32 to 96
+     - f8e7fb0
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 21,365 cells at 64
+     - fal_site-first-synthesis
+   * - fal_site, plan's band order
+     - 6948931
+     - clock tree; global route stopped
+     - +0.367 / +3.2 (after the tree)
+     - 0
+     - +0.101 fast
+     - 635 nets over 334 tracks
+     - not reached
+     - 50.0 % placed
+     - fal_site-band-order
+   * - fal_site, bank 1 at the south edge (trial)
+     - 6948931 with one setting changed
+     - final
+     - +0.39 / met
+     - 0
+     - met
+     - 0
+     - 0 router violations
+     - 50 % placed
+     - fal_site-band-order
+   * - fal_top, first placement
+     - 6948931
+     - detailed placement
+     - 0 (ideal clocks) / +0.238
+     - 0
+     - +0.026 fast, -0.070 slow (before the tree)
+     - 1 edge in a global route trial
+     - not reached
+     - 7,055 cells
+     - fal_top-first-placement
