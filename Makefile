@@ -21,3 +21,12 @@ endef
 FORCE:
 
 include tools/*.mk
+
+# Sign-off of the sources at both levels, and of the top's constraints on its synthesized
+# netlist. The partition's own flow adds its checks to ci from its include.
+.PHONY: ci-sources
+ci: ci-sources fal_top-early-synth
+
+ci-sources:
+	signoff run signoff/fal_site.toml --only lock,design,bench --out $(BUILD)/ci/fal_site
+	signoff run signoff/fal_top.toml --only lock,design,bench --out $(BUILD)/ci/fal_top

@@ -1,0 +1,468 @@
+// Reference model of one site's attribution and fail records, and the record scoreboard
+
+package fal_model_pkg;
+
+  localparam int WINDOW_CYCLES = 1024;
+  localparam int MAX_STREAMS = 128;
+  localparam int CHANNELS = 16;
+
+  // mailbox operations
+  localparam bit [3:0] OP_SET_STREAM = 4'h1;
+  localparam bit [3:0] OP_SET_INTERLEAVE = 4'h2;
+  localparam bit [3:0] OP_SET_CAPTURE = 4'h3;
+  localparam bit [3:0] OP_END_OF_TEST = 4'h4;
+  localparam bit [3:0] OP_CLEAR_COUNTERS = 4'h5;
+
+  typedef struct {
+    int site;
+    int epoch;
+    int pattern;
+    int cycle;
+    int channel;
+    int stream;
+    int position;
+    int domain;
+    int pulse;
+    int word;
+    bit [31:0] record;
+  } fail_expect_t;
+
+  function automatic bit [31:0] fail_record(int site, int stream, int position, int domain, int pulse, int pattern);
+    bit [31:0] r;
+    r[31:30] = site[1:0];
+    r[29] = 1'b0;
+    r[28:22] = stream[6:0];
+    r[21:13] = position[8:0];
+    r[12:11] = domain[1:0];
+    r[10:9] = pulse[1:0];
+    r[8:0] = pattern[8:0];
+    return r;
+  endfunction
+
+  function automatic bit [31:0] cmd_set_stream(int stream, int domain, int length);
+    bit [31:0] c = '0;
+    c[31:28] = OP_SET_STREAM;
+    c[22:16] = stream[6:0];
+    c[13:12] = domain[1:0];
+    c[9:0] = length[9:0];
+    return c;
+  endfunction
+
+  function automatic bit [31:0] cmd_set_interleave(int interleave);
+    bit [31:0] c = '0;
+    c[31:28] = OP_SET_INTERLEAVE;
+    c[2:0] = interleave[2:0];
+    return c;
+  endfunction
+
+  function automatic bit [31:0] cmd_set_capture(int domain, int pulse);
+    bit [31:0] c = '0;
+    c[31:28] = OP_SET_CAPTURE;
+    c[5:4] = domain[1:0];
+    c[1:0] = pulse[1:0];
+    return c;
+  endfunction
+
+  function automatic bit [31:0] cmd_op(bit [3:0] op);
+    bit [31:0] c = '0;
+    c[31:28] = op;
+    return c;
+  endfunction
+
+  // One site, fed with every accepted vector and every command in the order the site takes them
+  class fal_site_model;
+    int site;
+    int streams;
+    int interleave;
+    int length[MAX_STREAMS];
+    int domain[MAX_STREAMS];
+    int pulse[4];
+
+    int epoch;
+    bit window_open;
+    int pattern;
+    int next_pattern;
+    int cycle;
+
+    int vectors;
+    int fails_seen;
+    int overrun_fails;
+    int records;
+    int unframed;
+    int overrun;
+    bit command_error;
+
+    fail_expect_t expected[$];
+
+    function new(int site, int streams);
+      this.site = site;
+      this.streams = streams;
+      epoch = 0;
+      reset_state();
+    endfunction
+
+    function void reset_state();
+      interleave = 4;
+      for (int s = 0; s < MAX_STREAMS; s++) begin
+        length[s] = 1023;
+        domain[s] = 0;
+      end
+      for (int d = 0; d < 4; d++)
+        pulse[d] = 0;
+      window_open = 0;
+      pattern = 0;
+      next_pattern = 0;
+      cycle = 0;
+      command_error = 0;
+      clear_counters();
+    endfunction
+
+    function void clear_counters();
+      vectors = 0;
+      fails_seen = 0;
+      overrun_fails = 0;
+      records = 0;
+      unframed = 0;
+      overrun = 0;
+    endfunction
+
+    // site reset: a new epoch, everything back to reset values
+    function void site_reset();
+      epoch++;
+      reset_state();
+    endfunction
+
+    function void command(bit [31:0] cmd);
+      case (cmd[31:28])
+        OP_SET_STREAM: begin
+          if (cmd[22:16] < streams) begin
+            length[cmd[22:16]] = cmd[9:0];
+            domain[cmd[22:16]] = cmd[13:12];
+          end else begin
+            command_error = 1;
+          end
+        end
+        OP_SET_INTERLEAVE: begin
+          if (cmd[2:0] >= 2 && cmd[2:0] <= streams / 16)
+            interleave = cmd[2:0];
+          else
+            command_error = 1;
+        end
+        OP_SET_CAPTURE: pulse[cmd[5:4]] = cmd[1:0];
+        OP_END_OF_TEST: begin
+          if (window_open) begin
+            window_open = 0;
+            next_pattern = pattern + 2;
+          end
+        end
+        OP_CLEAR_COUNTERS: clear_counters();
+        default: command_error = 1;
+      endcase
+    endfunction
+
+    function void vector(bit first, bit [15:0] fail, bit [15:0] mask);
+      bit [15:0] bits;
+      vectors++;
+      if (first) begin
+        window_open = 1;
+        pattern = next_pattern;
+        next_pattern = pattern + 1;
+        cycle = 0;
+      end else if (!window_open) begin
+        unframed++;
+        return;
+      end else begin
+        cycle++;
+      end
+      bits = fail & ~mask;
+      if (cycle >= WINDOW_CYCLES) begin
+        overrun++;
+        overrun_fails += $countones(bits);
+        return;
+      end
+      fails_seen += $countones(bits);
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (bits[c]) begin
+          fail_expect_t e;
+          e.site = site;
+          e.epoch = epoch;
+          e.cycle = cycle;
+          e.channel = c;
+          e.stream = 16 * (cycle % interleave) + c;
+          e.position = cycle / interleave;
+          e.pattern = (e.position < length[e.stream]) ? pattern : pattern + 1;
+          e.domain = domain[e.stream];
+          e.pulse = pulse[e.domain];
+          e.word = cycle / 4;
+          e.record = fail_record(site, e.stream, e.position, e.domain, e.pulse, e.pattern);
+          expected.push_back(e);
+          records++;
+        end
+      end
+    endfunction
+  endclass
+
+  // Matches fail memory records against the models' expectations
+  class fal_scoreboard;
+    fail_expect_t expected[$];
+    int seen[$];
+    int index[string];
+    int min_epoch[4];
+    int last_key[string];
+    int observed_count;
+    int loss_pattern[4][$];
+    int loss_words[4][$];
+    bit epoch_truncated[string];
+    int pardon_budget;
+    bit loss_allowed;
+    int errors;
+    int error_prints;
+
+    function new();
+      observed_count = 0;
+      errors = 0;
+      error_prints = 0;
+      pardon_budget = 0;
+      loss_allowed = 0;
+      for (int s = 0; s < 4; s++)
+        min_epoch[s] = 0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (error_prints < 30) begin
+        $display("BENCH FAIL scoreboard: %s", text);
+        error_prints++;
+      end
+    endfunction
+
+    function string key_of(int site, int epoch, int pattern9, int stream, int position);
+      return $sformatf("%0d/%0d/%0d/%0d/%0d", site, epoch, pattern9, stream, position);
+    endfunction
+
+    function string group_of(int site, int epoch, int pattern);
+      return $sformatf("%0d/%0d/%0d", site, epoch, pattern);
+    endfunction
+
+    function void add(fail_expect_t e);
+      string k = key_of(e.site, e.epoch, e.pattern % 512, e.stream, e.position);
+      if (index.exists(k)) begin
+        fail($sformatf("model gives one fail twice: %s", k));
+        return;
+      end
+      index[k] = expected.size();
+      expected.push_back(e);
+      seen.push_back(0);
+    endfunction
+
+    // records of a site epoch that ended in a site reset may stop short, pattern by pattern
+    function void truncate_epoch(int site, int epoch);
+      epoch_truncated[$sformatf("%0d/%0d", site, epoch)] = 1;
+    endfunction
+
+    function void observe(bit [31:0] r);
+      int site = r[31:30];
+      observed_count++;
+      if (r[29]) begin
+        if (r[28:26] != 0 || r[25:18] != 0 || r[17:9] == 0)
+          fail($sformatf("malformed event record %08h", r));
+        else if (!loss_allowed)
+          fail($sformatf("loss record %08h in a run without backlog", r));
+        loss_pattern[site].push_back(r[8:0]);
+        loss_words[site].push_back(r[17:9]);
+        return;
+      end
+      begin
+        int found = -1;
+        int epoch_found = -1;
+        int stream = r[28:22];
+        int position = r[21:13];
+        int pattern9 = r[8:0];
+        for (int e = min_epoch[site]; e <= min_epoch[site] + 1; e++) begin
+          string k = key_of(site, e, pattern9, stream, position);
+          if (index.exists(k)) begin
+            if (!seen[index[k]]) begin
+              found = index[k];
+              epoch_found = e;
+              break;
+            end else if (found < 0) begin
+              found = -2 - index[k];
+            end
+          end
+        end
+        if (found == -1) begin
+          fail($sformatf("record %08h (site %0d stream %0d position %0d pattern %0d) is not expected",
+                         r, site, stream, position, pattern9));
+          return;
+        end
+        if (found <= -2) begin
+          fail($sformatf("record %08h (site %0d stream %0d position %0d pattern %0d) reported twice",
+                         r, site, stream, position, pattern9));
+          return;
+        end
+        begin
+          fail_expect_t e = expected[found];
+          string g;
+          int order;
+          if (r != e.record)
+            fail($sformatf("record %08h differs from expected %08h (domain or pulse)", r, e.record));
+          seen[found] = 1;
+          min_epoch[site] = epoch_found;
+          g = group_of(site, e.epoch, e.pattern);
+          order = e.cycle * 16 + e.channel;
+          if (last_key.exists(g) && last_key[g] >= order)
+            fail($sformatf("site %0d pattern %0d: record of cycle %0d channel %0d leaves after cycle %0d channel %0d",
+                           site, e.pattern, e.cycle, e.channel, last_key[g] / 16, last_key[g] % 16));
+          last_key[g] = order;
+        end
+      end
+    endfunction
+
+    function int expected_count();
+      return expected.size();
+    endfunction
+
+    function int seen_count();
+      int n = 0;
+      foreach (seen[i])
+        n += seen[i];
+      return n;
+    endfunction
+
+    // Missing words must be covered by loss records naming their pattern or a later one.
+    // stat_lost gives STAT word 4 of each site, or -1 where it was not read.
+    function void final_check(int stat_lost[4]);
+      int missing_plain;
+      missing_plain = 0;
+
+      // words lost whole or drained whole
+      begin
+        int word_seen[string];
+        int word_missing[string];
+        foreach (expected[i]) begin
+          fail_expect_t e = expected[i];
+          string w = $sformatf("%0d/%0d/%0d/%0d", e.site, e.epoch, e.pattern, e.word);
+          if (epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)))
+            continue;
+          if (seen[i])
+            word_seen[w] = 1;
+          else
+            word_missing[w] = 1;
+        end
+        foreach (word_missing[w])
+          if (word_seen.exists(w) && pardon_budget == 0)
+            fail($sformatf("word %s (site/epoch/pattern/word) was reported in part", w));
+      end
+
+      // records cut short by a site reset: a prefix of each pattern in cycle and channel order
+      begin
+        int first_missing[string];
+        foreach (expected[i]) begin
+          fail_expect_t e = expected[i];
+          string g = group_of(e.site, e.epoch, e.pattern);
+          int order = e.cycle * 16 + e.channel;
+          if (!epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)))
+            continue;
+          if (!seen[i] && (!first_missing.exists(g) || first_missing[g] > order))
+            first_missing[g] = order;
+        end
+        foreach (expected[i]) begin
+          fail_expect_t e = expected[i];
+          string g = group_of(e.site, e.epoch, e.pattern);
+          if (!epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)))
+            continue;
+          if (seen[i] && first_missing.exists(g) && e.cycle * 16 + e.channel > first_missing[g])
+            fail($sformatf("site %0d epoch %0d pattern %0d: record of cycle %0d channel %0d seen after a gap at the reset",
+                           e.site, e.epoch, e.pattern, e.cycle, e.channel));
+        end
+      end
+
+      for (int site = 0; site < 4; site++) begin
+        int missing[int];
+        int reported[int];
+        bit open_ended[int];
+        int total_missing = 0;
+        int total_reported = 0;
+        foreach (expected[i]) begin
+          fail_expect_t e = expected[i];
+          if (e.site != site || seen[i])
+            continue;
+          if (epoch_truncated.exists($sformatf("%0d/%0d", site, e.epoch)))
+            continue;
+          missing_plain++;
+        end
+        if (!loss_allowed)
+          continue;
+
+        // missing words by pattern, against loss records by named pattern (last epoch only)
+        begin
+          bit counted[string];
+          foreach (expected[i]) begin
+            fail_expect_t e = expected[i];
+            string w = $sformatf("%0d/%0d/%0d", e.epoch, e.pattern, e.word);
+            if (e.site != site || seen[i] || counted.exists(w))
+              continue;
+            if (epoch_truncated.exists($sformatf("%0d/%0d", site, e.epoch)))
+              continue;
+            counted[w] = 1;
+            missing[e.pattern] = missing.exists(e.pattern) ? missing[e.pattern] + 1 : 1;
+            total_missing++;
+          end
+        end
+        for (int i = 0; i < loss_pattern[site].size(); i++) begin
+          int p = loss_pattern[site][i];
+          reported[p] = reported.exists(p) ? reported[p] + loss_words[site][i] : loss_words[site][i];
+          if (loss_words[site][i] == 511)
+            open_ended[p] = 1;
+          total_reported += loss_words[site][i];
+        end
+        for (int q = 0; q < 512; q++) begin
+          int need = 0;
+          int have = 0;
+          bit unbounded = 0;
+          foreach (missing[p])
+            if (p >= q)
+              need += missing[p];
+          foreach (reported[p])
+            if (p >= q) begin
+              have += reported[p];
+              if (open_ended.exists(p))
+                unbounded = 1;
+            end
+          if (need > have && !unbounded) begin
+            fail($sformatf("site %0d: %0d words of pattern %0d or later are missing, loss records cover %0d",
+                           site, need, q, have));
+            break;
+          end
+        end
+        if (stat_lost[site] >= 0) begin
+          if (total_missing > stat_lost[site])
+            fail($sformatf("site %0d: %0d words missing, STAT word 4 counts %0d lost", site, total_missing, stat_lost[site]));
+          if (open_ended.num() == 0 && total_reported != stat_lost[site])
+            fail($sformatf("site %0d: loss records sum to %0d words, STAT word 4 counts %0d", site, total_reported, stat_lost[site]));
+        end
+        $display("scoreboard: site %0d missing words %0d, loss records %0d words, STAT lost %0d",
+                 site, total_missing, total_reported, stat_lost[site]);
+      end
+
+      if (!loss_allowed && missing_plain > pardon_budget)
+        fail($sformatf("%0d expected records missing (allowed %0d)", missing_plain, pardon_budget));
+      if (missing_plain > 0 && (!loss_allowed || pardon_budget > 0))
+        report_missing(5);
+    endfunction
+
+    function void report_missing(int limit);
+      int n = 0;
+      foreach (expected[i]) begin
+        fail_expect_t e = expected[i];
+        if (seen[i] || epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)))
+          continue;
+        if (n < limit)
+          $display("scoreboard: missing site %0d epoch %0d pattern %0d cycle %0d channel %0d (%08h)",
+                   e.site, e.epoch, e.pattern, e.cycle, e.channel, e.record);
+        n++;
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,939 @@
+// Self-checking testbench of fal_top, one run per +test= value
+
+`timescale 1ns / 1ps
+
+module fal_tb;
+
+`include "fal_bench.svh"
+
+  int stat_lost[4] = '{-1, -1, -1, -1};
+
+  typedef struct {
+    longint first_cycle;
+    longint last_cycle;
+    int first_wptr;
+    int last_wptr;
+    int wptr;
+    int count;
+    int polls;
+  } merge_poll_t;
+
+  class fal_tests extends fal_harness;
+
+    task automatic read_lost_words();
+      bit [31:0] value;
+      for (int n = 0; n < 4; n++) begin
+        stat_read(n, 4, value);
+        stat_lost[n] = value[15:0];
+      end
+    endtask
+
+    task automatic finish_exact();
+      end_of_test_all();
+      fm_reader_stop();
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 1);
+      fm_read_until_quiet(100);
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    // a window with exactly one fail on each of its first `fails` cycles, channels from a set
+    task automatic push_counted_window(int n, int cycles, int fails, bit [15:0] channels);
+      for (int t = 0; t < cycles; t++) begin
+        bit [15:0] bits = 0;
+        if (t < fails) begin
+          int c;
+          do
+            c = $urandom_range(15);
+          while (!channels[c]);
+          bits[c] = 1;
+        end
+        push_vector(n, t == 0, bits, 16'h0);
+      end
+    endtask
+
+    // workload: all sites at one vector per cycle until the fail memory fills without read-out
+
+    task automatic test_workload();
+      int windows = 6;
+      int merge_pct;
+      int vector_pct;
+      merge_poll_t poll;
+      int accepted_at_start[4];
+      int accepted[4];
+      int driven_at_start[4];
+      void'($value$plusargs("windows=%d", windows));
+      configure_all(4, 200, 300);
+      scoreboard.loss_allowed = 1;
+      for (int n = 0; n < 4; n++) begin
+        bit [31:0] value;
+        stat_read(n, 1, value);
+        accepted_at_start[n] = value[15:0];
+      end
+      for (int n = 0; n < 4; n++) begin
+        for (int w = 0; w < windows; w++)
+          push_window(n, 1024, 32);
+        fe_watch_accept[n] = 1;
+        driven_at_start[n] = fe_driven[n];
+      end
+
+      // merge rate from FM_WPTR while records wait and the memory is not full
+      poll.first_cycle = -1;
+      poll.last_cycle = -1;
+      poll.polls = 0;
+      forever begin
+        ahb_xfer_t x[$];
+        x.push_back(ahb_make(0, ADDR_FM_WPTR));
+        x.push_back(ahb_make(0, ADDR_FM_COUNT));
+        ahb_acquire();
+        ahb_run(x);
+        ahb_release();
+        poll.wptr = x[0].rdata[12:0];
+        poll.count = x[1].rdata[12:0];
+        check(poll.count <= 4096, $sformatf("FM_COUNT %0d", poll.count));
+        if (poll.wptr >= 512 && poll.first_cycle < 0) begin
+          poll.first_cycle = x[0].done_cycle;
+          poll.first_wptr = poll.wptr;
+        end
+        if (poll.first_cycle >= 0 && poll.count <= 4000) begin
+          poll.last_cycle = x[0].done_cycle;
+          poll.last_wptr = poll.wptr;
+        end
+        if (poll.count == 4096 || poll.polls > 2000)
+          break;
+        poll.polls++;
+        fab_wait(40);
+      end
+      begin
+        longint cycles = poll.last_cycle - poll.first_cycle;
+        int records = poll.last_wptr - poll.first_wptr;
+        check(cycles > 1000, "fail memory filled too early to measure the merge rate");
+        if (cycles < 1)
+          cycles = 1;
+        merge_pct = int'((100 * records + cycles / 2) / cycles);
+        $display("bench: merge %0d records in %0d fabric cycles", records, cycles);
+        $display("FIGURE merge_rate_pct %0d", merge_pct);
+        check(merge_pct >= 100, $sformatf("merge rate %0d%%", merge_pct));
+      end
+
+      // the memory stays full for a while so the record FIFOs back up, then a burst read
+      fab_wait(1500);
+      fm_read_out(256);
+      $display("FIGURE burst_read_rate_pct %0d", burst_rate_pct);
+      check(burst_rate_pct >= 100, $sformatf("burst read rate %0d%%", burst_rate_pct));
+      fm_reader_on = 1;
+      wait_queues_empty();
+
+      for (int n = 0; n < 4; n++) begin
+        bit [31:0] value;
+        stat_read(n, 1, value);
+        accepted[n] = (value[15:0] - accepted_at_start[n]) & 16'hFFFF;
+      end
+      vector_pct = 1000;
+      for (int n = 0; n < 4; n++) begin
+        int driven = fe_driven[n] - driven_at_start[n];
+        check(accepted[n] == (driven & 16'hFFFF), $sformatf("site %0d accepted %0d of %0d vectors", n, accepted[n], driven));
+        check(fe_accept_lost[n] == 0, $sformatf("site %0d dropped accept for %0d cycles", n, fe_accept_lost[n]));
+        $display("bench: site %0d drove %0d vectors, accepted %0d", n, driven, accepted[n]);
+        if (driven > 0 && 100 * accepted[n] / driven < vector_pct)
+          vector_pct = 100 * accepted[n] / driven;
+        fe_watch_accept[n] = 0;
+      end
+      $display("FIGURE site_vector_rate_pct %0d", vector_pct);
+      check(vector_pct >= 100, $sformatf("site vector rate %0d%%", vector_pct));
+
+      end_of_test_all();
+      fm_reader_stop();
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 0);
+      read_lost_words();
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    // interleave: every site at one interleave, then a change of interleave between windows
+
+    task automatic test_interleave();
+      string choice = "4";
+      int interleave;
+      int second;
+      void'($value$plusargs("interleave=%s", choice));
+      interleave = (choice == "max") ? streams / 16 : choice.atoi();
+      second = (interleave == 2) ? streams / 16 : 2;
+      $display("bench: interleave %0d, then %0d", interleave, second);
+
+      configure_all(interleave, 1024 / interleave / 2, 1024 / interleave + 8);
+      // a few streams entirely in the next pattern
+      mbox_send(0, cmd_set_stream(1, 2, 0));
+      mbox_send(1, cmd_set_stream(16 * interleave - 1, 1, 1));
+      fm_reader_on = 1;
+
+      for (int n = 0; n < 4; n++) begin
+        push_window(n, 1024, 8);
+        push_window(n, 300, 8);
+        push_window(n, 700, 8);
+        push_window(n, 64, 40);
+        push_window(n, 1024, 8);
+      end
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+
+      configure_all(second, 1024 / second / 2, 1024 / second + 8);
+      for (int n = 0; n < 4; n++) begin
+        push_window(n, 1024, 8);
+        push_window(n, 512, 8);
+        push_window(n, 1024, 8);
+      end
+      finish_exact();
+    endtask
+
+    // directed: bitmap word reuse, lane 3, next-pattern bits, END_OF_TEST, unframed, overrun
+
+    task automatic test_directed();
+      bit [31:0] value;
+      bit resp;
+      int interleave[4] = '{4, 4, 2, 2};
+      fm_reader_on = 1;
+
+      for (int n = 0; n < 3; n++) begin
+        configure_site(n, interleave[n], 1023, 1023, 0);
+        mbox_send(n, cmd_set_stream(5, 1, 3));
+        mbox_send(n, cmd_set_stream(16 + 5, 2, 3));
+        mbox_send(n, cmd_set_stream(16 + 6, 3, 50));
+      end
+
+      for (int n = 0; n < 3; n++) begin
+        // unframed vectors after reset
+        for (int i = 0; i < 5; i++)
+          push_vector(n, 0, 16'hFFFF, 16'h0);
+
+        // pattern 0: lane 3 fails followed by no fail for the rest of the window
+        for (int t = 0; t < 200; t++)
+          push_vector(n, t == 0, (t == 3) ? 16'h0004 : (t == 7) ? 16'h0200 : 16'h0, 16'h0);
+
+        // pattern 1: words 10 and 11 fail
+        for (int t = 0; t < 100; t++)
+          push_vector(n, t == 0, (t == 40) ? 16'h0010 : (t == 41) ? 16'h0080 : (t >= 44 && t < 48) ? 16'h8001 : 16'h0,
+                      16'h0);
+        // pattern 2: nothing in words 10 and 11
+        for (int t = 0; t < 100; t++)
+          push_vector(n, t == 0, (t == 80) ? 16'h0100 : 16'h0, 16'h0);
+        // pattern 3: same position as pattern 1 on another channel, and a new lane of word 10
+        for (int t = 0; t < 100; t++)
+          push_vector(n, t == 0, (t == 40) ? 16'h0040 : (t == 42) ? 16'h0002 : 16'h0, 16'h0);
+
+        // Pattern 4: next-pattern bits (streams 5 and 21 are 3 long), some masked. At interleave 4,
+        // t = 8 is stream 5 position 2 of pattern 4 and t = 12 is position 3 of pattern 5.
+        for (int t = 0; t < 600; t++)
+          push_vector(n, t == 0,
+                      (t == 8 || t == 9 || t == 12 || t == 13 || t == 401 || t == 402) ? 16'h0020 :
+                      (t == 403) ? 16'h0060 : (t == 500) ? 16'hFFFF : 16'h0,
+                      (t == 500) ? 16'h00F0 : 16'h0);
+        // pattern 5: current bits in the words that hold pattern 5 next-pattern bits
+        for (int t = 0; t < 600; t++)
+          push_vector(n, t == 0, (t == 400) ? 16'h0008 : (t == 13) ? 16'h0001 : (t == 16 || t == 599) ? 16'h0020 : 16'h0,
+                      16'h0);
+      end
+
+      for (int n = 0; n < 3; n++)
+        end_of_test(n);
+
+      // after END_OF_TEST: unframed, then a window that overruns
+      for (int n = 0; n < 3; n++) begin
+        for (int i = 0; i < 3; i++)
+          push_vector(n, 0, 16'h0101, 16'h0);
+        for (int t = 0; t < 1030; t++)
+          push_vector(n, t == 0, (t == 1020 || t == 1027) ? 16'h0300 : (t % 97 == 5) ? 16'h1000 : 16'h0, 16'h0);
+        push_vector(n, 1, 16'h0, 16'h0);
+        push_vector(n, 0, 16'h8000, 16'h0);
+      end
+
+      // site 3: pattern numbers past 511
+      configure_site(3, 4, 1023, 1023, 0);
+      for (int w = 0; w < 530; w++) begin
+        push_vector(3, 1, (w >= 500) ? 16'(1 << (w % 16)) : 16'h0, 16'h0);
+        push_vector(3, 0, (w >= 500 && w % 3 == 0) ? 16'h0001 : 16'h0, 16'h0);
+        for (int t = 2; t < 8; t++)
+          push_vector(3, 0, 16'h0, 16'h0);
+      end
+
+      // invalid commands change nothing
+      site_wait_idle(2);
+      ahb_write(addr_mbox(2), 32'h7000_0000, resp);
+      check(!resp, "MBOX write of an unknown operation got ERROR");
+      fab_wait(30);
+      model[2].command(32'h7000_0000);
+      mbox_send(2, cmd_set_stream(streams, 1, 5));
+      mbox_send(2, cmd_set_interleave(1));
+      mbox_send(2, cmd_set_interleave(7));
+      mbox_send(2, cmd_set_interleave(0));
+
+      end_of_test_all();
+      fm_reader_stop();
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 1);
+
+      // CLEAR_COUNTERS empties STAT words 1 to 5
+      for (int n = 0; n < 4; n++)
+        mbox_send(n, cmd_op(OP_CLEAR_COUNTERS));
+      fab_wait(40);
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 1; k <= 5; k++) begin
+          stat_read(n, k, value);
+          check(value == 0, $sformatf("site %0d STAT%0d reads %08h after CLEAR_COUNTERS", n, k, value));
+        end
+        stat_read(n, 0, value);
+        check(value[5] == model[n].command_error, $sformatf("site %0d command error %0d after CLEAR_COUNTERS", n, value[5]));
+      end
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    // mailbox and bus errors
+
+    task automatic expect_error(bit [15:0] addr, bit write, bit [2:0] size, string what);
+      ahb_xfer_t x[$];
+      x.push_back(ahb_make(write, addr, 32'hFFFF_FFFF, NONSEQ, size));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+      check(x[0].resp == 1, $sformatf("%s at %04h: no ERROR", what, addr));
+      check(x[0].waits == (write && addr == ADDR_FM_RPTR && size == 3'd2 ? 3 : 1),
+            $sformatf("%s at %04h: ERROR took %0d wait cycles", what, addr, x[0].waits));
+    endtask
+
+    task automatic test_mailbox();
+      bit [31:0] value;
+      bit [31:0] first_value;
+      bit resp;
+      int waits;
+      ahb_xfer_t x[$];
+
+      // registers and their reset values
+      reg_read(ADDR_CTRL, value);
+      check(value == 0, $sformatf("CTRL reads %08h after reset", value));
+      for (int n = 0; n < 4; n++) begin
+        reg_read(addr_mbox(n), value);
+        check(value == 0, $sformatf("MBOX %0d reads %08h after reset", n, value));
+        stat_read(n, 7, value);
+        check(value == 0, $sformatf("STAT %0d 7 reads %08h", n, value));
+      end
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 0, $sformatf("FM_COUNT reads %08h after reset", value));
+      reg_write(ADDR_CTRL, 32'hFFFF_FFF5);
+      reg_read(ADDR_CTRL, value);
+      check(value == 32'h5, $sformatf("CTRL reads %08h after writing FFFFFFF5", value));
+      reg_write(ADDR_CTRL, 0);
+      reg_read(ADDR_CTRL, value);
+      check(value == 0, $sformatf("CTRL reads %08h after writing 0", value));
+
+      // read-only registers ignore writes
+      reg_write(ADDR_ID, 32'h1234_5678);
+      reg_write(ADDR_FM_WPTR, 32'h0000_0123);
+      reg_write(ADDR_FM_COUNT, 32'h0000_0321);
+      reg_read(ADDR_ID, value);
+      check(value == ID_VALUE, $sformatf("ID reads %08h after a write", value));
+      reg_read(ADDR_FM_WPTR, value);
+      check(value == 0, $sformatf("FM_WPTR reads %08h after a write", value));
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 0, $sformatf("FM_COUNT reads %08h after a write", value));
+
+      // unmapped addresses, sizes other than 32 bits
+      begin
+        bit [15:0] unmapped[11] = '{16'h0008, 16'h000C, 16'h001C, 16'h0020, 16'h00FC, 16'h0104, 16'h011C, 16'h0200,
+                                    16'h3FFC, 16'h8000, 16'hFFFC};
+        foreach (unmapped[i]) begin
+          expect_error(unmapped[i], 0, 3'd2, "read of an unmapped address");
+          expect_error(unmapped[i], 1, 3'd2, "write to an unmapped address");
+        end
+      end
+      expect_error(ADDR_CTRL, 1, 3'd0, "byte write");
+      expect_error(ADDR_CTRL, 1, 3'd1, "halfword write");
+      expect_error(ADDR_CTRL, 1, 3'd3, "doubleword write");
+      expect_error(ADDR_ID, 0, 3'd0, "byte read");
+      expect_error(addr_mbox(1), 1, 3'd1, "halfword mailbox write");
+      reg_read(ADDR_CTRL, value);
+      check(value == 0, $sformatf("CTRL reads %08h after refused writes", value));
+
+      // HSEL low: the transfer belongs to another slave
+      x.delete();
+      x.push_back(ahb_make(1, ADDR_CTRL, 32'h0000_000F, NONSEQ, 3'd2, 0));
+      x.push_back(ahb_make(1, addr_mbox(0), 32'h7000_0000, NONSEQ, 3'd2, 0));
+      x.push_back(ahb_make(0, ADDR_CTRL));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+      check(x[2].rdata == 0 && !x[2].resp, $sformatf("CTRL reads %08h after writes with HSEL low", x[2].rdata));
+
+      // DR-03: two writes to one mailbox in consecutive transfers
+      x.delete();
+      x.push_back(ahb_make(1, addr_mbox(1), cmd_set_interleave(2)));
+      x.push_back(ahb_make(1, addr_mbox(1), cmd_set_interleave(3)));
+      x.push_back(ahb_make(0, addr_mbox(1)));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+      check(!x[0].resp, "first of two mailbox writes got ERROR");
+      check(x[1].resp, "second of two back-to-back mailbox writes got OKAY");
+      model[1].command(cmd_set_interleave(2));
+
+      // the site takes the command within 4 fabric cycles plus 4 site cycles
+      x.delete();
+      x.push_back(ahb_make(1, addr_mbox(0), cmd_set_capture(2, 1)));
+      for (int i = 0; i < 14; i++)
+        x.push_back(ahb_make(0, addr_mbox(0)));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+      check(!x[0].resp, "mailbox write got ERROR");
+      begin
+        int busy_reads = 0;
+        for (int i = 1; i < x.size(); i++)
+          busy_reads += x[i].rdata[0];
+        // 4 x 10 ns + 4 x 7.142 ns after the write's data phase, with a few cycles for the busy flag
+        check(busy_reads <= 10, $sformatf("mailbox busy for %0d reads after a write", busy_reads));
+        check(!x[x.size() - 1].rdata[0], "mailbox command never taken");
+      end
+      model[0].command(cmd_set_capture(2, 1));
+      fab_wait(40);
+      stat_read(1, 6, value);
+      check(value[2:0] == 2, $sformatf("site 1 interleave %0d, the first of two writes sets 2", value[2:0]));
+
+      // a busy mailbox of a stopped site refuses writes, and the command waits for the restart
+      reg_write(ADDR_CTRL, 32'h2);
+      fab_wait(20);
+      check(fe_status[1][1] && !fe_status[1][0], $sformatf("site 1 status %b while stopped", fe_status[1]));
+      ahb_write(addr_mbox(1), cmd_set_interleave(streams / 16), resp);
+      check(!resp, "mailbox write to a stopped site got ERROR");
+      fab_wait(30);
+      reg_read(addr_mbox(1), value);
+      check(value[0], "mailbox of a stopped site not busy with a command");
+      ahb_write(addr_mbox(1), cmd_set_interleave(2), resp);
+      check(resp, "write to a busy mailbox got OKAY");
+      stat_read(1, 6, value);
+      check(value[2:0] == 2, $sformatf("site 1 took a command while stopped (interleave %0d)", value[2:0]));
+      reg_write(ADDR_CTRL, 32'h0);
+      begin
+        bit ok;
+        mbox_wait_free(1, 20, ok);
+        check(ok, "mailbox command not taken after the restart");
+      end
+      model[1].command(cmd_set_interleave(streams / 16));
+      fab_wait(40);
+      stat_read(1, 6, value);
+      check(value[2:0] == streams / 16, $sformatf("site 1 interleave %0d after the restart", value[2:0]));
+
+      // a site in reset: busy and in reset, writes refused
+      set_site_reset(4'(1 << 2), 1'b0);
+      model[2].site_reset();
+      fab_wait(8);
+      reg_read(addr_mbox(2), value);
+      check(value[1:0] == 2'b11, $sformatf("MBOX 2 reads %08h with site 2 in reset", value));
+      ahb_write(addr_mbox(2), cmd_set_interleave(2), resp);
+      check(resp, "mailbox write to a site in reset got OKAY");
+      set_site_reset(4'(1 << 2), 1'b1);
+      site_wait(2, 10);
+      fab_wait(40);
+      reg_read(addr_mbox(2), value);
+      check(value[1:0] == 2'b00, $sformatf("MBOX 2 reads %08h after the reset", value));
+      stat_read(2, 6, value);
+      check(value[2:0] == 4, $sformatf("site 2 interleave %0d after a refused write", value[2:0]));
+
+      // a command waiting in a stopped site's mailbox is discarded by a reset of that site
+      reg_write(ADDR_CTRL, 32'h8);
+      fab_wait(20);
+      ahb_write(addr_mbox(3), cmd_set_interleave(2), resp);
+      check(!resp, "mailbox write to stopped site 3 got ERROR");
+      set_site_reset(4'(1 << 3), 1'b0);
+      model[3].site_reset();
+      site_wait(3, 6);
+      set_site_reset(4'(1 << 3), 1'b1);
+      site_wait(3, 10);
+      check(fe_status[3] == 0, $sformatf("site 3 status %b released while stopped", fe_status[3]));
+      reg_write(ADDR_CTRL, 32'h0);
+      site_wait(3, 20);
+      check(fe_status[3][0], "site 3 does not accept after the restart");
+      fab_wait(40);
+      reg_read(addr_mbox(3), value);
+      check(value[1:0] == 0, $sformatf("MBOX 3 reads %08h after the restart", value));
+      stat_read(3, 6, value);
+      check(value[2:0] == 4, $sformatf("site 3 interleave %0d, the discarded command took effect", value[2:0]));
+
+      // some records to read, write-protect and free
+      for (int n = 0; n < 4; n++)
+        push_window(n, 200, 30);
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fab_wait(300);
+      begin
+        bit [31:0] count;
+        bit [31:0] slot0;
+        reg_read(ADDR_FM_COUNT, count);
+        check(count > 2, $sformatf("FM_COUNT %0d after traffic", count));
+        ahb_read(ADDR_WINDOW, slot0, resp, waits);
+        check(!resp && waits == 2, $sformatf("window read: resp %0d, %0d wait states", resp, waits));
+        expect_error(ADDR_WINDOW, 1, 3'd2, "write to the fail memory window");
+        expect_error(ADDR_WINDOW + 16'h3FFC, 1, 3'd2, "write to the fail memory window");
+        ahb_read(ADDR_WINDOW, value, resp, waits);
+        check(value == slot0, $sformatf("slot 0 reads %08h after a refused write, was %08h", value, slot0));
+
+        // IDLE and BUSY inside a burst get zero-wait OKAY
+        x.delete();
+        x.push_back(ahb_make(0, ADDR_WINDOW, 0, NONSEQ));
+        x.push_back(ahb_make(0, ADDR_WINDOW + 4, 0, BUSY));
+        x.push_back(ahb_make(0, ADDR_WINDOW + 4, 0, SEQ));
+        x.push_back(ahb_make(0, ADDR_ID, 0, IDLE));
+        ahb_acquire();
+        ahb_run(x);
+        ahb_release();
+        check(x[0].rdata == slot0, "burst start reads another slot 0");
+        check(!x[1].resp && x[1].waits == 0, "BUSY transfer not a zero-wait OKAY");
+        check(!x[2].resp && x[2].waits == 0, $sformatf("SEQ after BUSY took %0d wait states", x[2].waits));
+        check(!x[3].resp && x[3].waits == 0, "IDLE transfer not a zero-wait OKAY");
+
+        // freeing more than FM_COUNT holds
+        reg_read(ADDR_FM_COUNT, count);
+        expect_error(ADDR_FM_RPTR, 1, 3'd2, "FM_RPTR write of all ones");
+        ahb_write(ADDR_FM_RPTR, count + 1, resp);
+        check(resp, $sformatf("FM_RPTR write freeing %0d of %0d records got OKAY", count + 1, count));
+        reg_read(ADDR_FM_RPTR, value);
+        check(value == 0, $sformatf("FM_RPTR reads %08h after a refused write", value));
+        reg_read(ADDR_FM_COUNT, value);
+        check(value == count, $sformatf("FM_COUNT reads %0d after a refused write, was %0d", value, count));
+      end
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 1);
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    // resets of one domain alone
+
+    // fails of even epochs on channels 7:0, of odd epochs on 15:8, so a record names its epoch
+    function automatic bit [15:0] epoch_channels(int n);
+      return model[n].epoch % 2 ? 16'hFF00 : 16'h00FF;
+    endfunction
+
+    task automatic push_epoch_traffic(int n, int windows, int cycles, int per_mille);
+      for (int w = 0; w < windows; w++)
+        for (int t = 0; t < cycles; t++)
+          push_vector(n, t == 0, random_bits(per_mille) & epoch_channels(n), random_bits(60));
+    endtask
+
+    // Asserts site n's reset, checks what the fabric side shows, and releases it at a fabric
+    // edge with a write and a read in that first cycle. Records of the ended epoch may stop
+    // short unless the site had drained.
+    task automatic site_reset_cycle(int n, bit drained, int traffic_windows);
+      bit [31:0] value;
+      bit resp;
+      ahb_xfer_t x[$];
+      int old_epoch = model[n].epoch;
+      bit [31:0] capture_cmd = cmd_set_capture(3, 2);
+
+      @(posedge site_clk[n]);
+      #($urandom_range(600) / 100.0);
+      set_site_reset(4'(1 << n), 1'b0);
+      fe_queue[n].delete();
+      model[n].site_reset();
+      if (!drained)
+        scoreboard.truncate_epoch(n, old_epoch);
+      #0.2;
+      check(site_status[n] == 0, $sformatf("site %0d status %b just after its reset asserts", n, site_status[n]));
+      fab_wait(8);
+      reg_read(addr_mbox(n), value);
+      check(value[1:0] == 2'b11, $sformatf("MBOX %0d reads %08h in reset", n, value));
+      ahb_write(addr_mbox(n), cmd_set_interleave(2), resp);
+      check(resp, $sformatf("MBOX %0d write in reset got OKAY", n));
+      check(fe_status[n] == 0, $sformatf("site %0d status %b in reset", n, fe_status[n]));
+      fab_wait(24);
+      stat_read(n, 0, value);
+      check(value[2] && !value[0], $sformatf("site %0d STAT0 %08h in reset", n, value));
+      push_epoch_traffic(n, traffic_windows, 300, 14);
+
+      ahb_acquire();
+      @(posedge fab_clk);
+      #(DRIVE_NS);
+      set_site_reset(4'(1 << n), 1'b1);
+      x.push_back(ahb_make(1, addr_mbox(n), capture_cmd));
+      x.push_back(ahb_make(0, ADDR_ID));
+      ahb_run(x, 1);
+      ahb_release();
+      check(x[1].rdata == ID_VALUE && !x[1].resp, $sformatf("ID read after site %0d reset: %08h", n, x[1].rdata));
+      if (!x[0].resp) begin
+        bit ok;
+        mbox_wait_free(n, 20, ok);
+        check(ok, $sformatf("MBOX %0d command after the release not taken", n));
+        model[n].command(capture_cmd);
+      end
+      $display("bench: site %0d reset, first mailbox write after release %s", n, x[0].resp ? "refused" : "taken");
+    endtask
+
+    task automatic test_site_reset();
+      int order[$] = '{0, 1, 2, 3};
+      bit [31:0] value;
+      configure_all(4, 100, 300);
+      fm_reader_on = 1;
+      order.shuffle();
+      for (int n = 0; n < 4; n++)
+        push_epoch_traffic(n, 6, 300, 14);
+
+      // each site alone in mid-traffic
+      foreach (order[i]) begin
+        site_wait(order[i], $urandom_range(900, 300));
+        site_reset_cycle(order[i], 0, 2);
+      end
+      wait_queues_empty();
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+
+      // reconfigured after the reset, with domain 3 showing the capture written after release
+      for (int n = 0; n < 4; n++) begin
+        configure_site(n, 2, 60, 300, 100, 0);
+        push_epoch_traffic(n, 2, 400, 14);
+      end
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fm_reader_stop();
+      fm_read_until_quiet();
+
+      // records waiting in the FIFOs behind a full fail memory survive a site reset
+      for (int n = 0; n < 4; n++)
+        push_counted_window(n, 1024, 1000, epoch_channels(n));
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fab_wait(600);
+      reg_read(ADDR_FM_COUNT, value);
+      $display("bench: fail memory holds %0d records before the FIFO fill", value);
+      for (int n = 0; n < 4; n++)
+        push_counted_window(n, 200, 180, epoch_channels(n));
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fab_wait(100);
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 4096, $sformatf("fail memory holds %0d records, not full", value));
+      foreach (order[i])
+        site_reset_cycle(order[i], 1, 1);
+      fm_read_until_quiet();
+      finish_exact();
+    endtask
+
+    task automatic test_fab_reset();
+      bit [31:0] value;
+      bit resp;
+      // domain 3 stays unused until its capture is written after the reset
+      configure_all(4, 100, 300, 4'hF, -1, 2);
+      fm_reader_on = 1;
+      for (int n = 0; n < 4; n++)
+        push_epoch_traffic(n, 8, 400, 14);
+
+      for (int round = 0; round < 2; round++) begin
+        ahb_xfer_t x[$];
+        bit [31:0] held_cmd = cmd_set_interleave(2);
+        int wptr;
+        longint wptr_cycle;
+        longint reset_cycle;
+        fab_wait($urandom_range(1500, 500));
+
+        // sites 2 and 3 stopped, site 3 with a command waiting in its mailbox
+        reg_write(ADDR_CTRL, 32'hC);
+        fab_wait(20);
+        ahb_write(addr_mbox(3), held_cmd, resp);
+        check(!resp, "mailbox write to stopped site 3 got ERROR");
+
+        fm_reader_stop();
+        fm_read_out();
+        x.push_back(ahb_make(0, ADDR_FM_WPTR));
+        ahb_acquire();
+        ahb_run(x);
+        wptr = x[0].rdata[12:0];
+        wptr_cycle = x[0].done_cycle;
+        @(posedge fab_clk);
+        #($urandom_range(900) / 100.0);
+        set_fab_reset(1'b0);
+        reset_cycle = fab_cycle;
+        scoreboard.pardon_budget += ((wptr - fm_rptr + 8192) % 8192) + int'(reset_cycle - wptr_cycle) + 1 + 8;
+        fab_wait($urandom_range(8, 2));
+
+        // HRESETn is released at an edge and the bus is used in the first cycle
+        @(posedge fab_clk);
+        #(DRIVE_NS);
+        set_fab_reset(1'b1);
+        x.delete();
+        if (round == 0) begin
+          x.push_back(ahb_make(1, ADDR_CTRL, 32'h2));
+          x.push_back(ahb_make(0, ADDR_CTRL));
+        end else begin
+          x.push_back(ahb_make(0, ADDR_ID));
+          x.push_back(ahb_make(1, addr_mbox(0), cmd_set_capture(3, 1)));
+        end
+        x.push_back(ahb_make(0, ADDR_FM_RPTR));
+        ahb_run(x, 1);
+        ahb_release();
+        fm_rptr = 0;
+        if (round == 0) begin
+          check(!x[0].resp && !x[1].resp, "CTRL access in the first cycle after the fabric reset got ERROR");
+          check(x[1].rdata == 32'h2, $sformatf("CTRL reads %08h after writing 2 in the first cycle", x[1].rdata));
+          reg_write(ADDR_CTRL, 0);
+        end else begin
+          check(x[0].rdata == ID_VALUE && !x[0].resp, $sformatf("ID reads %08h in the first cycle", x[0].rdata));
+          check(!x[1].resp, "mailbox write in the first cycle after the fabric reset got ERROR");
+          if (!x[1].resp) begin
+            bit ok;
+            mbox_wait_free(0, 20, ok);
+            model[0].command(cmd_set_capture(3, 1));
+          end
+          reg_read(ADDR_CTRL, value);
+          check(value == 0, $sformatf("CTRL reads %08h after the fabric reset", value));
+        end
+        check(x[2].rdata == 0, $sformatf("FM_RPTR reads %08h after the fabric reset", x[2].rdata));
+
+        // stopped sites restart, the waiting command is gone
+        site_wait(2, 30);
+        check(fe_status[2][0] && fe_status[3][0], "sites 2 and 3 not accepting after the fabric reset");
+        fab_wait(40);
+        reg_read(addr_mbox(3), value);
+        check(value[1:0] == 0, $sformatf("MBOX 3 reads %08h after the fabric reset", value));
+        stat_read(3, 6, value);
+        check(value[2:0] == 4, $sformatf("site 3 interleave %0d, the discarded command took effect", value[2:0]));
+        fm_reader_on = 1;
+      end
+      wait_queues_empty();
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+
+      // domain 3 shows the capture written in the first cycle
+      for (int n = 0; n < 4; n++) begin
+        configure_site(n, 4, 60, 300, 100, 0);
+        push_epoch_traffic(n, 2, 400, 14);
+      end
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fm_reader_stop();
+      fm_read_until_quiet();
+
+      // records in the FIFOs behind a full fail memory survive a fabric reset
+      for (int n = 0; n < 4; n++)
+        push_counted_window(n, 1024, 1000, 16'hFFFF);
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fab_wait(600);
+      for (int n = 0; n < 4; n++)
+        push_counted_window(n, 200, 180, 16'hFFFF);
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fab_wait(100);
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 4096, $sformatf("fail memory holds %0d records, not full", value));
+      ahb_acquire();
+      @(posedge fab_clk);
+      #2.0;
+      set_fab_reset(1'b0);
+      scoreboard.pardon_budget += 4096 + 8;
+      fab_wait(5);
+      set_fab_reset(1'b1);
+      ahb_release();
+      fm_rptr = 0;
+      fm_read_until_quiet();
+      finish_exact();
+      $display("bench: %0d records lost to fabric resets, %0d allowed",
+               scoreboard.expected_count() - scoreboard.seen_count(), scoreboard.pardon_budget);
+    endtask
+
+    // backlog: FIFO full, fail memory full, drain deadline missed
+
+    task automatic test_backlog();
+      bit [31:0] value;
+      bit [31:0] cmd[4];
+      int pattern_n;
+      loop_state_t state;
+      scoreboard.loss_allowed = 1;
+      configure_all(4, 256, 256);
+
+      // fill the fail memory and every FIFO with dense traffic
+      for (int n = 0; n < 4; n++) begin
+        push_window(n, 1024, 60);
+        push_window(n, 1024, 60);
+      end
+      state.count = 0;
+      while (state.count < 400) begin
+        reg_read(ADDR_FM_COUNT, state.value);
+        if (state.value == 4096)
+          break;
+        fab_wait(20);
+        state.count++;
+      end
+      check(state.value == 4096, $sformatf("fail memory not full (%0d)", state.value));
+      wait_queues_empty(4'h1);
+      state.flag = 0;
+      state.count = 0;
+      while (state.count < 200 && !state.flag) begin
+        site_wait(0, 5);
+        state.flag = fe_status[0][2];
+        state.count++;
+      end
+      check(state.flag, "site 0 never shows its record FIFO full");
+
+      // site 0: pattern n fails in words 0 to 150 and word 200, window n+1 has no fail,
+      // window n+2 fails in word 200 on another lane
+      pattern_n = model[0].next_pattern;
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, (t < 600 && t % 3 == 0) ? 16'h0011 : (t == 800) ? 16'h0008 : 16'h0, 16'h0);
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, 16'h0, 16'h0);
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, (t == 801) ? 16'h0020 : 16'h0, 16'h0);
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, 16'h0, 16'h0);
+
+      // site 1: windows denser than one record per cycle, site 2 and 3 keep going
+      for (int w = 0; w < 3; w++)
+        for (int t = 0; t < 1024; t++)
+          push_vector(1, t == 0, 16'h000F, 16'h0);
+      push_window(2, 1024, 60);
+      push_window(2, 1024, 60);
+      push_window(3, 2048, 60);
+
+      state.flag = 0;
+      while (fe_queue[0].size() > 0) begin
+        site_wait(0, 16);
+        if (fe_status[0][3])
+          state.flag = 1;
+      end
+      check(state.flag, "site 0 status never shows a loss");
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 4096, $sformatf("fail memory emptied (%0d) during the held drain", value));
+
+      wait_queues_empty();
+      end_of_test_all();
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 0);
+      read_lost_words();
+
+      // pattern n's fail in word 200 is lost, and nothing of it appears under pattern n+2
+      foreach (scoreboard.expected[i]) begin
+        fail_expect_t e = scoreboard.expected[i];
+        if (e.site == 0 && e.pattern == pattern_n && e.cycle == 800)
+          check(!scoreboard.seen[i], "site 0: pattern n word 200 reported although its drain was held");
+      end
+      scoreboard.final_check(stat_lost);
+
+      // CLEAR_COUNTERS clears the loss count and status bit 3
+      for (int n = 0; n < 4; n++)
+        mbox_send(n, cmd_op(OP_CLEAR_COUNTERS));
+      fab_wait(40);
+      site_wait(0, 4);
+      for (int n = 0; n < 4; n++) begin
+        stat_read(n, 4, value);
+        check(value == 0, $sformatf("site %0d STAT4 reads %0d after CLEAR_COUNTERS", n, value));
+        check(!fe_status[n][3], $sformatf("site %0d status bit 3 set after CLEAR_COUNTERS", n));
+      end
+    endtask
+
+    // stop: sites stopped and restarted at random while the front ends obey accept
+
+    task automatic test_stop();
+      bit [3:0] ctrl = 0;
+      bit [31:0] value;
+      bit resp;
+      int held_stream = streams - 1;
+      int held_site = -1;
+      bit [31:0] held = cmd_set_stream(held_stream, 2, 7);
+      configure_all(2, 60, 300);
+      fm_reader_on = 1;
+      for (int n = 0; n < 4; n++)
+        push_window(n, 1024, 8);
+      for (int n = 0; n < 4; n++)
+        for (int w = 0; w < 5; w++)
+          push_window(n, 512, 8);
+
+      for (int i = 0; i < 16; i++) begin
+        int n = $urandom_range(3);
+        ctrl[n] = ~ctrl[n];
+        reg_write(ADDR_CTRL, 32'(ctrl));
+        fab_wait($urandom_range(120, 15));
+        if (ctrl[n]) begin
+          fab_wait(10);
+          check(fe_status[n][1] && !fe_status[n][0], $sformatf("site %0d status %b after a stop", n, fe_status[n]));
+          fab_wait(24);
+          stat_read(n, 0, value);
+          check(value[1] && !value[0] || !ctrl[n], $sformatf("site %0d STAT0 %08h while stopped", n, value));
+        end
+        // a command for a stopped site is held until the restart
+        if (i >= 6 && held_site < 0 && ctrl != 0 && held_stream >= 32) begin
+          int s = 0;
+          while (!ctrl[s])
+            s++;
+          ahb_write(addr_mbox(s), held, resp);
+          check(!resp, "mailbox write to a stopped site got ERROR");
+          fab_wait(30);
+          reg_read(addr_mbox(s), value);
+          check(value[0], "command for a stopped site not held");
+          ctrl[s] = 0;
+          reg_write(ADDR_CTRL, 32'(ctrl));
+          begin
+            bit ok;
+            mbox_wait_free(s, 20, ok);
+            check(ok, "held command not taken after the restart");
+          end
+          model[s].command(held);
+          held_site = s;
+        end
+      end
+      reg_write(ADDR_CTRL, 0);
+      site_wait(0, 10);
+      for (int n = 0; n < 4; n++)
+        check(fe_status[n][0] && !fe_status[n][1], $sformatf("site %0d status %b after the last restart", n, fe_status[n]));
+      wait_queues_empty();
+      end_of_test_all();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      // the held stream keeps what the held command wrote
+      configure_all(streams / 16, 60, 300, 4'hF, held_stream);
+      for (int n = 0; n < 4; n++)
+        push_window(n, 1024, 8);
+      finish_exact();
+      for (int n = 0; n < 4; n++)
+        check(fe_driven[n] == model[n].vectors, $sformatf("site %0d: %0d vectors driven, model %0d", n,
+              fe_driven[n], model[n].vectors));
+    endtask
+
+
+    task automatic run();
+      case (test_name)
+        "workload": test_workload();
+        "interleave": test_interleave();
+        "directed": test_directed();
+        "mailbox": test_mailbox();
+        "site_reset": test_site_reset();
+        "fab_reset": test_fab_reset();
+        "backlog": test_backlog();
+        "stop": test_stop();
+        default: check(0, $sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+  fal_tests tests;
+
+  initial begin
+    tests = new();
+    harness = tests;
+    tests.bench_start();
+    tests.run();
+    tests.bench_finish();
+  end
+
+endmodule
