@@ -405,7 +405,10 @@ site then counts pattern ``n + 1`` as complete and leaves no window open.
 Nothing is dropped: patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
 next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
 the older patterns at that moment is lost and counted. The command takes
-effect after every vector accepted before the command reaches the site.
+effect after every vector accepted before the command reaches the site. When
+the vector just before it opened a window, the close waits for the next
+vector that does not, so it closes the window that vector opened.
+END_OF_TEST with no window open has no effect and is not an error.
 
 Bitmaps and drain
 -----------------
@@ -414,7 +417,8 @@ The fails of a pattern are collected in one of two bitmap banks (pattern
 ``n`` in bank ``n mod 2``). Window cycle ``t`` is word ``t div 4`` and lane
 ``t mod 4`` of the bank, and channel ``c`` is bit ``16 * (t mod 4) + c`` of
 the 64-bit word. The drain reads a word once all its lanes are written (the
-pattern's window has passed ``t = 4w + 3``, or the window is closed), turns
+vector at ``t = 4w + 3`` of the pattern's window has reached the bank write
+registers, or the window is closed), turns
 every set bit back into stream and position with the interleave in force, and
 sends one fail record for each. Within one pattern, a site's records leave in
 ascending window cycle and then channel order. Records of two patterns may
@@ -437,6 +441,9 @@ waiting to leave when another is due, the two are sent as one record that
 names the later pattern and holds the sum of the counts, saturated at 511.
 Words are lost only when records back up (record FIFO full, fail memory
 full) or when fails are denser than one record per site cycle over a window.
+A loss record waiting in front of a full record FIFO still counts as waiting.
+The words lost at one window opening after END_OF_TEST can reach 512 and are
+counted as 511.
 
 Record formats
 --------------
@@ -634,7 +641,12 @@ site cycles while its clock runs, and when it restarts if it is stopped. Bits
 
 A command with another operation, a stream ``s`` not below ``STREAMS`` or an
 interleave outside 2 to ``STREAMS/16`` changes nothing and sets the
-command-error bit of STAT word 0.
+command-error bit of STAT word 0, which only a site reset clears. SET_CAPTURE
+applies to the records built after the site takes it. The busy bit falls
+within 4 fabric cycles plus 4 site cycles of the write while the site clock
+runs. After a fabric reset the mailbox holds its first command for 7 fabric
+cycles before passing it on, so that bound holds from the eighth cycle after
+the release.
 
 Chain map reset values are length 0x3FF and domain 0 for every stream. The
 capture table resets to pulse 0 for every domain.
@@ -680,11 +692,13 @@ STAT words
        drained (no undrained word, nothing waiting in the tagger or for the
        FIFO), bit 5 command error (sticky), bits 31:16 pattern number
    * - 1
-     - vectors accepted, 16 bits, wrapping
+     - vectors accepted (framed, unframed and overrun), 16 bits, wrapping
    * - 2
-     - fails seen (unmasked fail bits of framed vectors), 16 bits, wrapping
+     - fails seen (unmasked fail bits of framed vectors below ``t`` = 1,024),
+       16 bits, wrapping
    * - 3
-     - fail records written to the record FIFO, 16 bits, wrapping
+     - fail records written to the record FIFO (loss records not counted),
+       16 bits, wrapping
    * - 4
      - words lost, 16 bits, saturating
    * - 5
@@ -697,7 +711,13 @@ STAT words
 The fabric side holds a copy of these words that the site refreshes through
 a handshake while its clock runs. A read returns a value that the counter
 held no more than 24 fabric cycles before the read. While the site is
-stopped its counters do not move, and the copy keeps their last values.
+stopped its counters do not move, and the copy keeps their last values. Bits
+0 and 1 of word 0 are live levels of the status register, and bit 2 is
+``site_in_reset``. From a site reset until two fresh copies have arrived after
+it (about 16 fabric cycles) the words read their reset values. The pattern
+number reads 0 until the first window opens, and ``n + 1`` after END_OF_TEST
+has closed the window of pattern ``n``. CLEAR_COUNTERS clears words 1 to 5 and
+status bit 3; a counter event in the same cycle is lost.
 
 Clock stop and restart
 ----------------------
