@@ -36,7 +36,7 @@
   "reset": {
     "port": "fab_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {

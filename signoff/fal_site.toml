@@ -3,8 +3,8 @@ design = "designs/fal_site.json"
 
 [files]
 synth = "build/fal_site/synth/fal_site.v"
-def = "build/fal_site/fal_site_placed.def"
-gds = "build/fal_site/fal_site.gds"
+def = "build/fal_site/fal_site_routed.def"
+gds = "build/fal_site/views/fal_site.gds"
 
 [[mode]]
 name = "func"
@@ -67,6 +67,15 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition is tested where it stands, in the top's bench, which needs the fail memory's SRAM.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[10]", "cfg_data[11]", "cfg_data[14]", "cfg_data[15]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]"]
+reason = "bits of the mailbox command word that no operation uses (27:23, 15:14 and 11:10); the site ignores them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -119,6 +128,12 @@ reason = "four-phase request and ready handshake of the configuration mailbox"
 scheme = "synchroniser"
 from = ["u_reset.release_run"]
 reason = "the site's reset state, seen on the fabric side so that the mailbox reports busy while the site is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["status[0]", "status[1]"]
+to = ["u_status.u_state_sync.stage1"]
+reason = "accept and stopped, from the status register on the site clock, synchronised by two flops for the fabric's STAT word"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -37,6 +37,9 @@ module tagger (
 );
 
     reg  [7:0]  capture_table;
+    wire        capture_write;
+    wire [7:0]  capture_mask;
+    wire [7:0]  capture_shifted;
 
     reg         active_valid;
     reg  [63:0] active_word;
@@ -89,11 +92,14 @@ module tagger (
     integer j;
 
     // capture table
+    assign capture_write = cmd_valid & (cmd_data[31:28] == 4'h3);
+    assign capture_mask = 8'b0000_0011 << {cmd_data[5:4], 1'b0};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             capture_table <= 8'd0;
-        end else if (cmd_valid && cmd_data[31:28] == 4'h3) begin
-            capture_table[cmd_data[5:4] * 2 +: 2] <= cmd_data[1:0];
+        end else if (capture_write) begin
+            capture_table <= (capture_table & ~capture_mask) | ({4{cmd_data[1:0]}} & capture_mask);
         end
     end
 
@@ -214,7 +220,8 @@ module tagger (
     assign position = {pick_quotient, lane_quotient};
     assign domain_phase = lane_remainder;
     assign domain_channel = pick_index[3:0];
-    assign pulse = capture_table[domain * 2 +: 2];
+    assign capture_shifted = capture_table >> {domain, 1'b0};
+    assign pulse = capture_shifted[1:0];
     assign fail_record = {2'b00, 1'b0, stream, position, domain, pulse, pick_pattern};
 
     // loss counts saturate at 511
