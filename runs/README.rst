@@ -58,3 +58,23 @@ otherwise. A record of each run stands beside this table.
      - not reached
      - 7,055 cells
      - fal_top-first-placement
+   * - fal_top, own trunks, first routed run
+     - 6948931 with the trunk scripts added
+     - final and GDS
+     - +0.48 / met (extracted, views)
+     - 0
+     - -0.20 shift slow at a scan input
+     - 2 Metal2 edges
+     - 0 router violations
+     - about 8,100 cells
+     - fal_top-clock-trunks
+   * - fal_top, own trunks, last run
+     - 6948931 with the trunk scripts added
+     - final and GDS
+     - +0.566 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - 0 router violations
+     - 8,200 cells with 734 diodes, 121,024 um2
+     - fal_top-clock-trunks

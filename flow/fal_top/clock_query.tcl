@@ -109,37 +109,129 @@ proc sta_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
+# Late clock arrival at a pin, the latest over every mode that is loaded
 proc clock_arrival {iterm} {
     get_property [sta_pin $iterm] arrival_max_rise
 }
 
-# Pads the clock ahead of each pin's driver until the pin is within half a pad
-# cell of the latest of them
-proc pad_to_latest {iterms cell name} {
-    set arrivals [lmap iterm $iterms { clock_arrival $iterm }]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    foreach iterm $iterms arrival $arrivals {
-        set driver [driver_inst [$iterm getNet]]
-        set increment 0.1
-        set added 0
-        while {$latest - $arrival > $increment / 2 && $added < 60} {
-            insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $cell \
-                -buffer_name $name -net_name $name -location [cell_centre $driver]
-            estimate_parasitics -placement
-            set before $arrival
-            set arrival [clock_arrival $iterm]
-            set increment [expr {max(0.01, $arrival - $before)}]
-            incr added
+# Mean late clock arrival at the registers that a net clocks through its tree
+proc mean_register_arrival {clock net_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || ![reached_from $pin $net_name]} {
+            continue
         }
-        utl::info FLW 940 [format "%s: %d %s cells, %.3f ns against the latest %.3f ns" \
-            [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $added $cell $arrival $latest]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
     }
+    if {!$count} {
+        error "no register of $clock is clocked from $net_name"
+    }
+    expr {$sum / $count}
+}
+
+# Whether a clock pin lies in the fanout of a net, through buffers alone
+proc reached_from {pin net_name} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[get_full_name $net] eq $net_name} {
+            return 1
+        }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] != 1} {
+            return 0
+        }
+        set net [get_nets -of_objects $inputs]
+    }
+    return 0
+}
+
+# Internal clock latency of a partition pin in its timing view: the rising
+# edge's shortest and longest clock tree path, at the slew that the pin sees,
+# and midway between the two
+proc view_latency {lib_file pin_name slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        error "no pin $pin_name in $lib_file"
+    }
+    set end [string first "pin(" $text [expr {$start + 4}]]
+    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+    set latencies {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;\s+cell_rise\((\w+)\) \{\s+values\("([^"]+)"}]
+        if {![regexp $pattern $body -> template values]} {
+            error "no $type on $pin_name in $lib_file"
+        }
+        set values [split $values ,]
+        if {$template eq "scalar"} {
+            lappend latencies [lindex $values 0]
+            continue
+        }
+        set pattern [string map [list NAME $template] {lu_table_template\(NAME\) \{[^\}]*index_1\("([^"]+)"}]
+        if {![regexp $pattern $text -> index]} {
+            error "no template $template in $lib_file"
+        }
+        lappend latencies [interpolate [split $index ,] $values $slew]
+    }
+    expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2}
+}
+
+proc interpolate {index values x} {
+    set last [expr {[llength $index] - 1}]
+    for {set k 1} {$k < $last && $x > [lindex $index $k]} {incr k} {}
+    set x0 [lindex $index [expr {$k - 1}]]
+    set x1 [lindex $index $k]
+    set y0 [lindex $values [expr {$k - 1}]]
+    set y1 [lindex $values $k]
+    expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+
+# Pads the clock ahead of a cell with delay cells until the measure, a
+# command, comes within half a delay cell of the target
+proc pad_before {inst cell name target measure} {
+    set arrival [{*}$measure]
+    set increment 0.1
+    set added 0
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    while {$target - $arrival > $increment / 2 && $added < 60} {
+        insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell $cell \
+            -buffer_name $name -net_name ${name}_clk -location [cell_centre $inst]
+        estimate_parasitics -placement
+        set before $arrival
+        set arrival [{*}$measure]
+        set increment [expr {max(0.01, $arrival - $before)}]
+        incr added
+    }
+    $inst setDoNotTouch $kept
+    utl::info FLW 940 [format "%s: %d %s cells ahead, %.3f ns against %.3f ns" \
+        [$inst getName] $added $cell $arrival $target]
+}
+
+proc pad_to_latest {iterms cell name} {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $iterms { clock_arrival $iterm }]]
+    foreach iterm $iterms {
+        pad_before [driver_inst [$iterm getNet]] $cell $name $latest [list clock_arrival $iterm]
+    }
+}
+
+proc mean_pin_arrival {iterms} {
+    expr {[tcl::mathop::+ {*}[lmap iterm $iterms { clock_arrival $iterm }]] / [llength $iterms]}
 }
 
 proc trunk_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(site\d+_trunk_|site\d+_port_root|site\d+_fabric_tap|fabric_(west|east)_trunk_|fabric_top_root|scan_site_root|scan_trunk_|site_trunk_pad|fabric_trunk_pad|port_delay|fabric_delay|scan_delay)} [$inst getName]]} {
+        if {[regexp {^(site\d+_(trunk_|port_root|port_delay|fabric_tap)|fabric_(west|east)_trunk_|fabric_top_root|fabric_delay|scan_(site_root|trunk_|delay)|(site|fabric)_trunk_pad)} [$inst getName]]} {
             lappend found $inst
         }
     }

@@ -38,10 +38,13 @@ foreach site $sites mux $site_muxes {
     set mux_net [[$mux findITerm X] getNet]
     set partition_pin [$site findITerm site_clk]
     set pin_x [lindex [iterm_centre $partition_pin] 0]
-    set port_pins [lsearch -all -inline -not -exact [$mux_net getITerms] $partition_pin]
+    set port_pins {}
     foreach iterm [$mux_net getITerms] {
         if {![$iterm isOutputSignal]} {
             $iterm disconnect
+            if {$iterm ne $partition_pin} {
+                lappend port_pins $iterm
+            }
         }
     }
 
@@ -83,7 +86,6 @@ foreach iterm [$fab_net getITerms] {
     }
 }
 set band_y [expr {$site_top + 12.0}]
-set taps {}
 foreach side {west east} {
     set side_pins {}
     foreach iterm $fab_pins site $sites {
@@ -106,7 +108,6 @@ foreach side {west east} {
         set name [string trimleft [$site getName] u_]
         set tap_net [add_buffer ${name}_fabric_tap $::env(FAL_TRUNK_CELL) $x [expr {$site_top + 6.0}] $trunk_net]
         $iterm connect $tap_net
-        lappend taps [$block findInst ${name}_fabric_tap]
     }
 }
 
@@ -138,21 +139,16 @@ set channel_x [channel_centre $sites 1]
 set scan_y [expr {$core_bottom + $row * 15}]
 set points [line_points [expr {$core_left + 2.0}] $scan_y $channel_x $scan_y $step]
 lappend points [list $channel_x [expr {$site_bottom - 8.0}]] [list $channel_x [expr {$site_top + 6.0}]]
-lappend points {*}[line_points $channel_x [expr {$site_top + 6.0 + $step}] $channel_x [expr {$fab_mux_y - $row}] $step]
+lappend points {*}[line_points $channel_x [expr {$site_top + 6.0}] $channel_x [expr {$fab_mux_y - $row}] $step]
 set nets [build_trunk scan_trunk $scan_net $points]
 [$fab_mux findITerm A1] connect [lindex $nets end]
 
 # Near trunks padded to the far one
 # Every partition pin of one kind then sees its clock within a few tens of ps
 # of the latest.
+estimate_parasitics -placement
 pad_to_latest [lmap site $sites { $site findITerm site_clk }] $::env(FAL_PAD_CELL) site_trunk_pad
 pad_to_latest $fab_pins $::env(FAL_PAD_CELL) fabric_trunk_pad
-
-# Trunk layers
-# Long trunk wires on the thick upper layers keep their delay and slew close to
-# the estimate, and away from the crowded Metal2.
-set trunk_nets [lmap inst [trunk_cells] { [[$inst findITerm X] getNet] getName }]
-set_net_routing -layers $::env(FAL_TRUNK_LAYERS) [get_nets $trunk_nets]
 
 foreach inst [trunk_cells] {
     $inst setDoNotTouch 1

@@ -17,7 +17,6 @@ export SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
 
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(FAL_SITE_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(FAL_SITE_LIB_SLOW)
@@ -66,3 +65,39 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Clock tree
+# clock_trunks.tcl places the trunks from the clock muxes to the partitions'
+# pins and the roots of the top's own branches, and the tree builder then
+# builds only the trees below those roots. The IHP Liberty allows a fanout of
+# 8, clock nets included.
+export FAL_TRUNK_CELL = sg13g2_buf_8
+export FAL_TRUNK_STEP = 500
+export FAL_PAD_CELL = sg13g2_buf_1
+# the late derate of the constraints
+export FAL_LATE_DERATE = 1.05
+# The make include runs the trunk script through a hook of its own, which also
+# keeps the trunk nets on the upper layers.
+export FAL_TRUNK_SCRIPT = $(TOP_FLOW_DIR)/clock_trunks.tcl
+export PRE_CTS_TCL = $(FAL_TRUNK_SCRIPT)
+export CTS_ARGS = -sink_clustering_size 8 \
+    -clk_nets {site0_port_clock site1_port_clock site2_port_clock site3_port_clock fabric_top_clock}
+export SKIP_CTS_REPAIR_TIMING = 1
+export FAL_TOP_SDC = $(PROJECT_ROOT)/constraints/fal_top_func.sdc
+export FAL_TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/fal_top_shift.sdc
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+
+# Timing repair
+# Hold into the SRAM pins needs a margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
+# Decap cells break rule M1.b after routing, so the fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# GDS
+export FAL_SITE_GDS ?= $(PROJECT_ROOT)/build/fal_site/views/fal_site.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(FAL_SITE_GDS)
