@@ -1,4 +1,5 @@
-# fal_top: synthesis with gatesyn, layout with laypnr on OpenROAD-flow-scripts, early sign-off.
+# fal_top: synthesis with gatesyn, layout with laypnr on OpenROAD-flow-scripts, early sign-off,
+# flat timing of both levels.
 # Outputs under build/fal_top. The partitions enter as the views that fal_site.mk writes.
 
 GATESYN ?= gatesyn
@@ -12,7 +13,9 @@ TOP_SDC := constraints/fal_top_func.sdc
 TOP_NETLIST := $(TOP)/synth/fal_top.v
 TOP_WORK := $(TOP)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/fal_top/base
+TOP_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/fal_top/base
 TOP_PLACED_DEF := $(TOP)/fal_top_placed.def
+TOP_FINAL_DEF := $(TOP)/fal_top_final.def
 TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -22,7 +25,9 @@ FAL_SITE_LEF ?= $(BUILD)/fal_site/views/fal_site.lef
 FAL_SITE_LIB_SLOW ?= $(BUILD)/fal_site/views/fal_site_slow.lib
 FAL_SITE_LIB_FAST ?= $(BUILD)/fal_site/views/fal_site_fast.lib
 FAL_SITE_LIB_TYP ?= $(BUILD)/fal_site/views/fal_site_typ.lib
+FAL_SITE_GDS ?= $(BUILD)/fal_site/views/fal_site.gds
 TOP_SITE_VIEWS ?= $(BUILD)/fal_site/stamps/abstract.done
+TOP_SITE_GDS ?= $(FAL_SITE_GDS)
 
 TOP_SLOW_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(FAL_SITE_LIB_SLOW)
 TOP_FAST_LIBS = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(TOP_SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(FAL_SITE_LIB_FAST)
@@ -33,17 +38,28 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(TOP_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     SYNTH_NETLIST_FILES=$(TOP_NETLIST) FAL_SITE_LEF=$(abspath $(FAL_SITE_LEF)) \
     FAL_SITE_LIB_SLOW=$(abspath $(FAL_SITE_LIB_SLOW)) FAL_SITE_LIB_FAST=$(abspath $(FAL_SITE_LIB_FAST)) \
-    FAL_SITE_LIB_TYP=$(abspath $(FAL_SITE_LIB_TYP))
+    FAL_SITE_LIB_TYP=$(abspath $(FAL_SITE_LIB_TYP)) FAL_SITE_GDS=$(abspath $(FAL_SITE_GDS)) \
+    PRE_CTS_TCL=$(PROJECT_ROOT)/tools/fal_top_trunks.tcl
 
-.PHONY: fal_top-synth fal_top-floorplan fal_top-place fal_top-report fal_top-picture fal_top-early \
+.PHONY: fal_top-synth fal_top-floorplan fal_top-place fal_top-cts fal_top-route fal_top-final fal_top \
+        fal_top-report fal_top-report-routed fal_top-picture fal_top-picture-final fal_top-early \
         fal_top-early-synth fal_top-gate
 synth: fal_top-synth
 floorplan: fal_top-floorplan
 place: fal_top-place
+cts: fal_top-cts
+route: fal_top-route
+final: fal_top-final
 
 fal_top-synth: $(TOP_STAMPS)/synth.done
 fal_top-floorplan: $(TOP_STAMPS)/floorplan.done
 fal_top-place: $(TOP_STAMPS)/place.done
+fal_top-cts: $(TOP_STAMPS)/cts.done
+fal_top-route: $(TOP_STAMPS)/route.done
+fal_top-final: $(TOP_STAMPS)/final.done
+
+# The whole top from a clean checkout, after the partition's views and GDS
+fal_top: fal_top-final fal_top-picture-final
 
 # synthesis, with each partition as the cell of its slow view, so the partition's own RTL is left out
 TOP_SYNTH_SETTINGS = SYNTH_TOP=fal_top SYNTH_PARAMETERS="" \
@@ -89,6 +105,39 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/floorplan.don
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP)/write_def.log
 	touch $@
 
+# clock trunks, the trees below them, and repair in both modes
+$(TOP_STAMPS)/cts.inputs: FORCE
+	$(call content_stamp,$@,$(TOP_STAMPS)/place.inputs $(FAL_SITE_LIB_SLOW) $(FAL_SITE_LIB_FAST) \
+	    flow/fal_top/clock_trunks.tcl flow/fal_top/clock_tree.tcl flow/fal_top/clock_query.tcl tools/fal_top_trunks.tcl \
+	    constraints/fal_top_shift.sdc)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-cts
+	grep -hE 'FLW-09(40|41|50|51)' $(TOP_LOGS)/4_1_cts.log | tee $(TOP)/cts_summary.txt
+	touch $@
+
+# antenna diodes, global and detailed routing, fill
+$(TOP_STAMPS)/route.inputs: FORCE
+	$(call content_stamp,$@,$(TOP_STAMPS)/cts.inputs flow/fal_top/global_route.tcl \
+	    flow/fal_top/global_route_repair.tcl)
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.inputs $(TOP_STAMPS)/cts.done
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-route
+	touch $@
+
+# final database, GDS merged with the partition's and the SRAMs', DEF for sign-off
+TOP_GDS := $(TOP)/fal_top.gds
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_SITE_GDS)
+	rm -f $(TOP_RESULTS)/6_* $(TOP_GDS)
+	$(TOP_ORFS) do-final
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_GDS)
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_FINAL_DEF) \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP)/write_final_def.log
+	touch $@
+
 # placed timing and size, setup at the slow corner and hold at the fast one
 fal_top-report: $(TOP_STAMPS)/place.done
 	DATABASE=$(TOP_RESULTS)/3_place.odb SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_PLATFORM) \
@@ -100,6 +149,22 @@ fal_top-report: $(TOP_STAMPS)/place.done
 fal_top-picture: $(TOP_STAMPS)/place.done
 	DEF=$(TOP_PLACED_DEF) IMAGE=$(TOP)/fal_top_placed.png LEFS="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/picture.tcl > $(TOP)/picture.log 2>&1
+
+# routed timing with extracted parasitics, one mode a session as sign-off reads them
+fal_top-report-routed: $(TOP_STAMPS)/final.done
+	for mode in func shift; do \
+	    DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/fal_top_$$mode.sdc RCX_RULES=$(FLAT_RCX_RULES) \
+	    SPEF_FILE=$(TOP)/routed_$$mode.spef \
+	    SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/fal_top/report_routed.tcl > $(TOP)/routed_$$mode.rpt 2>&1 || exit 1; \
+	    echo "== $$mode"; grep -E '^(worst|tns)|FLW-0941' $(TOP)/routed_$$mode.rpt; \
+	done
+
+fal_top-picture-final: $(TOP_STAMPS)/final.done
+	DEF=$(TOP_FINAL_DEF) IMAGE=$(TOP)/fal_top_final.png LEFS="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/picture.tcl > $(TOP)/picture_final.log 2>&1
+	DEF=$(TOP_FINAL_DEF) IMAGE=$(TOP)/fal_top_clocks.png LEFS="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/clock_picture.tcl > $(TOP)/picture_clocks.log 2>&1
 
 # early sign-off on the placed DEF, or on the synthesized netlist where the top is not placed
 fal_top-early: $(TOP_STAMPS)/place.done
@@ -128,27 +193,72 @@ fal_top-gate: $(TOP_STAMPS)/place.done
 	grep -q '^0 faults$$' $(TOP)/gate/gate.log
 
 # Flat timing over both levels from the routed netlists and parasitics, one mode and corner a run:
-# skew per clock from register to register (0.6 ns in func; in shift every register within
-# 1.2 ns of the mean) and the stop request's 4.0 ns into each partition.
+# register slack, hold across the partition boundary, skew per clock from register to register
+# (0.6 ns in func; in shift every register within 1.2 ns of the mean), the spread of the four
+# partition pins, insertion from the top pin and inside the partitions, and the stop request's
+# 4.0 ns into each partition.
 FLAT_MODE ?= func
 FLAT_CORNER ?= slow
-FLAT_SITE_NETLIST ?= $(BUILD)/fal_site/fal_site_final.v
-FLAT_SITE_SPEF ?= $(BUILD)/fal_site/fal_site_$(FLAT_CORNER).spef
-FLAT_TOP_NETLIST ?= $(TOP)/fal_top_final.v
-FLAT_TOP_SPEF ?= $(TOP)/fal_top_$(FLAT_CORNER).spef
-FLAT_LIMITS_func = FLAT_SKEW_LIMIT=0.6 FLAT_MEAN_LIMIT= FLAT_STOP_LIMIT=4.0
-FLAT_LIMITS_shift = FLAT_SKEW_LIMIT= FLAT_MEAN_LIMIT=1.2 FLAT_STOP_LIMIT=
+FLAT_DIR := $(TOP)/flat
+FLAT_RCX_RULES = $(TOP_PLATFORM)/rcx_patterns.rules
+FLAT_SITE_ODB ?= $(BUILD)/fal_site/orfs/results/ihp-sg13g2/fal_site/base/6_final.odb
+FLAT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_SITE_NETLIST ?= $(FLAT_DIR)/fal_site_final.v
+FLAT_SITE_SPEF ?= $(FLAT_DIR)/fal_site.spef
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/fal_top_final.v
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/fal_top.spef
+
+# The routed databases come from each level's final stage.
+$(FLAT_SITE_ODB): $(TOP_SITE_GDS) ;
+$(FLAT_TOP_ODB): $(TOP_STAMPS)/final.done ;
+
+# One extraction serves both corners: the rules hold a single, nominal model.
+$(FLAT_DIR)/fal_site.spef: $(FLAT_SITE_ODB) scripts/flat_inputs.tcl
+	mkdir -p $(FLAT_DIR)
+	ODB_FILE=$< RCX_RULES=$(FLAT_RCX_RULES) SPEF_FILE=$@ NETLIST_FILE=$(FLAT_DIR)/fal_site_final.v \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_inputs.tcl > $(FLAT_DIR)/fal_site_inputs.log 2>&1
+
+$(FLAT_DIR)/fal_top.spef: $(FLAT_TOP_ODB) scripts/flat_inputs.tcl
+	mkdir -p $(FLAT_DIR)
+	ODB_FILE=$< RCX_RULES=$(FLAT_RCX_RULES) SPEF_FILE=$@ NETLIST_FILE=$(FLAT_DIR)/fal_top_final.v \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_inputs.tcl > $(FLAT_DIR)/fal_top_inputs.log 2>&1
+
+FLAT_LIMITS_func = FLAT_SKEW_LIMIT=0.6 FLAT_MEAN_LIMIT= FLAT_PIN_SPREAD_LIMIT=0.3 FLAT_INSERTION_LIMIT=5.1 \
+    FLAT_INSIDE_LIMIT=2.7 FLAT_STOP_LIMIT=4.0
+FLAT_LIMITS_shift = FLAT_SKEW_LIMIT= FLAT_MEAN_LIMIT=1.2 FLAT_PIN_SPREAD_LIMIT= FLAT_INSERTION_LIMIT=5.1 \
+    FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT=
 FLAT_CORNER_LIBS_slow = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 FLAT_CORNER_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-.PHONY: fal_top-flat
-fal_top-flat:
-	mkdir -p $(TOP)/flat
+.PHONY: fal_top-flat fal_top-flat-all fal_top-flat-bad
+fal_top-flat: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
 	$(FLAT_LIMITS_$(FLAT_MODE)) FLAT_LIBS="$(FLAT_CORNER_LIBS_$(FLAT_CORNER))" \
 	FLAT_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SDC=constraints/fal_top_$(FLAT_MODE).sdc \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SITE_SPEF=$(FLAT_SITE_SPEF) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl \
-	    > $(TOP)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1; status=$$?; \
-	grep -E '^(setup|hold|skew|stop|FLAT)' $(TOP)/flat/$(FLAT_MODE)_$(FLAT_CORNER).log; exit $$status
+	    > $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1; status=$$?; \
+	grep -E '^(setup|hold|boundary|skew|insertion|pins?|stop|FLAT)' $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log; exit $$status
+
+# Both modes at both corners; every run is made before the result is judged.
+fal_top-flat-all: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	    $(MAKE) --no-print-directory fal_top-flat FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	        TOP_SITE_VIEWS= TOP_SITE_GDS= || status=1; \
+	done; done; exit $$status
+
+# The check must reject a top whose site 0 trunk has lost its delay cells: that
+# partition pin then sees its clock about 1 ns early.
+FLAT_BAD_DIR := $(FLAT_DIR)/bad
+fal_top-flat-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
+	mkdir -p $(FLAT_BAD_DIR)
+	ODB_FILE=$(FLAT_TOP_ODB) NETLIST_FILE=$(FLAT_BAD_DIR)/fal_top_final.v \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) tests/cases/fal_top_flat_bad.tcl > $(FLAT_BAD_DIR)/spoil.log 2>&1
+	grep 'delay cells bypassed' $(FLAT_BAD_DIR)/spoil.log
+	! $(MAKE) --no-print-directory fal_top-flat FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(FLAT_BAD_DIR) \
+	    FLAT_TOP_NETLIST=$(FLAT_BAD_DIR)/fal_top_final.v FLAT_SITE_NETLIST=$(FLAT_SITE_NETLIST) \
+	    FLAT_SITE_SPEF=$(FLAT_SITE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    TOP_SITE_VIEWS= TOP_SITE_GDS=
+	grep -q '^pins  site_clk .* FAIL' $(FLAT_BAD_DIR)/func_slow.log
+	@echo "flat timing rejects the spoilt top, as it must"
