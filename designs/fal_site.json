@@ -74,7 +74,8 @@
       "+test=site_reset",
       "+test=fab_reset",
       "+test=backlog",
-      "+test=stop"
+      "+test=stop",
+      "+test=loss_merge"
     ],
     "instance": "dut.u_site0"
   },

@@ -109,7 +109,8 @@
       "+test=site_reset",
       "+test=fab_reset",
       "+test=backlog",
-      "+test=stop"
+      "+test=stop",
+      "+test=loss_merge"
     ]
   },
   "spec": "doc/specification.rst",

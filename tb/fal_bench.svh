@@ -215,6 +215,25 @@ end
 
 
 
+// Release timing. A site reset release passes two synchroniser flops and the run flop before
+// the partition's status register and then the top's port register can take accept, so the
+// status pins stay 0 for at least four site edges after the pin rises.
+for (genvar n = 0; n < 4; n++) begin : g_release_watch
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      @(posedge site_rst_n[n]);
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge site_clk[n]);
+        #(SAMPLE_NS);
+        harness.check(site_status[n] == 4'h0,
+                      $sformatf("site %0d status %b at site edge %0d after its reset release", n, site_status[n], edge_count));
+      end
+    end
+  end
+end
+
+
 // a random fail vector: each channel fails with probability per_mille/1000, a few masked
 function automatic bit [15:0] random_bits(int per_mille);
   bit [15:0] b = 0;
@@ -764,8 +783,8 @@ class fal_harness;
     check(s[0][2] == 0, $sformatf("site %0d STAT0 %08h: in reset set", n, s[0]));
     check(s[0][3] == model[n].window_open, $sformatf("site %0d STAT0 %08h: window open should be %0d", n, s[0], model[n].window_open));
     check(s[0][5] == model[n].command_error, $sformatf("site %0d STAT0 %08h: command error should be %0d", n, s[0], model[n].command_error));
-    if (model[n].window_open)
-      check(s[0][31:16] == 16'(model[n].pattern), $sformatf("site %0d STAT0 pattern %0d, model %0d", n, s[0][31:16], model[n].pattern));
+    check(s[0][31:16] == 16'(model[n].stat_pattern()),
+          $sformatf("site %0d STAT0 pattern %0d, model %0d", n, s[0][31:16], model[n].stat_pattern()));
     check(s[1][15:0] == 16'(model[n].vectors), $sformatf("site %0d STAT1 vectors %0d, model %0d", n, s[1][15:0], 16'(model[n].vectors)));
     check(s[2][15:0] == 16'(model[n].fails_seen) || s[2][15:0] == 16'(model[n].fails_seen + model[n].overrun_fails),
           $sformatf("site %0d STAT2 fails %0d, model %0d", n, s[2][15:0], 16'(model[n].fails_seen)));

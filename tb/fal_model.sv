@@ -160,6 +160,13 @@ package fal_model_pkg;
       endcase
     endfunction
 
+    // STAT word 0 bits 31:16: 0 before the first window, n + 1 once END_OF_TEST has closed pattern n
+    function int stat_pattern();
+      if (window_open)
+        return pattern;
+      return (next_pattern > 0) ? next_pattern - 1 : 0;
+    endfunction
+
     function void vector(bit first, bit [15:0] fail, bit [15:0] mask);
       bit [15:0] bits;
       vectors++;
@@ -210,6 +217,7 @@ package fal_model_pkg;
     int min_epoch[4];
     int last_key[string];
     int observed_count;
+    int site_records[4];
     int loss_pattern[4][$];
     int loss_words[4][$];
     bit epoch_truncated[string];
@@ -224,8 +232,10 @@ package fal_model_pkg;
       error_prints = 0;
       pardon_budget = 0;
       loss_allowed = 0;
-      for (int s = 0; s < 4; s++)
+      for (int s = 0; s < 4; s++) begin
         min_epoch[s] = 0;
+        site_records[s] = 0;
+      end
     endfunction
 
     function void fail(string text);
@@ -263,6 +273,7 @@ package fal_model_pkg;
     function void observe(bit [31:0] r);
       int site = r[31:30];
       observed_count++;
+      site_records[site]++;
       if (r[29]) begin
         if (r[28:26] != 0 || r[25:18] != 0 || r[17:9] == 0)
           fail($sformatf("malformed event record %08h", r));
@@ -438,7 +449,8 @@ package fal_model_pkg;
         if (stat_lost[site] >= 0) begin
           if (total_missing > stat_lost[site])
             fail($sformatf("site %0d: %0d words missing, STAT word 4 counts %0d lost", site, total_missing, stat_lost[site]));
-          if (open_ended.num() == 0 && total_reported != stat_lost[site])
+          // below 511 lost words no loss record can have saturated, so the counts add up exactly
+          if ((open_ended.num() == 0 || stat_lost[site] < 511) && total_reported != stat_lost[site])
             fail($sformatf("site %0d: loss records sum to %0d words, STAT word 4 counts %0d", site, total_reported, stat_lost[site]));
         end
         $display("scoreboard: site %0d missing words %0d, loss records %0d words, STAT lost %0d",

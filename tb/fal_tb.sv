@@ -18,6 +18,11 @@ module fal_tb;
     int polls;
   } merge_poll_t;
 
+  typedef struct {
+    bit [31:0] stat[2][6];
+    int records[2];
+  } stop_snapshot_t;
+
   class fal_tests extends fal_harness;
 
     task automatic read_lost_words();
@@ -51,6 +56,33 @@ module fal_tb;
         end
         push_vector(n, t == 0, bits, 16'h0);
       end
+    endtask
+
+    // two fails on each of the first `pairs` cycles, on channels c and c + 8
+    task automatic push_paired_window(int n, int cycles, int pairs);
+      for (int t = 0; t < cycles; t++) begin
+        bit [15:0] bits = 0;
+        if (t < pairs) begin
+          int c = $urandom_range(7);
+          bits[c] = 1;
+          bits[c + 8] = 1;
+        end
+        push_vector(n, t == 0, bits, 16'h0);
+      end
+    endtask
+
+    task automatic wait_fm_count(int target, int limit = 2000);
+      loop_state_t state;
+      state.count = 0;
+      state.value = 0;
+      while (state.count < limit) begin
+        reg_read(ADDR_FM_COUNT, state.value);
+        if (state.value == target)
+          break;
+        fab_wait(20);
+        state.count++;
+      end
+      check(state.value == target, $sformatf("FM_COUNT %0d, waited for %0d", state.value, target));
     endtask
 
     // workload: all sites at one vector per cycle until the fail memory fills without read-out
@@ -244,7 +276,8 @@ module fal_tb;
       for (int n = 0; n < 3; n++) begin
         for (int i = 0; i < 3; i++)
           push_vector(n, 0, 16'h0101, 16'h0);
-        for (int t = 0; t < 1030; t++)
+        // site 2 runs 8,200 cycles past the window, so its overrun count passes 8,192
+        for (int t = 0; t < ((n == 2) ? 1024 + 8200 : 1030); t++)
           push_vector(n, t == 0, (t == 1020 || t == 1027) ? 16'h0300 : (t % 97 == 5) ? 16'h1000 : 16'h0, 16'h0);
         push_vector(n, 1, 16'h0, 16'h0);
         push_vector(n, 0, 16'h8000, 16'h0);
@@ -257,6 +290,19 @@ module fal_tb;
         push_vector(3, 0, (w >= 500 && w % 3 == 0) ? 16'h0001 : 16'h0, 16'h0);
         for (int t = 2; t < 8; t++)
           push_vector(3, 0, 16'h0, 16'h0);
+      end
+
+      // Sites 0 and 3: streams 0 and 16 wholly in the next pattern. Pattern a leaves next-pattern
+      // bits in word 0, and the vector after the next opening writes pattern a + 2 bits into word 0
+      // of the bank that still holds pattern a's drained bits, which must not come back.
+      for (int n = 0; n < 4; n += 3) begin
+        end_of_test(n);
+        mbox_send(n, cmd_set_stream(0, 1, 0));
+        mbox_send(n, cmd_set_stream(16, 2, 0));
+        for (int t = 0; t < 200; t++)
+          push_vector(n, t == 0, (t == 0) ? 16'h0009 : (t == 2) ? 16'h0004 : (t == 3) ? 16'h0020 : 16'h0, 16'h0);
+        for (int t = 0; t < 100; t++)
+          push_vector(n, t == 0, (t == 1) ? 16'h0001 : 16'h0, 16'h0);
       end
 
       // invalid commands change nothing
@@ -452,6 +498,13 @@ module fal_tb;
       set_site_reset(4'(1 << 3), 1'b1);
       site_wait(3, 10);
       check(fe_status[3] == 0, $sformatf("site 3 status %b released while stopped", fe_status[3]));
+      fab_wait(30);
+      reg_read(addr_mbox(3), value);
+      check(value[1:0] == 2'b11, $sformatf("MBOX 3 reads %08h after a release while stopped", value));
+      ahb_write(addr_mbox(3), cmd_set_interleave(2), resp);
+      check(resp, "MBOX 3 write after a release while stopped got OKAY");
+      stat_read(3, 0, value);
+      check(value[2] && !value[0], $sformatf("site 3 STAT0 %08h after a release while stopped", value));
       reg_write(ADDR_CTRL, 32'h0);
       site_wait(3, 20);
       check(fe_status[3][0], "site 3 does not accept after the restart");
@@ -841,6 +894,129 @@ module fal_tb;
       end
     endtask
 
+    // Sites 2 and 3 fill the fail memory exactly, then sites 0 and 1 back up behind it and are
+    // stopped with words still in their bitmaps. While stopped they may deliver only their record
+    // FIFO and prefetch register (257) and the two records the merge may already hold.
+    task automatic stop_with_backlog();
+      bit [31:0] value;
+      stop_snapshot_t snapshot;
+      fm_reader_stop();
+      fm_read_until_quiet(100);
+
+      // fill
+      for (int n = 2; n < 4; n++)
+        push_paired_window(n, 1024, 1024);
+      for (int n = 2; n < 4; n++)
+        end_of_test(n);
+      wait_fm_count(4096);
+
+      // backlog
+      for (int n = 0; n < 2; n++)
+        push_counted_window(n, 1024, 600, 16'hFFFF);
+      wait_queues_empty(4'h3);
+      site_wait(0, 20);
+      for (int n = 0; n < 2; n++)
+        check(fe_status[n][2], $sformatf("site %0d record FIFO not full behind a full fail memory", n));
+
+      // stop, then free the fail memory
+      reg_write(ADDR_CTRL, 32'h3);
+      fab_wait(40);
+      for (int n = 0; n < 2; n++) begin
+        for (int k = 1; k < 6; k++)
+          stat_read(n, k, snapshot.stat[n][k]);
+        snapshot.records[n] = scoreboard.site_records[n];
+      end
+      fm_read_until_quiet(200);
+      for (int n = 0; n < 2; n++) begin
+        int delivered = scoreboard.site_records[n] - snapshot.records[n];
+        $display("bench: stopped site %0d delivered %0d records", n, delivered);
+        check(delivered >= 257 && delivered <= 259,
+              $sformatf("stopped site %0d delivered %0d records, its record FIFO held 257", n, delivered));
+        check(fe_status[n][1] && !fe_status[n][0], $sformatf("site %0d status %b while stopped", n, fe_status[n]));
+        for (int k = 1; k < 6; k++) begin
+          stat_read(n, k, value);
+          check(value == snapshot.stat[n][k],
+                $sformatf("stopped site %0d STAT%0d moved from %08h to %08h", n, k, snapshot.stat[n][k], value));
+        end
+      end
+
+      // restart, the rest arrives
+      reg_write(ADDR_CTRL, 32'h0);
+      site_wait(0, 10);
+      for (int n = 0; n < 2; n++)
+        end_of_test(n);
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        wait_drained(n);
+      fm_reader_on = 1;
+    endtask
+
+    // Loss records of two window openings merged in front of a full record FIFO. Sites 0 and 1
+    // fill the fail memory exactly, site 2 backs up behind it. One freed slot lets the first loss
+    // record reach the FIFO input, where it waits when the second loss is due.
+
+    task automatic test_loss_merge();
+      bit [31:0] value;
+      int loss_count;
+      int loss_sum;
+      int pattern_f;
+      scoreboard.loss_allowed = 1;
+
+      // fill
+      for (int n = 0; n < 2; n++)
+        push_paired_window(n, 1024, 1024);
+      for (int n = 0; n < 2; n++)
+        end_of_test(n);
+      wait_fm_count(4096);
+
+      // Pattern f: four fails in lane 0 of every word. The bank is written in one cycle of four,
+      // which leaves the drain room to fill the record FIFO.
+      pattern_f = model[2].next_pattern;
+      for (int t = 0; t < 1024; t++)
+        push_vector(2, t == 0, (t % 4 == 0) ? 16'h1111 : 16'h0, 16'h0);
+
+      // pattern f + 1 in words 0 to 2
+      for (int t = 0; t < 64; t++)
+        push_vector(2, t == 0, (t == 0 || t == 4 || t == 9) ? 16'h0002 : 16'h0, 16'h0);
+      wait_queues_empty(4'h4);
+      site_wait(2, 20);
+      check(fe_status[2][2], "site 2 record FIFO not full behind a full fail memory");
+
+      // pattern f + 2 opens and drops what is left of pattern f
+      push_vector(2, 1, 16'h0, 16'h0);
+      site_wait_idle(2);
+      check(fe_status[2][3], "site 2 status shows no loss after the first opening");
+
+      // one slot freed, then pattern f + 3 opens and drops pattern f + 1
+      fm_read_out(1);
+      fab_wait(60);
+      reg_read(ADDR_FM_COUNT, value);
+      check(value == 4096, $sformatf("fail memory holds %0d records after one slot was freed", value));
+      push_vector(2, 1, 16'h0, 16'h0);
+      site_wait_idle(2);
+
+      end_of_test(2);
+      fm_read_until_quiet();
+      for (int n = 0; n < 4; n++)
+        check_stats(n, n != 2);
+      read_lost_words();
+
+      // below 511 words the loss records add up to the lost-word counter
+      loss_count = scoreboard.loss_words[2].size();
+      loss_sum = 0;
+      foreach (scoreboard.loss_words[2][i])
+        loss_sum += scoreboard.loss_words[2][i];
+      $display("bench: site 2 lost %0d words in %0d loss records, STAT4 %0d", loss_sum, loss_count, stat_lost[2]);
+      check(stat_lost[2] > 3 && stat_lost[2] < 511, $sformatf("site 2 STAT4 counts %0d lost words", stat_lost[2]));
+      check(loss_count > 0 && loss_sum == stat_lost[2],
+            $sformatf("site 2 loss records give %0d words, STAT4 %0d", loss_sum, stat_lost[2]));
+      if (loss_count > 0)
+        check(scoreboard.loss_pattern[2][loss_count - 1] == (pattern_f + 1) % 512,
+              $sformatf("site 2 last loss record names pattern %0d, not %0d", scoreboard.loss_pattern[2][loss_count - 1],
+                        (pattern_f + 1) % 512));
+      scoreboard.final_check(stat_lost);
+    endtask
+
     // stop: sites stopped and restarted at random while the front ends obey accept
 
     task automatic test_stop();
@@ -899,6 +1075,8 @@ module fal_tb;
       end_of_test_all();
       for (int n = 0; n < 4; n++)
         wait_drained(n);
+      stop_with_backlog();
+
       // the held stream keeps what the held command wrote
       configure_all(streams / 16, 60, 300, 4'hF, held_stream);
       for (int n = 0; n < 4; n++)
@@ -920,6 +1098,7 @@ module fal_tb;
         "fab_reset": test_fab_reset();
         "backlog": test_backlog();
         "stop": test_stop();
+        "loss_merge": test_loss_merge();
         default: check(0, $sformatf("unknown test %s", test_name));
       endcase
     endtask
