@@ -22,11 +22,26 @@ FORCE:
 
 include tools/*.mk
 
-# Sign-off of the sources at both levels, and of the top's constraints on its synthesized
-# netlist. The partition's own flow adds its checks to ci from its include.
+# Sign-off of the sources at both levels, coverage and mutants included, and of the top's
+# constraints on its synthesized netlist. The partition's own flow adds its checks to ci from
+# its include.
 .PHONY: ci-sources
 ci: ci-sources fal_top-early-synth
 
 ci-sources:
-	signoff run signoff/fal_site.toml --only lock,design,bench --out $(BUILD)/ci/fal_site
-	signoff run signoff/fal_top.toml --only lock,design,bench --out $(BUILD)/ci/fal_top
+	signoff run signoff/fal_site.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_site
+	signoff run signoff/fal_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_top
+
+# Whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each level
+# (partition first, since the top's levels check reads its run), and the project's own checks
+# of what the command does not measure. Every step runs; the target fails if any of them did.
+.PHONY: signoff own-checks
+signoff: fal_site-final fal_site-abstract fal_top
+	@status=0; \
+	signoff run signoff/fal_site.toml || status=1; \
+	signoff run signoff/fal_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
+    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad

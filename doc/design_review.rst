@@ -27,7 +27,8 @@ in the first placement runs; they were handled the same way. Bench runs are name
        reads of the fail memory window come from a read-ahead register per
        SRAM with no wait state.
      - ``+test=workload`` (``merge_rate_pct`` at least 100 over a run that
-       fills the memory), ``+test=burst``
+       fills the memory, then a burst read that prints
+       ``burst_read_rate_pct``)
    * - DR-02
      - Raising ``STREAMS`` to 96 changed the phase to ``k = t mod 6``, so at
        ``t = 4`` channel 5's bit was decoded as stream 69, position 0, instead
@@ -54,7 +55,7 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - A word is complete once its last lane's write has reached the SRAM. The
        drain reads only dirty words and clears the flag in the cycle its read
        issues.
-     - ``+test=reuse`` (a fail in lane 3 followed by none, and a word that
+     - ``+test=directed`` (a fail in lane 3 followed by none, and a word that
        fails in pattern n but not in n+2)
    * - DR-05
      - The first write to a word set ones under the mask but left stale bits
@@ -63,7 +64,9 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - high
      - The first write to a clean word enables all 64 mask bits, writing the
        lane's fail bits as ones and every other bit as zero.
-     - ``+test=reuse``, also on the netlist from a random SRAM start
+     - ``+test=directed`` (pattern 3 fails at pattern 1's position on
+       another channel), and sign-off's gate-level runs, which start the
+       netlists from random SRAM and register contents
    * - DR-06
      - Accept fell two or three cycles after the gate closed. Vectors sent in
        between were overwritten in the ungated port register during the stop,
@@ -93,7 +96,7 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - ``fab_rst_n`` is HRESETn, released synchronously by the system. The
        slave and the partitions' fabric side leave reset on the same edge, and
        the release is timed from the pin.
-     - ``+test=resets`` (AHB write and read in the first cycle after the
+     - ``+test=fab_reset`` (AHB write and read in the first cycle after the
        release)
    * - DR-09
      - A reset of one domain cleared the FIFO pointers, the prefetch register
@@ -103,8 +106,9 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - medium
      - Pointers and the read queue are cleared only while both domains are in
        reset. A reset of one domain resets only its own producer or consumer.
-     - ``+test=resets`` (each domain alone in mid-traffic, every record merged
-       exactly once)
+     - ``+test=site_reset`` and ``+test=fab_reset`` (each domain alone in
+       mid-traffic, with records waiting in the FIFOs behind a full fail
+       memory; every record merged exactly once)
    * - DR-10
      - The port registers were clocked off the trunk at about 2.7 ns, while
        the partition's registers sit at about 5.1 ns. That is 2.4 ns of skew
@@ -138,8 +142,9 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - 256 separate next flags for next-pattern words. When a window opens,
        whatever remains of the pattern two back is counted as lost and
        dropped, and the next flags become that bank's dirty flags.
-     - ``+test=backpressure`` (fail memory full over a window, fails in word
-       200 of patterns n and n+2), ``+test=reuse``
+     - ``+test=backlog`` (fail memory full over a window, fails in word 200
+       of patterns n and n+2), ``+test=directed`` (a next-pattern write into a
+       word of the older bank right after a window opening)
    * - DR-13
      - A site reset clears the producer's valid flop at once. The write
        pointer, not reset, has its enable fall inside its setup time. Eight
@@ -152,8 +157,11 @@ in the first placement runs; they were handled the same way. Bench runs are name
        only with the pointers. Records travel beside them in flops without
        reset. Pushes in flight count toward full, and an eight-entry read queue
        covers the added delay.
-     - ``+test=resets`` (each reset alone with the pointer at 127 and at 255,
-       every record merged once)
+     - ``+test=site_reset`` and ``+test=fab_reset`` (each reset alone in
+       mid-traffic, every record in the FIFO merged once) and sign-off's
+       crossings check of the push and pop synchronisers. A torn pointer is
+       a timing event that zero-delay simulation cannot show, so the fix
+       rests on its structure
    * - DR-14
      - The fabric reset cleared the stop synchroniser and the gate control
        asynchronously. It could change the gate enable during a low phase
@@ -162,8 +170,12 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - The stop synchroniser and the gate control have no asynchronous reset.
        The stop bit's reset value passes through them on the ungated clock,
        and a shift register gives the closing delay.
-     - stop and restart simulation (tests/stop_restart) with fabric resets
-       during stops and runs, measuring every gated pulse width
+     - ``+test=fab_reset`` with two sites stopped (they restart, and their
+       state and records survive), the four-state reset check, and the stop
+       and restart simulation's pulse widths. The short pulse itself is a
+       timing event that zero-delay simulation cannot show, and the
+       simulation asserts no fabric reset during stops, so the fix rests on
+       the gate control having no reset input
    * - DR-15
      - A site has been stopped, so all four closing stages hold the request.
        The host clears the stop bit and sets it again on the next transfer.
@@ -178,8 +190,8 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - Accept rises only once the closing shift register has emptied. A stop
        request that comes before then can still close the gate early, but
        accept has stayed low, so no vector is on its way.
-     - stop and restart simulation (tests/stop_restart) with the stop bit
-       cleared and set on consecutive transfers
+     - stop and restart simulation (tests/stop_restart), which toggles the
+       stop bits at random with gaps of 0 to 3 fabric cycles among its events
    * - DR-16
      - The merge writes record 2w, the low half of word w in SRAM k, in cycle
        c. The read-ahead fetches word w into register k in cycle c+1, before
@@ -190,7 +202,7 @@ in the first placement runs; they were handled the same way. Bench runs are name
      - medium
      - A merge write that hits a word held in a read-ahead register also
        writes the held copy.
-     - ``+test=burst`` with the host reading right behind the merge
+     - ``+test=workload`` (burst read with the host right behind the merge)
    * - DR-17
      - The partition bounds every crossing from the fabric clock at 7.0 ns,
        ``clk_stop_req`` included. The stop bit is cleared at 0 ns and the
