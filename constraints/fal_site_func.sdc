@@ -44,9 +44,13 @@ set_false_path -hold -from [get_ports site_rst_n]
 
 # fabric interface, to and from the top's fabric registers
 set fab_side [at_mean_arrival fab_clk]
-set fab_inputs [get_ports {fab_rst_n clk_stop_req rec_ready cfg_valid cfg_data[*] stat_sel[*]}]
+set fab_inputs [get_ports {clk_stop_req rec_ready cfg_valid cfg_data[*] stat_sel[*]}]
 set_input_delay {*}$fab_side -max 3.0 $fab_inputs
 set_input_delay {*}$fab_side -min 0.1 $fab_inputs
+# fab_rst_n is released like HRESETn, within the top's 5.0 ns input budget, and then crosses the
+# top to the partition pin, so its release is taken here at 6.0 ns.
+set_input_delay {*}$fab_side -max 6.0 [get_ports fab_rst_n]
+set_input_delay {*}$fab_side -min 0.1 [get_ports fab_rst_n]
 set fab_outputs [get_ports {rec_valid rec_data[*] cfg_busy site_in_reset stat_data[*]}]
 set_output_delay {*}$fab_side -max 3.0 $fab_outputs
 set_output_delay {*}$fab_side -min 0.0 $fab_outputs
@@ -73,8 +77,19 @@ set_false_path -hold -from [get_clocks site_clk] -to [get_clocks fab_clk]
 # Fabric to site: the stop request, the fabric reset, the mailbox word and the read pointer, all
 # synchronised or held as above.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks site_clk]
-# The stop request also sets the restart latency. With its 3.0 ns at the top, 1.0 ns here keeps
-# the first full gated pulse within four site periods of the stop bit's change.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports clk_stop_req] -to [get_clocks site_clk]
+
+# The two bounds below count from the top's fabric register, whose clock edge the input delays
+# take as the mean fabric clock arrival here. A session with both corners takes the slow one.
+if {[catch {mean_clock_arrival fab_clk} fab_edge]} {
+    set fab_edge [mean_clock_arrival fab_clk slow]
+}
+# The stop request also sets the restart latency. Of its 4.0 ns from the top's register to the
+# first synchroniser flop, 3.0 ns are the top's and 1.0 ns ours, which keeps the first full gated
+# pulse within four site periods of the stop bit's change.
+set_max_delay [expr {$fab_edge + 4.0}] -ignore_clock_latency -from [get_ports clk_stop_req] -to [get_clocks site_clk]
+# fab_rst_n reaches the site side only at the joint reset synchronisers, which it clears
+# asynchronously and whose release they resynchronise. It gets the same 1.0 ns here, after its
+# 6.0 ns at the top.
+set_max_delay [expr {$fab_edge + 7.0}] -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks site_clk]
 # Same crossings as above: hold between unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks site_clk]

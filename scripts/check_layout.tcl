@@ -1,5 +1,4 @@
-# Holds a placed fal_site and the settings of its flow to the floorplan and scan targets of the
-# plan. Reads the flow's settings from the environment and the layout from LAYOUT_DEF; prints one
+# Holds a placed fal_site and the settings of its flow to the floorplan and scan targets. Reads the flow's settings from the environment and the layout from LAYOUT_DEF; prints one
 # line per fault and exits 1 if there is any.
 
 set faults 0
@@ -93,6 +92,50 @@ foreach inst $macros {
 }
 if {[llength $macros] != 3} {
     fault "[llength $macros] SRAMs placed, the floorplan has 3"
+}
+
+# SRAM rows: bank 1 on the south edge, the FIFO on the north edge, pins facing the logic
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+        incr count
+    }
+    if {!$count} { return none }
+    expr {$sum / $count > $middle ? "north" : "south"}
+}
+set row_dbu [ord::microns_to_dbu 3.78]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[string match $::env(FAL_BANK1_INST) $name]} {
+        set wanted_side north
+        set gap [expr {[$box yMin] - [$core yMin]}]
+        if {$gap > $halo} {
+            fault [format "SRAM %s lies %.1f um above the south edge of the core, so cells fit under it" $name [um $gap]]
+        }
+    } elseif {[string match $::env(FAL_BANK0_INST) $name]} {
+        set wanted_side south
+    } else {
+        set wanted_side south
+        set gap [expr {[$core yMax] - [$box yMax]}]
+        if {$gap > $row_dbu} {
+            fault [format "SRAM %s lies %.1f um below the north edge of the core, the floorplan has it against it" $name [um $gap]]
+        }
+    }
+    set side [pin_side $inst]
+    if {$side ne $wanted_side} {
+        fault "SRAM $name pins face $side, the floorplan has them facing $wanted_side into its logic band"
+    }
+    set room [expr {$side eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+    if {$room < $halo + 10 * $row_dbu} {
+        fault [format "SRAM %s pins face the %s edge of the core with %.1f um of room" $name $side [um $room]]
+    }
 }
 set intruders 0
 foreach inst $cells {

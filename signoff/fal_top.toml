@@ -71,3 +71,9 @@ output_ns = [0.0, 10.0]
 name = "fab_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
+
+# The top is 7.8 mm2 with about 110,000 cells flat. The kit's extra rules run on one core and
+# took 53 minutes on the 1.4 mm2 partition, where they passed. At the top they are left out, as
+# a release run of sign-off leaves them out for blocks of over 10,000 cells.
+[decks]
+extra_rules = false

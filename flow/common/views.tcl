@@ -6,6 +6,18 @@ read_db $::env(VIEW_ODB)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib
 }
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed database is extracted before the constraints, so that their mean clock arrivals include
+# the clock wires. Its parasitics are read again after them, because a load set later is not timed
+# until then.
+set extract [expr {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)}]
+set spef $::env(RESULTS_DIR)/views_$corner.spef
+if {$extract} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
 
 # With a clock tree in the database, the view carries the tree's delay from the clock pins.
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
@@ -13,8 +25,11 @@ read_sdc $::env(VIEW_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$extract} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

@@ -35,7 +35,9 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export FAL_UTILISATION = 0.53
 export FAL_ASPECT = 1.6
 export FAL_SCAN_GROWTH_UM2 = 14.52
-export FAL_REPAIR_GROWTH = 0.17
+# Repair, clock tree and hold buffers added 11.4 % to the synthesized cells with scan on the routed
+# partition (435,055 um2 against 390,550 um2), so the routed outline lands at 53 %.
+export FAL_REPAIR_GROWTH = 0.114
 export FAL_FLOP_MASTERS = sg13g2_*df*
 -include $(FAL_SITE_SIZE_MK)
 export POST_FLOORPLAN_TCL = $(FAL_SITE_FLOW)/floorplan.tcl
@@ -52,7 +54,14 @@ export FAL_MACRO_HALO = 10
 export MACRO_PLACE_HALO = $(FAL_MACRO_HALO) $(FAL_MACRO_HALO)
 export FAL_BANK0_INST = *bank*0*
 export FAL_BANK1_INST = *bank*1*
-export FAL_BAND_SHARES = 0.40 0.30
+# Bank 1 sits against the south edge (no band under it). The input stage, chain map and
+# attribution share the band between the banks with the bank registers, so the dirty flag and
+# drain logic stays in one band instead of crossing the narrow columns beside bank 1.
+export FAL_BAND_SHARES = 0.0 0.55
+# Bank 1 stands two rows off the south edge, inside its keep-out, so no cell row fits under it.
+# The site pins lie under the bank, and their wires run along that strip to the columns beside
+# it: with the die margin alone (one gcell row) global routing overflowed there.
+export FAL_BANK1_CHANNEL = 7.56
 export TAPCELL_TCL = $(FAL_SITE_FLOW)/rows.tcl
 
 # power grid

@@ -2,16 +2,15 @@
 # read again with the tree in place; timing is then repaired in both.
 
 set ::clock_tree_built 1
-
-# functional mode on the flow's corners
-set_mode func
-read_sdc $::env(FAL_SITE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
 
 # fabric tree delayed to the site tree's mean insertion
 # In shift one scan clock drives both roots. The fabric tree is far smaller, so without this its
 # registers would clock about 1 ns early, against the port registers and the site side alike.
+# This comes before the constraints are read again, because some of their bounds count from the
+# mean fabric clock arrival.
 set fab_root [[[ord::get_db_block] findBTerm fab_clk] getNet]
 set fab_pin [lindex [[[ord::get_db_block] findBTerm fab_clk] getBPins] 0]
 set pin_box [lindex [$fab_pin getBoxes] 0]
@@ -26,6 +25,12 @@ for {set added 0} {$added < 24} {incr added} {
     estimate_parasitics -placement
 }
 utl::info FLW 930 [format "fabric clock root: %d buffers added, site tree mean later by %.3f ns" $added $gap]
+
+# functional mode on the flow's corners
+set_mode func
+read_sdc $::env(FAL_SITE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # shift mode beside it
 # Its scenes come before its constraints, so that the port budgets find the tree's arrivals.

@@ -1,6 +1,7 @@
-# SRAM placement. South to north: input stage band, bank 1 (MX, pins north), bank band, bank 0
-# (R0, pins south), tagger band, FIFO SRAM flush with the north edge at the west end (R0, pins
-# south). The logic bands share the height that the SRAMs leave by FAL_BAND_SHARES.
+# SRAM placement. South to north: a routing channel, bank 1 (MX, pins north), the band between
+# the banks, bank 0 (R0, pins south), tagger band, FIFO SRAM flush with the north edge at the west
+# end (R0, pins south). FAL_BAND_SHARES gives the share of the height that the SRAMs leave under
+# bank 1 and between the banks; the tagger band takes the rest.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -37,12 +38,13 @@ lassign [size_of $fifo] fifo_width fifo_height
 
 # band heights, rounded to whole rows
 lassign $::env(FAL_BAND_SHARES) south_share middle_share
-set free [expr {$core_height - 2 * $bank_height - $fifo_height}]
+set channel $::env(FAL_BANK1_CHANNEL)
+set free [expr {$core_height - 2 * $bank_height - $fifo_height - $channel}]
 set south [expr {round($free * $south_share / $row_height) * $row_height}]
 set middle [expr {round($free * $middle_share / $row_height) * $row_height}]
 
 set bank_x [expr {$core_x + round(($core_width - $bank_width) / 2 / $site_width) * $site_width}]
-set bank1_y [expr {$core_y + $south}]
+set bank1_y [expr {$core_y + $channel + $south}]
 set bank0_y [expr {$bank1_y + $bank_height + $middle}]
 set fifo_y [expr {$core_y + $core_height - $fifo_height}]
 

@@ -1,6 +1,6 @@
 # A placed fal_site spoilt four ways, for the layout check to reject: bank 0 turned MX, vec_valid
-# moved to the north edge, a cell pushed into the keep-out of bank 1, and chain 3 cut from its
-# scan output.
+# moved to the north edge, bank 1 lifted off the south edge onto placed cells, and chain 3 cut
+# from its scan output.
 
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
@@ -12,7 +12,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
     if {[[$inst getMaster] isBlock] && [string match $::env(FAL_BANK1_INST) [$inst getName]]} {
-        set bank1 [$inst getBBox]
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y + 20 * 3780}]
+        $inst setPlacementStatus FIRM
     }
 }
 
@@ -29,13 +32,6 @@ foreach pin [[$block findBTerm vec_valid] getBPins] {
 set pin [odb::dbBPin_create [$block findBTerm vec_valid]]
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
 $pin setPlacementStatus PLACED
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sg13g2_inv_1"} {
-        $inst setLocation [expr {[$bank1 xMin] + 20000}] [expr {[$bank1 yMin] - 3780}]
-        break
-    }
-}
 
 set scan_out [$block findBTerm scan_out\[3\]]
 foreach iterm [[$scan_out getNet] getITerms] {
