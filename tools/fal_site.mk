@@ -8,8 +8,6 @@ EQCHECK ?= eqcheck
 
 SITE ?= $(BUILD)/fal_site
 SITE_STAMPS := $(SITE)/stamps
-# STREAMS as the RTL sets it, unless given here for a study
-SITE_STREAMS ?=
 SITE_FILE_LIST := rtl/fal_site.f
 SITE_RTL ?= $(shell cat $(SITE_FILE_LIST))
 SITE_SDC := constraints/fal_site_func.sdc
@@ -38,9 +36,10 @@ SITE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FAL_SITE_RTL="$(abspath $(SITE_RTL))" FAL_SITE_NETLIST=$(SITE_NETLIST) \
     FAL_SITE_SIZE_MK=$(SITE_SIZE_MK)
 
-.PHONY: fal_site-synth fal_site-floorplan fal_site-place fal_site-cts fal_site-route \
+.PHONY: fal_site-synth fal_site-floorplan fal_site-place fal_site-cts fal_site-route fal_site-eco \
         fal_site-final fal_site-abstract ci-site fal_site-eqcheck fal_site-early \
-        fal_site-check-layout fal_site-check-layout-bad
+        fal_site-check-layout fal_site-check-layout-bad fal_site-check-clocks fal_site-check-clocks-bad \
+        fal_site-check-ir fal_site-check-ir-bad fal_site-handoff
 synth: fal_site-synth
 floorplan: fal_site-floorplan
 place: fal_site-place
@@ -55,11 +54,12 @@ fal_site-floorplan: $(SITE_STAMPS)/floorplan.done
 fal_site-place: $(SITE_STAMPS)/place.done
 fal_site-cts: $(SITE_STAMPS)/cts.done
 fal_site-route: $(SITE_STAMPS)/route.done
+fal_site-eco: $(SITE_STAMPS)/eco.done
 fal_site-final: $(SITE_STAMPS)/final.done
 fal_site-abstract: $(SITE_STAMPS)/abstract.done
 
 # synthesis
-SITE_SYNTH_SETTINGS = SYNTH_TOP=fal_site SYNTH_PARAMETERS="$(if $(SITE_STREAMS),STREAMS=$(SITE_STREAMS))" \
+SITE_SYNTH_SETTINGS = SYNTH_TOP=fal_site SYNTH_PARAMETERS="" \
     SYNTH_LIBS="$(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
     SYNTH_LEFS="$(STDCELL_DIR)/lef/sg13g2_tech.lef $(STDCELL_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
     SYNTH_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
@@ -112,18 +112,43 @@ $(SITE_STAMPS)/cts.done: $(SITE_STAMPS)/cts.inputs $(SITE_STAMPS)/place.done
 	$(SITE_ORFS) do-cts
 	touch $@
 
-# routing and the final database
+# routing: global and detailed, with antenna repair. The router's database is kept as
+# 5_2_detail.odb for the ECO.
 $(SITE_STAMPS)/route.inputs: $(SITE_STAMPS)/cts.inputs FORCE
 	$(call content_stamp,$@,$(SITE_STAMPS)/cts.inputs flow/fal_site/global_route.tcl)
 
 $(SITE_STAMPS)/route.done: $(SITE_STAMPS)/route.inputs $(SITE_STAMPS)/cts.done
-	rm -f $(SITE_RESULTS)/5_*
-	$(SITE_ORFS) do-route
+	rm -f $(SITE_RESULTS)/5_* $(SITE_RESULTS)/6_*
+	$(SITE_ORFS) do-5_1_grt
+	$(SITE_ORFS) do-5_2_route
+	mv $(SITE_RESULTS)/5_2_route.odb $(SITE_RESULTS)/5_2_detail.odb
 	touch $@
 
-$(SITE_STAMPS)/final.done: $(SITE_STAMPS)/route.done
-	rm -f $(SITE_RESULTS)/6_*
+# ECO on the routed database: hold in both modes, and misses that extraction shows
+$(SITE_STAMPS)/eco.inputs: $(SITE_STAMPS)/route.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/route.inputs tools/fal_site_eco.tcl constraints/fal_site_shift.sdc)
+
+$(SITE_STAMPS)/eco.done: $(SITE_STAMPS)/eco.inputs $(SITE_STAMPS)/route.done
+	rm -f $(SITE_RESULTS)/5_2_route.odb $(SITE_RESULTS)/5_3_* $(SITE_RESULTS)/5_route.* $(SITE_RESULTS)/6_*
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tools/fal_site_eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	    > $(SITE)/eco.log 2>&1 || { tail -30 $(SITE)/eco.log; exit 1; }
+	grep -E 'FLW-0940' $(SITE)/eco.log
+	test -s $(SITE_RESULTS)/5_2_route.odb
+	touch $@
+
+# fill, final report and the GDS merged with the SRAMs' layouts
+SITE_ROUTED_DEF := $(SITE)/fal_site_routed.def
+FAL_SITE_GDS := $(SITE_VIEWS)/fal_site.gds
+$(SITE_STAMPS)/final.done: $(SITE_STAMPS)/eco.done
+	rm -f $(SITE_RESULTS)/5_3_* $(SITE_RESULTS)/5_route.* $(SITE_RESULTS)/6_* $(SITE_ROUTED_DEF) $(FAL_SITE_GDS)
+	$(SITE_ORFS) do-5_3_fillcell
+	$(SITE_ORFS) do-5_route
+	$(SITE_ORFS) do-5_route.sdc
 	$(SITE_ORFS) do-final
+	$(SITE_ORFS) do-gds
+	cp $(SITE_RESULTS)/6_final.def $(SITE_ROUTED_DEF)
+	mkdir -p $(SITE_VIEWS)
+	cp $(SITE_RESULTS)/6_final.gds $(FAL_SITE_GDS)
 	touch $@
 
 # timing reports and picture
@@ -139,9 +164,19 @@ $(SITE)/cts_report.txt: $(SITE_STAMPS)/cts.done flow/common/report_place.tcl
 	grep -E '^(core|instances|==|setup|hold)' $@.log > $@
 	cat $@
 
+$(SITE)/route_report.txt: $(SITE_STAMPS)/final.done flow/fal_site/report_route.tcl
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/fal_site/report_route.tcl RUN_LOG_NAME_STEM=6_report_route \
+	    > $@.log 2>&1
+	grep -E '^scene ' $@.log > $@
+	cat $@
+
 $(SITE)/fal_site_placed.png: $(SITE_STAMPS)/place.done flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
 	PICTURE_DEF=$(SITE_PLACED_DEF) PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/common/picture.tcl > $@.log 2>&1
+
+$(SITE)/fal_site_routed.png: $(SITE_STAMPS)/final.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
+	PICTURE_DEF=$(SITE_ROUTED_DEF) PICTURE_PNG=$@ $(OPENROAD) -exit -no_init flow/common/picture.tcl > $@.log 2>&1
 
 # floorplan and scan targets on the placed partition
 SITE_LAYOUT_LEFS = $(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
@@ -161,9 +196,55 @@ fal_site-check-layout-bad: $(SITE_STAMPS)/place.done
 	grep -qE '^[1-9][0-9]* faults$$' $(SITE)/check_layout_bad.log
 	grep -q 'FAULT SRAM .*bank.*0.* is MX, the floorplan has it R0' $(SITE)/check_layout_bad.log
 	grep -q 'FAULT port vec_valid on the north edge' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT SRAM .*bank.*0.* pins face north' $(SITE)/check_layout_bad.log
+	grep -q 'FAULT SRAM .*bank.*1.* above the south edge of the core' $(SITE)/check_layout_bad.log
 	grep -q 'FAULT cell .* lies in the keep-out of .*bank.*1' $(SITE)/check_layout_bad.log
 	grep -q 'FAULT chain 3 branches or breaks' $(SITE)/check_layout_bad.log
 	@echo "layout check rejects the spoilt layout, as it must"
+
+# clock insertion and gated high phase on the routed partition, at slow and fast
+SITE_FINAL_ODB := $(SITE_RESULTS)/6_final.odb
+SITE_CLOCK_CHECK = $(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_clocks.tcl CLOCK_SDC=$(PROJECT_ROOT)/$(SITE_SDC)
+fal_site-check-clocks: $(SITE_STAMPS)/final.done
+	for corner in slow fast; do \
+	    $(SITE_CLOCK_CHECK) RUN_LOG_NAME_STEM=6_check_clocks_$$corner CLOCK_CORNER=$$corner CLOCK_ODB=$(SITE_FINAL_ODB) \
+	        > $(SITE)/check_clocks_$$corner.log 2>&1; \
+	    grep -E '^(FAULT|slow|fast|[0-9]+ )' $(SITE)/check_clocks_$$corner.log; \
+	done
+	grep -q '^0 faults$$' $(SITE)/check_clocks_slow.log
+	grep -q '^0 faults$$' $(SITE)/check_clocks_fast.log
+
+# The check must reject the spoilt clock tree of tests/cases, for insertion and for high phase.
+fal_site-check-clocks-bad: $(SITE_STAMPS)/final.done
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/fal_site_bad_clock.tcl RUN_LOG_NAME_STEM=6_bad_clock \
+	    ODB_FILE=$(SITE_FINAL_ODB) BAD_ODB=$(SITE)/bad_clock.odb > $(SITE)/bad_clock.log 2>&1
+	-$(SITE_CLOCK_CHECK) RUN_LOG_NAME_STEM=6_check_clocks_bad CLOCK_CORNER=slow CLOCK_ODB=$(SITE)/bad_clock.odb \
+	    > $(SITE)/check_clocks_bad.log 2>&1
+	grep -E '^(FAULT|slow|[0-9]+ )' $(SITE)/check_clocks_bad.log
+	grep -qE '^[1-9][0-9]* faults$$' $(SITE)/check_clocks_bad.log
+	grep -q 'FAULT site_clk reaches .* over 2.7 ns' $(SITE)/check_clocks_bad.log
+	grep -q 'FAULT high phase at .* under 45 %' $(SITE)/check_clocks_bad.log
+	@echo "clock check rejects the spoilt clock tree, as it must"
+
+# static IR drop per supply net on the routed partition
+SITE_IR_CHECK = $(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_ir.tcl IR_SDC=$(PROJECT_ROOT)/$(SITE_SDC)
+fal_site-check-ir: $(SITE_STAMPS)/final.done
+	rm -rf $(SITE)/ir && mkdir -p $(SITE)/ir
+	$(SITE_IR_CHECK) RUN_LOG_NAME_STEM=6_check_ir IR_ODB=$(SITE_FINAL_ODB) IR_DIR=$(SITE)/ir > $(SITE)/check_ir.log 2>&1 || true
+	grep -E '^(FAULT|VDD|VSS|[0-9]+ faults)' $(SITE)/check_ir.log
+	grep -q '^0 faults$$' $(SITE)/check_ir.log
+
+# The check must reject the partition fed over one stripe per net (tests/cases).
+fal_site-check-ir-bad: $(SITE_STAMPS)/final.done
+	rm -rf $(SITE)/ir_bad && mkdir -p $(SITE)/ir_bad
+	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/tests/cases/fal_site_bad_ir.tcl RUN_LOG_NAME_STEM=6_bad_ir \
+	    ODB_FILE=$(SITE_FINAL_ODB) BAD_ODB=$(SITE)/ir_bad/bad_ir.odb > $(SITE)/ir_bad/bad_ir.log 2>&1
+	-$(SITE_IR_CHECK) RUN_LOG_NAME_STEM=6_check_ir_bad IR_ODB=$(SITE)/ir_bad/bad_ir.odb IR_DIR=$(SITE)/ir_bad \
+	    > $(SITE)/check_ir_bad.log 2>&1
+	grep -E '^(FAULT|VDD|VSS|[0-9]+ faults)' $(SITE)/check_ir_bad.log
+	grep -q 'FAULT VDD drops' $(SITE)/check_ir_bad.log
+	grep -q 'FAULT VSS drops' $(SITE)/check_ir_bad.log
+	@echo "IR check rejects the partition fed over one stripe, as it must"
 
 # CI gate on the placed partition: unconstrained endpoints, constraints that match nothing, illegal
 # SRAMs, open supplies
@@ -188,7 +269,7 @@ fal_site-eqcheck: $(SITE_STAMPS)/place.done
 	$(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $(SITE_EQ)/write_netlist.log 2>&1
 	cp $(SITE_EQ_LIBS) $(SITE_EQ)/in/
 	cp -r $(SITE)/synth/stages $(SITE_EQ)/in/stages
-	cd $(SITE_EQ) && $(GATESYN) ref --top fal_site $(if $(SITE_STREAMS),-G STREAMS=$(SITE_STREAMS)) $(foreach lib,$(SITE_EQ_LIBS),--lib in/$(notdir $(lib))) \
+	cd $(SITE_EQ) && $(GATESYN) ref --top fal_site $(foreach lib,$(SITE_EQ_LIBS),--lib in/$(notdir $(lib))) \
 	    --remove-port scan_out --findings findings.txt -o in/ref.v $(abspath $(SITE_RTL)) > ref.log 2>&1
 	printf '%s\n' \
 	    "input_paths:" \
@@ -208,17 +289,15 @@ fal_site-eqcheck: $(SITE_STAMPS)/place.done
 	    "report_json: report.json" > $(SITE_EQ)/job.yaml
 	cd $(SITE_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
-# views for the top level, from the database with its clock tree until the routed one exists
-SITE_VIEW_STAGE ?= cts
-SITE_VIEW_ODB = $(SITE_RESULTS)/$(if $(filter cts,$(SITE_VIEW_STAGE)),4_cts,3_place).odb
+# views for the top level, from the routed database with extracted parasitics
 SITE_VIEW_SDC := $(SITE_VIEWS)/fal_site_view.sdc
-SITE_VIEW_ARGS = VIEW_ODB=$(SITE_VIEW_ODB) VIEW_SDC=$(SITE_VIEW_SDC) \
-    VIEW_CLOCK_TREE=$(if $(filter cts,$(SITE_VIEW_STAGE)),1,0)
-$(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/cts.inputs FORCE
-	$(call content_stamp,$@,$(SITE_STAMPS)/cts.inputs flow/common/views.tcl,$(SITE_VIEW_STAGE))
+SITE_VIEW_ARGS = VIEW_ODB=$(SITE_RESULTS)/6_final.odb VIEW_SDC=$(SITE_VIEW_SDC) VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1
+$(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/eco.inputs FORCE
+	$(call content_stamp,$@,$(SITE_STAMPS)/eco.inputs flow/common/views.tcl)
 
-$(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/$(SITE_VIEW_STAGE).done
-	rm -rf $(SITE_VIEWS) && mkdir -p $(SITE_VIEWS)
+$(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/final.done
+	rm -f $(FAL_SITE_LEF) $(FAL_SITE_LIB_SLOW) $(FAL_SITE_LIB_FAST) $(FAL_SITE_LIB_TYP) $(SITE_VIEW_SDC)
+	mkdir -p $(SITE_VIEWS)
 	grep -v '^set_driving_cell' $(SITE_SDC) > $(SITE_VIEW_SDC)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	    VIEW_CORNER=slow $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_SLOW) VIEW_LEF=$(FAL_SITE_LEF)
@@ -228,6 +307,14 @@ $(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/$(SI
 	    VIEW_CORNER=typ $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_TYP)
 	test -s $(FAL_SITE_LEF) && test -s $(FAL_SITE_LIB_SLOW) && test -s $(FAL_SITE_LIB_FAST) && test -s $(FAL_SITE_LIB_TYP)
 	touch $@
+
+# the rest of the hand-off beside the views: routed netlist, its parasitics (nominal RC) and the
+# constraints of both modes
+fal_site-handoff: $(SITE_STAMPS)/abstract.done
+	cp $(SITE_RESULTS)/6_final.v $(SITE_VIEWS)/fal_site.v
+	cp $(SITE_RESULTS)/6_final.spef $(SITE_VIEWS)/fal_site.spef
+	cp $(SITE_SDC) $(SITE_VIEWS)/fal_site_func.sdc
+	cp constraints/fal_site_shift.sdc $(SITE_VIEWS)/fal_site_shift.sdc
 
 # early sign-off of the placed partition
 fal_site-early: $(SITE_STAMPS)/place.done
