@@ -69,7 +69,7 @@ otherwise. A record of each run stands beside this table.
      - about 8,100 cells
      - fal_top-clock-trunks
    * - fal_top, own trunks, last run
-     - 6948931 with the trunk scripts added
+     - cd58416
      - final and GDS
      - +0.566 (sign-off)
      - 0
@@ -78,3 +78,13 @@ otherwise. A record of each run stands beside this table.
      - 0 router violations
      - 8,200 cells with 734 diodes, 121,024 um2
      - fal_top-clock-trunks
+   * - fal_site, routed with bank 1 in its channel, ECO, whole sign-off
+     - 066b51d
+     - GDS, SIGNOFF PASS
+     - +0.218 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 240 edges over adjusted capacity, none over the physical tracks
+     - 0 router, 0 DRC, LVS clean
+     - 433,549 um2 of cells, 53 % utilisation
+     - fal_site-routing

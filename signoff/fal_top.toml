@@ -77,3 +77,37 @@ input_ns = [0.0, 10.0]
 # a release run of sign-off leaves them out for blocks of over 10,000 cells.
 [decks]
 extra_rules = false
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+modes = ["shift"]
+reason = "in shift the fabric reset stays released while the chains shift, and its recovery and removal are timed against scan_clk"
+
+
+# The partitions are hardened blocks, so each of these crossings ends at a partition pin, and
+# the synchroniser behind the pin is inside the partition, where its own sign-off checks it.
+[[crossing]]
+scheme = "other"
+from = ["site*_rst_n"]
+to = ["u_site*.site_rst_n"]
+modes = ["shift"]
+reason = "in shift the partition takes its site reset from the pin past its synchroniser, and it is timed against scan_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["site*_rst_n"]
+to = ["u_site*.site_rst_n"]
+reason = "asynchronous site reset, released inside the partition by its reset synchroniser on the ungated site clock"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_site*.fab_rst_n"]
+reason = "fabric reset into the partition, which reaches the site side there only through reset synchronisers on the ungated site clock"
+
+[[crossing]]
+scheme = "other"
+from = ["u_control_regs.ctrl"]
+to = ["u_site*.clk_stop_req"]
+reason = "stop request, a level from the CTRL register, synchronised by two flops on the ungated site clock inside the partition"

@@ -7,19 +7,16 @@ scan_stitch $::env(FAL_SCAN_CHAINS) 30.0 sg13g2_buf_1 $::env(REPORTS_DIR)/scan_c
 
 # Scan input buffers
 # The flow buffers no input that the constraints hold constant, and the
-# functional mode holds the scan inputs at 0, so they get their buffers here.
+# functional mode holds the scan inputs and scan_en at 0, so they get their
+# buffers here. Repair leaves constant nets alone too, so the buffers are
+# strong enough for the wire to the far partition (about 700 fF).
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {![string match scan_in* [$bterm getName]] || $net eq "NULL"} {
-        continue
-    }
-    set loads [$net getITerms]
-    set first [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} {
+    if {!([string match scan_in* [$bterm getName]] || [$bterm getName] eq "scan_en") || $net eq "NULL"} {
         continue
     }
     set box [$bterm getBBox]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_2 -buffer_name scan_in_buffer \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 -buffer_name scan_in_buffer \
         -net_name scan_in_buffered -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 }
 
