@@ -20,5 +20,14 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         -net_name scan_in_buffered -location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
 }
 
+# Timing repair after the tree removes a buffer that drives a single sink
+# (the top's own chain input, scan_in[17], lost its buffer so), and resizes
+# the others down: keep them as placed.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_in_buffer* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The scan buffers come after the grid.
 global_connect
