@@ -88,3 +88,13 @@ otherwise. A record of each run stands beside this table.
      - 0 router, 0 DRC, LVS clean
      - 433,549 um2 of cells, 53 % utilisation
      - fal_site-routing
+   * - fal_top, rebuilt with kept scan input buffers, whole sign-off
+     - 8b0968f
+     - GDS, whole sign-off run
+     - +0.319 (sign-off)
+     - 0
+     - +0.075 (sign-off); flat shift -0.037 fast inside partition 3
+     - 0
+     - every check but drc passed; drc: see fal_top-signoff
+     - 4,415 cells synthesized, 124,050 um2 of cells
+     - fal_top-signoff
