@@ -95,6 +95,6 @@ otherwise. A record of each run stands beside this table.
      - 0
      - +0.075 (sign-off); flat shift -0.037 fast inside partition 3
      - 0
-     - every check but drc passed; drc: see fal_top-signoff
+     - every check but drc passed; drc unfinished, 7 of 9 parts with no marker
      - 4,415 cells synthesized, 124,050 um2 of cells
      - fal_top-signoff

@@ -27,8 +27,12 @@ drive their ``sg13g2_buf_8`` in the final database, and electrical passes.
 Whole sign-off
 --------------
 
-Excerpt of the run's summary (every check but drc; see the table of runs for
-the verdict)::
+The run had passed every check but drc when this record was written; drc,
+the kit's deck in nine parts, was still running after 110 minutes, with
+seven parts (front end, back end, wells, four tiles of the extra rules)
+finished and no marker in any of them. The verdict and the record rows of
+``runs/signoff.csv`` are therefore not in this commit, and the pending list
+names drc and record. Excerpt of the run's summary::
 
     PASS  electrical   19 of 19 items passed
     PASS  slack        48 of 48 items passed
