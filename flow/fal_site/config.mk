@@ -85,6 +85,7 @@ export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export FAL_SITE_SDC = $(SDC_FILE)
 export FAL_SITE_SHIFT_SDC = $(PROJECT_ROOT)/constraints/fal_site_shift.sdc
+export FAL_SITE_CAPTURE_SDC = $(PROJECT_ROOT)/constraints/fal_site_capture.sdc
 export POST_CTS_TCL = $(FAL_SITE_FLOW)/cts.tcl
 export FAL_CLOCK_DELAY_CELL = sg13g2_buf_4
 
