@@ -126,7 +126,8 @@ $(SITE_STAMPS)/route.done: $(SITE_STAMPS)/route.inputs $(SITE_STAMPS)/cts.done
 
 # ECO on the routed database: hold in both modes, and misses that extraction shows
 $(SITE_STAMPS)/eco.inputs: $(SITE_STAMPS)/route.inputs FORCE
-	$(call content_stamp,$@,$(SITE_STAMPS)/route.inputs tools/fal_site_eco.tcl constraints/fal_site_shift.sdc)
+	$(call content_stamp,$@,$(SITE_STAMPS)/route.inputs tools/fal_site_eco.tcl constraints/fal_site_shift.sdc \
+	    constraints/fal_site_capture.sdc)
 
 $(SITE_STAMPS)/eco.done: $(SITE_STAMPS)/eco.inputs $(SITE_STAMPS)/route.done
 	rm -f $(SITE_RESULTS)/5_2_route.odb $(SITE_RESULTS)/5_3_* $(SITE_RESULTS)/5_route.* $(SITE_RESULTS)/6_*
