@@ -124,6 +124,11 @@ foreach iterm $top_pins {
 # muxes get a branch of their own, which is delayed after the tree to match.
 set scan_net [[$fab_mux findITerm A1] getNet]
 set scan_source [driver_inst $scan_net]
+# The source drives both branches. Placement's repair may have put a small buffer here (a
+# sg13g2_buf_1 gave 0.46 ns and a 0.59 ns slew on this net, and 5.17 ns of insertion in shift,
+# in the flat timing of the layout of commit a051407), so it becomes a trunk cell, kept as such.
+$scan_source swapMaster [[ord::get_db] findMaster $::env(FAL_TRUNK_CELL)]
+$scan_source setDoNotTouch 1
 move_cell $scan_source [expr {$core_left + 2.0}] [expr {$core_bottom + $row * 5}]
 foreach iterm [$scan_net getITerms] {
     if {![$iterm isOutputSignal]} {
