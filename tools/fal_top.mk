@@ -160,6 +160,15 @@ fal_top-report-routed: $(TOP_STAMPS)/final.done
 	    echo "== $$mode"; grep -E '^(worst|tns)|FLW-0941' $(TOP)/routed_$$mode.rpt; \
 	done
 
+# The layout pictures committed in doc/, of both levels' final layouts; they are generated here.
+.PHONY: doc-pictures
+doc-pictures: $(TOP_STAMPS)/final.done $(SITE_STAMPS)/final.done
+	DEF=$(TOP_FINAL_DEF) IMAGE=doc/fal_top_routed.png IMAGE_WIDTH=1000 LEFS="$(TOP_LEFS)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/picture.tcl > $(TOP)/picture_doc.log 2>&1
+	DEF=$(SITE_ROUTED_DEF) IMAGE=doc/fal_site_routed.png IMAGE_WIDTH=500 \
+	LEFS="$(PLATFORM_LEFS) $(foreach m,$(SITE_SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/picture.tcl > $(SITE)/picture_doc.log 2>&1
+
 fal_top-picture-final: $(TOP_STAMPS)/final.done
 	DEF=$(TOP_FINAL_DEF) IMAGE=$(TOP)/fal_top_final.png LEFS="$(TOP_LEFS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/fal_top/picture.tcl > $(TOP)/picture_final.log 2>&1
