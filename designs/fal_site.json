@@ -75,7 +75,8 @@
       "+test=fab_reset",
       "+test=backlog",
       "+test=stop",
-      "+test=loss_merge"
+      "+test=loss_merge",
+      "+test=overtake"
     ],
     "instance": "dut.u_site0"
   },

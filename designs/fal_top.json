@@ -110,7 +110,8 @@
       "+test=fab_reset",
       "+test=backlog",
       "+test=stop",
-      "+test=loss_merge"
+      "+test=loss_merge",
+      "+test=overtake"
     ]
   },
   "spec": "doc/specification.rst",

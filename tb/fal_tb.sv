@@ -1088,6 +1088,28 @@ module fal_tb;
     endtask
 
 
+    // Overtake: the drain of pattern 1 is overtaken by the unload of pattern 2 in the other bank.
+    // Pattern 1 fails in every cycle, so its bank port stays busy and its drain can only start
+    // in the pause after the window. Five records a word then keep the drain a little slower
+    // than the vectors, which pass it within the first 64 words of pattern 2.
+
+    task automatic idle_cycles(int n, int cycles);
+      fe_vector_t v;
+      v.valid = 0;
+      repeat (cycles)
+        fe_queue[n].push_back(v);
+    endtask
+
+    task automatic test_overtake();
+      push_vector(0, 1, 16'h0, 16'h0);
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, (t % 4 == 0) ? 16'h0101 << (t / 4 % 8) : 16'h1 << (t % 16), 16'h0);
+      idle_cycles(0, 40);
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, 16'h1 << (t % 16), 16'h0);
+      finish_exact();
+    endtask
+
     task automatic run();
       case (test_name)
         "workload": test_workload();
@@ -1099,6 +1121,7 @@ module fal_tb;
         "backlog": test_backlog();
         "stop": test_stop();
         "loss_merge": test_loss_merge();
+        "overtake": test_overtake();
         default: check(0, $sformatf("unknown test %s", test_name));
       endcase
     endtask
