@@ -221,6 +221,18 @@ module fal_tb;
       finish_exact();
     endtask
 
+    // STAT word 0 in the middle of a pattern
+    task automatic check_open_window(int n);
+      bit [31:0] value;
+      site_wait_idle(n);
+      fab_wait(30);
+      stat_read(n, 0, value);
+      check(model[n].window_open, $sformatf("site %0d has no window open to check", n));
+      check(value[3] == model[n].window_open, $sformatf("site %0d STAT0 %08h: window open should be %0d", n, value, model[n].window_open));
+      check(value[31:16] == 16'(model[n].stat_pattern()),
+            $sformatf("site %0d STAT0 pattern %0d in an open window, model %0d", n, value[31:16], model[n].stat_pattern()));
+    endtask
+
     // directed: bitmap word reuse, lane 3, next-pattern bits, END_OF_TEST, unframed, overrun
 
     task automatic test_directed();
@@ -269,6 +281,8 @@ module fal_tb;
                       16'h0);
       end
 
+      for (int n = 0; n < 3; n++)
+        check_open_window(n);
       for (int n = 0; n < 3; n++)
         end_of_test(n);
 
