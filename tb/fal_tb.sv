@@ -965,69 +965,79 @@ module fal_tb;
       fm_reader_on = 1;
     endtask
 
-    // Loss records of two window openings merged in front of a full record FIFO. Sites 0 and 1
-    // fill the fail memory exactly, site 2 backs up behind it. One freed slot lets the first loss
-    // record reach the FIFO input, where it waits when the second loss is due.
+    // Loss records of two window openings merged in front of a full record FIFO. Two sites fill
+    // the fail memory exactly, and another backs up behind it. One freed slot lets the first loss
+    // record reach the FIFO input, where it waits when the second loss is due. Site 2 and then
+    // site 0 take the backed-up part.
 
-    task automatic test_loss_merge();
+    task automatic loss_merge_round(int site, bit [3:0] fillers, bit [3:0] lossy);
       bit [31:0] value;
       int loss_count;
       int loss_sum;
       int pattern_f;
-      scoreboard.loss_allowed = 1;
 
       // fill
-      for (int n = 0; n < 2; n++)
-        push_paired_window(n, 1024, 1024);
-      for (int n = 0; n < 2; n++)
-        end_of_test(n);
+      for (int n = 0; n < 4; n++)
+        if (fillers[n])
+          push_paired_window(n, 1024, 1024);
+      for (int n = 0; n < 4; n++)
+        if (fillers[n])
+          end_of_test(n);
       wait_fm_count(4096);
 
       // Pattern f: four fails in lane 0 of every word. The bank is written in one cycle of four,
       // which leaves the drain room to fill the record FIFO.
-      pattern_f = model[2].next_pattern;
+      pattern_f = model[site].next_pattern;
       for (int t = 0; t < 1024; t++)
-        push_vector(2, t == 0, (t % 4 == 0) ? 16'h1111 : 16'h0, 16'h0);
+        push_vector(site, t == 0, (t % 4 == 0) ? 16'h1111 : 16'h0, 16'h0);
 
       // pattern f + 1 in words 0 to 2
       for (int t = 0; t < 64; t++)
-        push_vector(2, t == 0, (t == 0 || t == 4 || t == 9) ? 16'h0002 : 16'h0, 16'h0);
-      wait_queues_empty(4'h4);
-      site_wait(2, 20);
-      check(fe_status[2][2], "site 2 record FIFO not full behind a full fail memory");
+        push_vector(site, t == 0, (t == 0 || t == 4 || t == 9) ? 16'h0002 : 16'h0, 16'h0);
+      wait_queues_empty(4'(1 << site));
+      site_wait(site, 20);
+      check(fe_status[site][2], $sformatf("site %0d record FIFO not full behind a full fail memory", site));
 
       // pattern f + 2 opens and drops what is left of pattern f
-      push_vector(2, 1, 16'h0, 16'h0);
-      site_wait_idle(2);
-      check(fe_status[2][3], "site 2 status shows no loss after the first opening");
+      push_vector(site, 1, 16'h0, 16'h0);
+      site_wait_idle(site);
+      check(fe_status[site][3], $sformatf("site %0d status shows no loss after the first opening", site));
 
       // one slot freed, then pattern f + 3 opens and drops pattern f + 1
       fm_read_out(1);
       fab_wait(60);
       reg_read(ADDR_FM_COUNT, value);
       check(value == 4096, $sformatf("fail memory holds %0d records after one slot was freed", value));
-      push_vector(2, 1, 16'h0, 16'h0);
-      site_wait_idle(2);
+      push_vector(site, 1, 16'h0, 16'h0);
+      site_wait_idle(site);
 
-      end_of_test(2);
+      end_of_test(site);
       fm_read_until_quiet();
       for (int n = 0; n < 4; n++)
-        check_stats(n, n != 2);
+        check_stats(n, !lossy[n]);
       read_lost_words();
 
-      // below 511 words the loss records add up to the lost-word counter
-      loss_count = scoreboard.loss_words[2].size();
+      // one loss record, and below 511 words it adds up to the lost-word counter
+      loss_count = scoreboard.loss_words[site].size();
       loss_sum = 0;
-      foreach (scoreboard.loss_words[2][i])
-        loss_sum += scoreboard.loss_words[2][i];
-      $display("bench: site 2 lost %0d words in %0d loss records, STAT4 %0d", loss_sum, loss_count, stat_lost[2]);
-      check(stat_lost[2] > 3 && stat_lost[2] < 511, $sformatf("site 2 STAT4 counts %0d lost words", stat_lost[2]));
-      check(loss_count > 0 && loss_sum == stat_lost[2],
-            $sformatf("site 2 loss records give %0d words, STAT4 %0d", loss_sum, stat_lost[2]));
+      foreach (scoreboard.loss_words[site][i])
+        loss_sum += scoreboard.loss_words[site][i];
+      $display("bench: site %0d lost %0d words in %0d loss records, STAT4 %0d", site, loss_sum, loss_count, stat_lost[site]);
+      check(stat_lost[site] > 3 && stat_lost[site] < 511, $sformatf("site %0d STAT4 counts %0d lost words", site, stat_lost[site]));
+      check(loss_count == 1, $sformatf("site %0d sent %0d loss records, the second loss did not merge into the waiting one",
+                                       site, loss_count));
+      check(loss_count > 0 && loss_sum == stat_lost[site],
+            $sformatf("site %0d loss records give %0d words, STAT4 %0d", site, loss_sum, stat_lost[site]));
       if (loss_count > 0)
-        check(scoreboard.loss_pattern[2][loss_count - 1] == (pattern_f + 1) % 512,
-              $sformatf("site 2 last loss record names pattern %0d, not %0d", scoreboard.loss_pattern[2][loss_count - 1],
-                        (pattern_f + 1) % 512));
+        check(scoreboard.loss_pattern[site][loss_count - 1] == (pattern_f + 1) % 512,
+              $sformatf("site %0d last loss record names pattern %0d, not %0d", site,
+                        scoreboard.loss_pattern[site][loss_count - 1], (pattern_f + 1) % 512));
+    endtask
+
+    task automatic test_loss_merge();
+      scoreboard.loss_allowed = 1;
+      loss_merge_round(2, 4'b0011, 4'b0100);
+      loss_merge_round(0, 4'b1100, 4'b0101);
       scoreboard.final_check(stat_lost);
     endtask
 
