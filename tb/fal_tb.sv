@@ -364,6 +364,29 @@ module fal_tb;
             $sformatf("%s at %04h: ERROR took %0d wait cycles", what, addr, x[0].waits));
     endtask
 
+    // busy time of one command, from the end of the write's data phase
+    task automatic mbox_busy_fall(int n, bit [31:0] cmd);
+      ahb_xfer_t x[$];
+      real limit_ns = 4 * fab_period_ns + 4 * period_ns;
+      loop_state_t state;
+      x.push_back(ahb_make(1, addr_mbox(n), cmd));
+      for (int i = 0; i < 12; i++)
+        x.push_back(ahb_make(0, addr_mbox(n)));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+      check(!x[0].resp, $sformatf("MBOX %0d write %08h got ERROR", n, cmd));
+      state.count = -1;
+      for (int i = 1; i < x.size(); i++)
+        if (!x[i].rdata[0]) begin
+          state.count = int'(x[i].address_cycle - x[0].address_cycle) - 2;
+          break;
+        end
+      check(state.count >= 0 && state.count * fab_period_ns <= limit_ns,
+            $sformatf("MBOX %0d busy for %0d fabric cycles after a write, limit %0.2f ns", n, state.count, limit_ns));
+      model[n].command(cmd);
+    endtask
+
     task automatic test_mailbox();
       bit [31:0] value;
       bit [31:0] first_value;
@@ -457,6 +480,13 @@ module fal_tb;
         check(!x[x.size() - 1].rdata[0], "mailbox command never taken");
       end
       model[0].command(cmd_set_capture(2, 1));
+
+      // the busy bit falls in time at any phase between the clocks
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 16; i++) begin
+          site_wait(n, $urandom_range(5, 1));
+          mbox_busy_fall(n, cmd_set_capture(i % 4, $urandom_range(3)));
+        end
       fab_wait(40);
       stat_read(1, 6, value);
       check(value[2:0] == 2, $sformatf("site 1 interleave %0d, the first of two writes sets 2", value[2:0]));
