@@ -98,3 +98,23 @@ otherwise. A record of each run stands beside this table.
      - every check but drc passed; drc unfinished, 7 of 9 parts with no marker
      - 4,415 cells synthesized, 124,050 um2 of cells
      - fal_top-signoff
+   * - fal_site, ECO with capture hold at the crossings, whole sign-off
+     - a051407
+     - GDS, SIGNOFF PASS
+     - +0.220 (sign-off)
+     - 0
+     - +0.081 (sign-off); crossings in capture +0.282 fast (flat)
+     - routing check passed, 6 of 6
+     - 0 DRC markers, LVS clean
+     - 438,479 um2 of cells
+     - both-levels-capture-hold
+   * - fal_top, scan clock source as a trunk cell, whole sign-off
+     - 50105d7
+     - GDS, whole sign-off run
+     - +0.294 (sign-off)
+     - 0
+     - +0.071 (sign-off); flat timing passes in both modes
+     - routing check passed, 5 of 5
+     - every check but drc passed; drc unfinished, 8 of 9 parts with no marker
+     - 4,415 cells synthesized
+     - both-levels-capture-hold
