@@ -115,6 +115,6 @@ otherwise. A record of each run stands beside this table.
      - 0
      - +0.071 (sign-off); flat timing passes in both modes
      - routing check passed, 5 of 5
-     - every check but drc passed; drc unfinished, 8 of 9 parts with no marker
-     - 4,415 cells synthesized
+     - every check passed, 0 DRC markers in 9 parts, LVS clean; verdict FAIL on two stale pending rows
+     - 4,415 cells synthesized, 120,277 um2 of cells
      - both-levels-capture-hold

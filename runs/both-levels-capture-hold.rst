@@ -151,22 +151,28 @@ Its figures are in ``runs/signoff.csv``: setup +0.220 ns, hold +0.081 ns,
 30.55 mW, 438,479 um2 of cells.
 
 Top, ``signoff run signoff/fal_top.toml --record`` on commit 50105d7. Every
-check but drc had passed when this record was written; drc, the kit's deck in
-nine parts, had finished eight of them with no marker, and its fourth tile of
-the extra rules was still running after three hours. The verdict and the
-top's rows of ``runs/signoff.csv`` are therefore not here, and the pending
-list names drc and record::
+check of the design passed. Its drc ran the kit's extra rules too, since the
+top counts 8,170 cells of its own, and took 4 h 8 min with no marker in any
+of its nine parts. The verdict was nevertheless a failure, because the pending
+list still held rows for drc and for the record from the earlier unfinished
+run, and a pending row under which nothing fails fails the run::
 
     PASS  slack        48 of 48 items passed, 75 s
     PASS  clocks       22 of 22 items passed, 75 s
-    PASS  crossings    9 of 9 items passed, 32 s
     PASS  electrical   19 of 19 items passed, 76 s
     PASS  mutants      2 of 2 items passed, 418 s
     PASS  lvs          11 of 11 items passed, 483 s
-          note: black boxes, not checked inside: fal_site (passed in its own run's report)
+    FAIL  drc          3 of 4 items passed, 14882 s
+            fail pending/*: nothing fails under the pending row fal_top:drc: remove the row
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row fal_top:record: remove the row
+    SIGNOFF FAIL fal_top (not signed off): 29 passed; failed: drc, record
 
-An ``--only slack,electrical,clocks,crossings`` run of the same database
-gave setup +0.294 ns and hold +0.071 ns.
+Both rows are removed. A whole run of the top that shows SIGNOFF PASS has not
+been made since, and it takes over four hours. The run's figures are in
+``runs/signoff.csv``: setup +0.294 ns, hold +0.071 ns, 138.3 mW, 120,277 um2 of
+cells, 4,415 cells synthesized.
 
 Surviving mutants
 -----------------
