@@ -221,7 +221,14 @@ FLAT_TOP_SPEF ?= $(FLAT_DIR)/fal_top.spef
 $(FLAT_SITE_ODB): $(TOP_SITE_GDS) ;
 $(FLAT_TOP_ODB): $(TOP_STAMPS)/final.done ;
 
-# One extraction serves both corners: the rules hold a single, nominal model.
+# One extraction serves both corners, since the rules hold a single, nominal model. Each corner
+# reads a copy with its capacitance scaled, as sign-off's corners are derived.
+%_slow.spef: %.spef scripts/scale_spef.py
+	scripts/scale_spef.py 1.12 $< $@
+
+%_fast.spef: %.spef scripts/scale_spef.py
+	scripts/scale_spef.py 0.88 $< $@
+
 $(FLAT_DIR)/fal_site.spef: $(FLAT_SITE_ODB) scripts/flat_inputs.tcl
 	mkdir -p $(FLAT_DIR)
 	ODB_FILE=$< RCX_RULES=$(FLAT_RCX_RULES) SPEF_FILE=$@ NETLIST_FILE=$(FLAT_DIR)/fal_site_final.v \
@@ -242,10 +249,11 @@ FLAT_CORNER_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
 .PHONY: fal_top-flat fal_top-flat-all fal_top-flat-bad
-fal_top-flat: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
+FLAT_CORNER_SPEFS = $(FLAT_SITE_SPEF:.spef=_$(FLAT_CORNER).spef) $(FLAT_TOP_SPEF:.spef=_$(FLAT_CORNER).spef)
+fal_top-flat: $(FLAT_CORNER_SPEFS)
 	$(FLAT_LIMITS_$(FLAT_MODE)) FLAT_LIBS="$(FLAT_CORNER_LIBS_$(FLAT_CORNER))" \
 	FLAT_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SDC=constraints/fal_top_$(FLAT_MODE).sdc \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SITE_SPEF=$(FLAT_SITE_SPEF) \
+	FLAT_TOP_SPEF=$(word 2,$(FLAT_CORNER_SPEFS)) FLAT_SITE_SPEF=$(word 1,$(FLAT_CORNER_SPEFS)) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1; status=$$?; \
 	grep -E '^(setup|hold|boundary|skew|insertion|pins?|stop|FLAT)' $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log; exit $$status
