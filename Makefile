@@ -44,4 +44,20 @@ signoff: fal_site-final fal_site-abstract fal_top
 	exit $$status
 
 own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
-    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad
+    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad
+
+# Antenna check of the top's merged layout with the stricter deck, and the same check seen to
+# fail on a bad input. Sign-off's own antenna check reads the router's view, which has no antenna
+# values for the partition's pins.
+.PHONY: fal_top-antenna antenna-bad
+fal_top-antenna: fal_top
+	scripts/check_antenna.sh $(BUILD)/fal_top/fal_top.gds fal_top $(BUILD)/antenna/fal_top $(THREADS)
+
+antenna-bad:
+	mkdir -p $(BUILD)/antenna/bad
+	$(PYTHON_EXE) tests/cases/antenna_bad.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(BUILD)/antenna/bad/antenna_bad.gds
+	! scripts/check_antenna.sh $(BUILD)/antenna/bad/antenna_bad.gds antenna_bad $(BUILD)/antenna/bad $(THREADS) \
+	    > $(BUILD)/antenna/bad/check.log
+	cat $(BUILD)/antenna/bad/check.log
+	grep -Eq '^ANTENNA FAIL antenna_bad: [1-9][0-9]* markers' $(BUILD)/antenna/bad/check.log
