@@ -43,6 +43,15 @@ logic [3:0] site_clk = 4'b0;
 logic fab_clk = 1'b0;
 logic scan_clk = 1'b0;
 
+// scan ports and the test mode clock
+logic scan_mode = 1'b0;
+logic scan_en = 1'b0;
+logic [21:0] scan_in = 22'h0;
+wire [21:0] scan_out;
+real scan_period_ns = 40.0;
+bit functional_clocks_held = 0;
+bit scan_clock_running = 0;
+
 for (genvar n = 0; n < 4; n++) begin : g_site_clock
   initial begin
     site_clk[n] = 1'b0;
@@ -50,7 +59,7 @@ for (genvar n = 0; n < 4; n++) begin : g_site_clock
     #(site_phase_ns[n]);
     forever begin
       #(period_ns / 2.0);
-      site_clk[n] = ~site_clk[n];
+      site_clk[n] = ~site_clk[n] & ~functional_clocks_held;
     end
   end
 end
@@ -61,9 +70,23 @@ initial begin
   #1.3;
   forever begin
     #(fab_period_ns / 2.0);
-    fab_clk = ~fab_clk;
+    fab_clk = ~fab_clk & ~functional_clocks_held;
   end
 end
+
+initial begin
+  scan_clk = 1'b0;
+  wait (scan_clock_running);
+  forever begin
+    #(scan_period_ns / 2.0);
+    scan_clk = ~scan_clk;
+  end
+end
+
+// Clock roots as the design's muxes select them. Every process of the bench is timed from these,
+// so the same runs work in test mode.
+wire fab_root = scan_mode ? scan_clk : fab_clk;
+wire [3:0] site_root = scan_mode ? {4{scan_clk}} : site_clk;
 
 
 // resets and design inputs
@@ -80,6 +103,20 @@ initial forever begin
   @(reset_pins);
   site_rst_n = site_rst_request;
   fab_rst_n = fab_rst_request;
+end
+
+// Test mode is entered once, for the rest of a run. The functional clocks are held low before
+// scan_mode moves the roots to scan_clk, so no root sees a short pulse. scan_en stays low, which
+// leaves every clock gate to its own control.
+event test_mode_pins;
+
+initial begin
+  @(test_mode_pins);
+  functional_clocks_held = 1;
+  #(fab_period_ns);
+  scan_en = 1'b0;
+  scan_mode = 1'b1;
+  scan_clock_running = 1;
 end
 
 logic [3:0] vec_valid = 4'b0;
@@ -99,11 +136,6 @@ wire ahb_hreadyout;
 wire ahb_hresp;
 wire [31:0] ahb_hrdata;
 logic ahb_data_sel = 1'b1;
-
-logic scan_mode = 1'b0;
-logic scan_en = 1'b0;
-logic [21:0] scan_in = 22'h0;
-wire [21:0] scan_out;
 
 // the data phase belongs to this slave unless the address phase had HSEL low
 assign ahb_hready = ahb_data_sel ? ahb_hreadyout : 1'b1;
@@ -178,7 +210,7 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
     wait (clocks_ready);
     forever begin
       fe_vector_t v;
-      @(posedge site_clk[n]);
+      @(posedge site_root[n]);
       #(DRIVE_NS);
       v.valid = 0;
       if (allowed && fe_queue[n].size() > 0)
@@ -217,17 +249,30 @@ end
 
 // Release timing. A site reset release passes two synchroniser flops and the run flop before
 // the partition's status register and then the top's port register can take accept, so the
-// status pins stay 0 for at least four site edges after the pin rises.
+// status pins stay 0 for at least four site edges after the pin rises. In test mode the reset
+// comes straight from the pin: the partition's register takes accept at the first scan_clk edge
+// and the port register shows it at the second. No site is stopped in test mode.
 for (genvar n = 0; n < 4; n++) begin : g_release_watch
   initial begin
     wait (clocks_ready);
     forever begin
       @(posedge site_rst_n[n]);
-      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
-        @(posedge site_clk[n]);
+      if (scan_mode) begin
+        @(posedge site_root[n]);
         #(SAMPLE_NS);
         harness.check(site_status[n] == 4'h0,
-                      $sformatf("site %0d status %b at site edge %0d after its reset release", n, site_status[n], edge_count));
+                      $sformatf("site %0d status %b at the first scan_clk edge after its reset release", n, site_status[n]));
+        @(posedge site_root[n]);
+        #(SAMPLE_NS);
+        harness.check(site_status[n][0] && !site_status[n][1],
+                      $sformatf("site %0d status %b at the second scan_clk edge after its reset release", n, site_status[n]));
+      end else begin
+        for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+          @(posedge site_root[n]);
+          #(SAMPLE_NS);
+          harness.check(site_status[n] == 4'h0,
+                        $sformatf("site %0d status %b at site edge %0d after its reset release", n, site_status[n], edge_count));
+        end
       end
     end
   end
@@ -270,7 +315,7 @@ bit fab_reset_checks = 0;
 initial begin
   wait (clocks_ready);
   forever begin
-    @(posedge fab_clk);
+    @(posedge fab_root);
     #0.1;
     fab_cycle++;
   end
@@ -280,7 +325,7 @@ end
 initial begin
   wait (clocks_ready);
   forever begin
-    @(posedge fab_clk);
+    @(posedge fab_root);
     #(SAMPLE_NS);
     ahb_last_ready = ahb_hready;
     ahb_last_resp = ahb_hresp;
@@ -322,7 +367,7 @@ initial begin
     address = -1;
     data = -1;
     if (!ahb_batch_now) begin
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #(DRIVE_NS);
     end
     forever begin
@@ -359,7 +404,7 @@ initial begin
       ahb_hwdata = (data >= 0 && ahb_batch[data].write) ? ahb_batch[data].wdata : 32'($urandom);
       if (address < 0 && data < 0)
         break;
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #(DRIVE_NS);
     end
     ahb_batch_done = 1;
@@ -438,6 +483,12 @@ class fal_harness;
     #0;
   endtask
 
+  task automatic enter_test_mode();
+    -> test_mode_pins;
+    wait (scan_clock_running);
+    fab_wait(2);
+  endtask
+
   // a failure already printed is only counted again
   function automatic void check(bit condition, string text);
     if (!condition) begin
@@ -454,13 +505,13 @@ class fal_harness;
   endtask
 
   task automatic site_wait(int n, int cycles);
-    repeat (cycles) @(posedge site_clk[n]);
+    repeat (cycles) @(posedge site_root[n]);
     #(DRIVE_NS);
   endtask
 
   task automatic site_wait_idle(int n);
     while (fe_queue[n].size() > 0)
-      @(posedge site_clk[n]);
+      @(posedge site_root[n]);
     site_wait(n, 12);
   endtask
 
@@ -468,7 +519,7 @@ class fal_harness;
     for (int n = 0; n < 4; n++)
       if (sites[n])
         while (fe_queue[n].size() > 0)
-          @(posedge site_clk[n]);
+          @(posedge site_root[n]);
   endtask
 
   task automatic push_vector(int n, bit first, bit [15:0] fail, bit [15:0] mask);
@@ -487,7 +538,7 @@ class fal_harness;
 
   task automatic ahb_acquire();
     while (ahb_lock)
-      @(posedge fab_clk);
+      @(posedge fab_root);
     ahb_lock = 1;
   endtask
 
@@ -567,7 +618,7 @@ class fal_harness;
   endtask
 
   task automatic fab_wait(int cycles);
-    repeat (cycles) @(posedge fab_clk);
+    repeat (cycles) @(posedge fab_root);
     #(DRIVE_NS);
   endtask
 
@@ -682,7 +733,7 @@ class fal_harness;
   task automatic fm_reader_stop();
     fm_reader_on = 0;
     while (fm_reader_busy)
-      @(posedge fab_clk);
+      @(posedge fab_root);
   endtask
 
   // the fail memory is read out until it stays empty with every site drained

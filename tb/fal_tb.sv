@@ -630,7 +630,7 @@ module fal_tb;
       int old_epoch = model[n].epoch;
       bit [31:0] capture_cmd = cmd_set_capture(3, 2);
 
-      @(posedge site_clk[n]);
+      @(posedge site_root[n]);
       #($urandom_range(600) / 100.0);
       set_site_reset(4'(1 << n), 1'b0);
       fe_queue[n].delete();
@@ -651,7 +651,7 @@ module fal_tb;
       push_epoch_traffic(n, traffic_windows, 300, 14);
 
       ahb_acquire();
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #(DRIVE_NS);
       set_site_reset(4'(1 << n), 1'b1);
       x.push_back(ahb_make(1, addr_mbox(n), capture_cmd));
@@ -751,7 +751,7 @@ module fal_tb;
         ahb_run(x);
         wptr = x[0].rdata[12:0];
         wptr_cycle = x[0].done_cycle;
-        @(posedge fab_clk);
+        @(posedge fab_root);
         #($urandom_range(900) / 100.0);
         set_fab_reset(1'b0);
         reset_cycle = fab_cycle;
@@ -759,7 +759,7 @@ module fal_tb;
         fab_wait($urandom_range(8, 2));
 
         // HRESETn is released at an edge and the bus is used in the first cycle
-        @(posedge fab_clk);
+        @(posedge fab_root);
         #(DRIVE_NS);
         set_fab_reset(1'b1);
         x.delete();
@@ -833,7 +833,7 @@ module fal_tb;
       reg_read(ADDR_FM_COUNT, value);
       check(value == 4096, $sformatf("fail memory holds %0d records, not full", value));
       ahb_acquire();
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #2.0;
       set_fab_reset(1'b0);
       scoreboard.pardon_budget += 4096 + 8;
