@@ -719,6 +719,66 @@ module fal_tb;
         site_reset_cycle(order[i], 1, 1);
       fm_read_until_quiet();
       finish_exact();
+
+      test_mode_resets();
+    endtask
+
+    // Test mode (scan_mode = 1, scan_en = 0): every root runs on scan_clk and the resets come
+    // from their pins, joint reset included. The block must work as in func at that rate.
+    task automatic test_mode_resets();
+      int order[$] = '{0, 1, 2, 3};
+      ahb_xfer_t x[$];
+      loop_state_t state;
+      enter_test_mode();
+      order.shuffle();
+
+      // all resets together, which also empties the record FIFOs and the fail memory
+      set_site_reset(4'hF, 1'b0);
+      set_fab_reset(1'b0);
+      for (int n = 0; n < 4; n++) begin
+        fe_queue[n].delete();
+        model[n].site_reset();
+      end
+      #0.2;
+      for (int n = 0; n < 4; n++)
+        check(site_status[n] == 0, $sformatf("site %0d status %b as the resets assert in test mode", n, site_status[n]));
+      fab_wait(8);
+      fm_rptr = 0;
+
+      // the fabric first, with a read in its first cycle
+      ahb_acquire();
+      @(posedge fab_root);
+      #(DRIVE_NS);
+      set_fab_reset(1'b1);
+      x.push_back(ahb_make(0, ADDR_ID));
+      ahb_run(x, 1);
+      ahb_release();
+      check(x[0].rdata == ID_VALUE && !x[0].resp, $sformatf("ID read in the first test mode cycle: %08h", x[0].rdata));
+
+      // then each site at a random point of the scan period
+      foreach (order[i]) begin
+        @(posedge site_root[order[i]]);
+        #(DRIVE_NS + $urandom_range(3000) / 100.0);
+        set_site_reset(4'(1 << order[i]), 1'b1);
+        site_wait(order[i], 3);
+      end
+
+      configure_all(2, 60, 300);
+      fm_reader_on = 1;
+      for (int n = 0; n < 4; n++)
+        push_epoch_traffic(n, 4, 300, 14);
+
+      // one site alone in mid-traffic, once its first records have been read
+      state.count = 0;
+      state.value = scoreboard.site_records[order[0]];
+      while (scoreboard.site_records[order[0]] == state.value && state.count < 200) begin
+        fab_wait(16);
+        state.count++;
+      end
+      check(scoreboard.site_records[order[0]] != state.value, $sformatf("no record of site %0d in test mode", order[0]));
+      site_reset_cycle(order[0], 0, 1);
+      wait_queues_empty();
+      finish_exact();
     endtask
 
     task automatic test_fab_reset();
