@@ -330,6 +330,22 @@ module fal_tb;
       mbox_send(2, cmd_set_interleave(7));
       mbox_send(2, cmd_set_interleave(0));
 
+      // Every word of a bank waiting when a window opens. Stream 0 lies wholly in the next pattern
+      // and fails in lane 0 of all 256 words, in an odd and then an even pattern, so each bank in
+      // turn holds 256 words of the next pattern when the following window opens.
+      for (int n = 0; n < 4; n++) begin
+        end_of_test(n);
+        wait_drained(n);
+        mbox_send(n, cmd_set_stream(0, 2, 0));
+        if (model[n].next_pattern % 2 == 0)
+          push_vector(n, 1, 16'h0, 16'h0);
+        for (int w = 0; w < 2; w++)
+          for (int t = 0; t < 1024; t++)
+            push_vector(n, t == 0, (t % 4 == 0) ? 16'h0001 : 16'h0, 16'h0);
+        for (int t = 0; t < 8; t++)
+          push_vector(n, t == 0, 16'h0, 16'h0);
+      end
+
       end_of_test_all();
       fm_reader_stop();
       fm_read_until_quiet();
