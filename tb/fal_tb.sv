@@ -330,6 +330,22 @@ module fal_tb;
       mbox_send(2, cmd_set_interleave(7));
       mbox_send(2, cmd_set_interleave(0));
 
+      // Every word of a bank waiting when a window opens. Stream 0 lies wholly in the next pattern
+      // and fails in lane 0 of all 256 words, in an odd and then an even pattern, so each bank in
+      // turn holds 256 words of the next pattern when the following window opens.
+      for (int n = 0; n < 4; n++) begin
+        end_of_test(n);
+        wait_drained(n);
+        mbox_send(n, cmd_set_stream(0, 2, 0));
+        if (model[n].next_pattern % 2 == 0)
+          push_vector(n, 1, 16'h0, 16'h0);
+        for (int w = 0; w < 2; w++)
+          for (int t = 0; t < 1024; t++)
+            push_vector(n, t == 0, (t % 4 == 0) ? 16'h0001 : 16'h0, 16'h0);
+        for (int t = 0; t < 8; t++)
+          push_vector(n, t == 0, 16'h0, 16'h0);
+      end
+
       end_of_test_all();
       fm_reader_stop();
       fm_read_until_quiet();
@@ -630,7 +646,7 @@ module fal_tb;
       int old_epoch = model[n].epoch;
       bit [31:0] capture_cmd = cmd_set_capture(3, 2);
 
-      @(posedge site_clk[n]);
+      @(posedge site_root[n]);
       #($urandom_range(600) / 100.0);
       set_site_reset(4'(1 << n), 1'b0);
       fe_queue[n].delete();
@@ -651,7 +667,7 @@ module fal_tb;
       push_epoch_traffic(n, traffic_windows, 300, 14);
 
       ahb_acquire();
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #(DRIVE_NS);
       set_site_reset(4'(1 << n), 1'b1);
       x.push_back(ahb_make(1, addr_mbox(n), capture_cmd));
@@ -719,6 +735,66 @@ module fal_tb;
         site_reset_cycle(order[i], 1, 1);
       fm_read_until_quiet();
       finish_exact();
+
+      test_mode_resets();
+    endtask
+
+    // Test mode (scan_mode = 1, scan_en = 0): every root runs on scan_clk and the resets come
+    // from their pins, joint reset included. The block must work as in func at that rate.
+    task automatic test_mode_resets();
+      int order[$] = '{0, 1, 2, 3};
+      ahb_xfer_t x[$];
+      loop_state_t state;
+      enter_test_mode();
+      order.shuffle();
+
+      // all resets together, which also empties the record FIFOs and the fail memory
+      set_site_reset(4'hF, 1'b0);
+      set_fab_reset(1'b0);
+      for (int n = 0; n < 4; n++) begin
+        fe_queue[n].delete();
+        model[n].site_reset();
+      end
+      #0.2;
+      for (int n = 0; n < 4; n++)
+        check(site_status[n] == 0, $sformatf("site %0d status %b as the resets assert in test mode", n, site_status[n]));
+      fab_wait(8);
+      fm_rptr = 0;
+
+      // the fabric first, with a read in its first cycle
+      ahb_acquire();
+      @(posedge fab_root);
+      #(DRIVE_NS);
+      set_fab_reset(1'b1);
+      x.push_back(ahb_make(0, ADDR_ID));
+      ahb_run(x, 1);
+      ahb_release();
+      check(x[0].rdata == ID_VALUE && !x[0].resp, $sformatf("ID read in the first test mode cycle: %08h", x[0].rdata));
+
+      // then each site at a random point of the scan period
+      foreach (order[i]) begin
+        @(posedge site_root[order[i]]);
+        #(DRIVE_NS + $urandom_range(3000) / 100.0);
+        set_site_reset(4'(1 << order[i]), 1'b1);
+        site_wait(order[i], 3);
+      end
+
+      configure_all(2, 60, 300);
+      fm_reader_on = 1;
+      for (int n = 0; n < 4; n++)
+        push_epoch_traffic(n, 4, 300, 14);
+
+      // one site alone in mid-traffic, once its first records have been read
+      state.count = 0;
+      state.value = scoreboard.site_records[order[0]];
+      while (scoreboard.site_records[order[0]] == state.value && state.count < 200) begin
+        fab_wait(16);
+        state.count++;
+      end
+      check(scoreboard.site_records[order[0]] != state.value, $sformatf("no record of site %0d in test mode", order[0]));
+      site_reset_cycle(order[0], 0, 1);
+      wait_queues_empty();
+      finish_exact();
     endtask
 
     task automatic test_fab_reset();
@@ -751,7 +827,7 @@ module fal_tb;
         ahb_run(x);
         wptr = x[0].rdata[12:0];
         wptr_cycle = x[0].done_cycle;
-        @(posedge fab_clk);
+        @(posedge fab_root);
         #($urandom_range(900) / 100.0);
         set_fab_reset(1'b0);
         reset_cycle = fab_cycle;
@@ -759,7 +835,7 @@ module fal_tb;
         fab_wait($urandom_range(8, 2));
 
         // HRESETn is released at an edge and the bus is used in the first cycle
-        @(posedge fab_clk);
+        @(posedge fab_root);
         #(DRIVE_NS);
         set_fab_reset(1'b1);
         x.delete();
@@ -833,7 +909,7 @@ module fal_tb;
       reg_read(ADDR_FM_COUNT, value);
       check(value == 4096, $sformatf("fail memory holds %0d records, not full", value));
       ahb_acquire();
-      @(posedge fab_clk);
+      @(posedge fab_root);
       #2.0;
       set_fab_reset(1'b0);
       scoreboard.pardon_budget += 4096 + 8;
