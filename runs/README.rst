@@ -118,3 +118,23 @@ otherwise. A record of each run stands beside this table.
      - every check passed, 0 DRC markers in 9 parts, LVS clean; verdict FAIL on two stale pending rows
      - 4,415 cells synthesized, 120,277 um2 of cells
      - both-levels-capture-hold
+   * - fal_site, whole sign-off on the unchanged layout
+     - 847aa9e
+     - GDS, SIGNOFF PASS
+     - +0.220 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - routing check passed, 6 of 6
+     - 0 DRC markers, LVS clean
+     - 438,479 um2 of cells
+     - both-levels-signed-off
+   * - fal_top, whole sign-off on the unchanged layout
+     - 847aa9e
+     - GDS, SIGNOFF PASS
+     - +0.294 (sign-off)
+     - 0
+     - +0.071 (sign-off); flat +0.084 fast at scaled corners
+     - routing check passed, 5 of 5
+     - 0 DRC markers in 9 parts, LVS clean; strict antenna deck 0 markers
+     - 4,415 cells synthesized, 120,277 um2 of cells
+     - both-levels-signed-off
