@@ -195,6 +195,9 @@ bit fe_watch_accept[4];
 bit fe_seen_accept[4];
 bit [3:0] fe_status[4];
 
+// idle cycles of the front ends and the AHB master drive zeros instead of random values
+bit steady_inputs = 0;
+
 
 for (genvar n = 0; n < 4; n++) begin : g_front_end
   initial begin
@@ -229,9 +232,9 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
       end else begin
         // no vector: random contents that the site must ignore
         vec_valid[n] = 1'b0;
-        vec_first[n] = 1'($urandom);
-        vec_fail[n] = 16'($urandom);
-        vec_mask[n] = 16'($urandom);
+        vec_first[n] = steady_inputs ? 1'b0 : 1'($urandom);
+        vec_fail[n] = steady_inputs ? 16'h0 : 16'($urandom);
+        vec_mask[n] = steady_inputs ? 16'h0 : 16'($urandom);
       end
       fe_status[n] = site_status[n];
       if (fe_watch_accept[n] && fe_seen_accept[n] && !site_status[n][0])
@@ -398,10 +401,11 @@ initial begin
         ahb_hsel = 1'b1;
         ahb_htrans = IDLE;
         ahb_hwrite = 1'b0;
-        ahb_haddr = 16'($urandom);
+        ahb_haddr = steady_inputs ? 16'h0 : 16'($urandom);
         ahb_hsize = 3'd2;
       end
-      ahb_hwdata = (data >= 0 && ahb_batch[data].write) ? ahb_batch[data].wdata : 32'($urandom);
+      ahb_hwdata = (data >= 0 && ahb_batch[data].write) ? ahb_batch[data].wdata :
+                   steady_inputs ? 32'h0 : 32'($urandom);
       if (address < 0 && data < 0)
         break;
       @(posedge fab_root);
