@@ -795,6 +795,126 @@ module fal_tb;
       site_reset_cycle(order[0], 0, 1);
       wait_queues_empty();
       finish_exact();
+
+      steady_inputs = 1;
+      for (int n = 0; n < 4; n++)
+        symmetry_run(n);
+      check_symmetry();
+    endtask
+
+    // In test mode every root runs on scan_clk and the four partitions are one design, so the
+    // same stimulus at the same edges after each site's release must give the same reads at every
+    // site. The status handshake is self-timed, and a counter that moves every cycle makes a shift
+    // of one edge in its rhythm show in the copies, although the interface's bounds allow it.
+    typedef struct {
+      longint cycle;
+      bit [15:0] addr;
+      bit resp;
+      bit [31:0] data;
+    } trace_read_t;
+
+    trace_read_t symmetry_trace[4][$];
+
+    task automatic symmetry_run(int n);
+      ahb_xfer_t x[$];
+      longint release_cycle;
+      bit ok;
+
+      // every domain in reset
+      ahb_acquire();
+      @(posedge fab_root);
+      #(DRIVE_NS);
+      set_site_reset(4'hF, 1'b0);
+      set_fab_reset(1'b0);
+      for (int m = 0; m < 4; m++) begin
+        fe_queue[m].delete();
+        model[m].site_reset();
+      end
+      fab_wait(8);
+      fm_rptr = 0;
+
+      // the fabric, then site n four edges later with its vectors queued
+      set_fab_reset(1'b1);
+      release_cycle = fab_cycle;
+      fab_wait(4);
+      set_site_reset(4'(1 << n), 1'b1);
+      for (int t = 0; t < 80; t++)
+        push_vector(n, 0, 16'h0, 16'h0);
+      for (int t = 0; t < 200; t++)
+        push_vector(n, t == 0, 16'h0, 16'h0);
+
+      // first copies after the release
+      for (int i = 0; i < 8; i++) begin
+        x.push_back(ahb_make(0, addr_stat(n, 0)));
+        x.push_back(ahb_make(0, addr_stat(n, 1)));
+        x.push_back(ahb_make(0, ADDR_ID));
+      end
+
+      // a command while unframed vectors arrive
+      x.push_back(ahb_make(1, addr_mbox(n), cmd_set_interleave(2)));
+      for (int i = 0; i < 10; i++)
+        x.push_back(ahb_make(0, addr_mbox(n)));
+
+      // counting
+      for (int i = 0; i < 16; i++) begin
+        x.push_back(ahb_make(0, addr_stat(n, 1)));
+        x.push_back(ahb_make(0, addr_stat(n, 5)));
+        x.push_back(ahb_make(0, ADDR_ID));
+      end
+      x.push_back(ahb_make(0, addr_stat(n, 0)));
+      x.push_back(ahb_make(0, addr_stat(n, 6)));
+      ahb_run(x, 1);
+      ahb_release();
+
+      foreach (x[i]) begin
+        trace_read_t r;
+        r.cycle = x[i].address_cycle - release_cycle;
+        r.addr = x[i].addr;
+        r.resp = x[i].resp;
+        r.data = x[i].write ? 32'h0 : x[i].rdata;
+        symmetry_trace[n].push_back(r);
+        check(!x[i].resp, $sformatf("test mode: %s of site %0d got ERROR", trace_name(x[i].addr), n));
+      end
+      mbox_wait_free(n, 12, ok);
+      check(ok, $sformatf("MBOX %0d command not taken in test mode", n));
+      model[n].command(cmd_set_interleave(2));
+
+      // the site counted what it was sent
+      wait_queues_empty(4'(1 << n));
+      check_stats(n, 1);
+    endtask
+
+    function automatic string trace_name(bit [15:0] addr);
+      if (addr == ADDR_ID)
+        return "ID";
+      if (addr[5:0] == 6'h00)
+        return "MBOX";
+      return $sformatf("STAT%0d", (addr[5:0] - 6'h20) / 4);
+    endfunction
+
+    function automatic string trace_text(trace_read_t r);
+      string text = $sformatf("%08h at cycle %0d", r.data, r.cycle);
+      if (r.resp)
+        text = {text, " with ERROR"};
+      return text;
+    endfunction
+
+    task automatic check_symmetry();
+      for (int n = 1; n < 4; n++) begin
+        int first = -1;
+        check(symmetry_trace[n].size() == symmetry_trace[0].size(),
+              $sformatf("test mode: site %0d made %0d reads, site 0 %0d", n, symmetry_trace[n].size(), symmetry_trace[0].size()));
+        foreach (symmetry_trace[0][i])
+          if (first < 0 && i < symmetry_trace[n].size())
+            if (symmetry_trace[n][i].cycle != symmetry_trace[0][i].cycle || symmetry_trace[n][i].resp != symmetry_trace[0][i].resp
+                || symmetry_trace[n][i].data != symmetry_trace[0][i].data)
+              first = i;
+        if (first >= 0)
+          check(0, $sformatf("test mode: read %0d of %0d (%s) differs between the sites, site %0d %s, site 0 %s", first,
+                             symmetry_trace[0].size(), trace_name(symmetry_trace[0][first].addr), n,
+                             trace_text(symmetry_trace[n][first]), trace_text(symmetry_trace[0][first])));
+      end
+      $display("bench: test mode reads of the four sites compared, %0d each", symmetry_trace[0].size());
     endtask
 
     task automatic test_fab_reset();
