@@ -138,3 +138,13 @@ otherwise. A record of each run stands beside this table.
      - 0 DRC markers in 9 parts, LVS clean; strict antenna deck 0 markers
      - 4,415 cells synthesized, 120,277 um2 of cells
      - both-levels-signed-off
+   * - both levels, testbench on sources: bench, coverage, mutants, partition gate-level
+     - 7cb271d
+     - sources only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - both-levels-test-mode-sites
