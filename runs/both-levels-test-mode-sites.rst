@@ -75,7 +75,19 @@ and agreed. ``make bench`` and ``make stop-restart`` pass.
 Not checked
 -----------
 
-The top's gate-level check and a whole sign-off of either level were not run.
+On the merged commit 006d1a0 the checks that read the testbench were run
+again at both levels (``--only design,bench,gatesim,coverage,mutants``, four
+cores each), and all passed::
+
+    fal_top   PASS  bench        20 of 20 items passed
+    fal_top   PASS  gatesim      24 of 24 items passed
+    fal_top   PASS  mutants      2 of 2 items passed
+    fal_site  PASS  gatesim      24 of 24 items passed
+    fal_site  PASS  mutants      2 of 2 items passed
+                      note: survivor 16 (all): rtl/common/reset_sync.v:12: u_status.u_joint_fab.stage2 stuck at 1
+
+The whole sign-off runs of both levels were made on commit 65ac631, whose
+testbench is the one before this change.
 Survivor 16 of the partition stays open, as described in
 ``both-levels-signed-off``, because it acts only in functional mode, where the
 sites' clocks are asynchronous and no two sites can be compared read by read.
