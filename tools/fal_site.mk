@@ -309,11 +309,13 @@ $(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/fina
 	test -s $(FAL_SITE_LEF) && test -s $(FAL_SITE_LIB_SLOW) && test -s $(FAL_SITE_LIB_FAST) && test -s $(FAL_SITE_LIB_TYP)
 	touch $@
 
-# the rest of the hand-off beside the views: routed netlist, its parasitics (nominal RC) and the
-# constraints of both modes
+# the rest of the hand-off beside the views: routed netlist, its parasitics at nominal RC with the
+# slow and fast copies that sign-off's corners derive from it, and the constraints of both modes
 fal_site-handoff: $(SITE_STAMPS)/abstract.done
 	cp $(SITE_RESULTS)/6_final.v $(SITE_VIEWS)/fal_site.v
 	cp $(SITE_RESULTS)/6_final.spef $(SITE_VIEWS)/fal_site.spef
+	scripts/scale_spef.py 1.12 $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_slow.spef
+	scripts/scale_spef.py 0.88 $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_fast.spef
 	cp $(SITE_SDC) $(SITE_VIEWS)/fal_site_func.sdc
 	cp constraints/fal_site_shift.sdc $(SITE_VIEWS)/fal_site_shift.sdc
 

@@ -138,6 +138,39 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_SITE_GDS)
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP)/write_final_def.log
 	touch $@
 
+# views of the whole block for the chip, as the partition's are written: a LEF abstract and one
+# timing view a corner, each corner in a session of its own
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_SDC := $(TOP_VIEWS)/fal_top_view.sdc
+TOP_VIEW_ARGS = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1
+$(TOP_STAMPS)/views.inputs: FORCE
+	$(call content_stamp,$@,$(TOP_STAMPS)/route.inputs $(TOP_SDC) $(FAL_SITE_LIB_TYP) flow/common/views.tcl)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs $(TOP_STAMPS)/final.done
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEW_SDC)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	    VIEW_CORNER=slow $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_slow.lib VIEW_LEF=$(TOP_VIEWS)/fal_top.lef
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	    VIEW_CORNER=fast $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_fast.lib
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typ \
+	    VIEW_CORNER=typ $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_typ.lib
+	test -s $(TOP_VIEWS)/fal_top.lef && test -s $(TOP_VIEWS)/fal_top_slow.lib
+	test -s $(TOP_VIEWS)/fal_top_fast.lib && test -s $(TOP_VIEWS)/fal_top_typ.lib
+	touch $@
+
+# the rest of the hand-off beside the views: merged GDS, routed netlist, parasitics at nominal RC
+# with the slow and fast copies that sign-off's corners derive from it, constraints of both modes
+.PHONY: fal_top-views fal_top-handoff
+fal_top-views: $(TOP_STAMPS)/views.done
+fal_top-handoff: $(TOP_STAMPS)/views.done
+	cp $(TOP_GDS) $(TOP_VIEWS)/fal_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/fal_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/fal_top.spef
+	scripts/scale_spef.py 1.12 $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_slow.spef
+	scripts/scale_spef.py 0.88 $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_fast.spef
+	cp $(TOP_SDC) constraints/fal_top_shift.sdc $(TOP_VIEWS)/
+
 # placed timing and size, setup at the slow corner and hold at the fast one
 fal_top-report: $(TOP_STAMPS)/place.done
 	DATABASE=$(TOP_RESULTS)/3_place.odb SDC=$(TOP_SDC) PLATFORM_DIR=$(TOP_PLATFORM) \
