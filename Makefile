@@ -5,8 +5,8 @@ BUILD := $(PROJECT_ROOT)/build
 THREADS ?= 4
 export PROJECT_ROOT
 
-.PHONY: all synth floorplan place cts route final abstract ci FORCE
-all: final abstract
+.PHONY: all synth floorplan place cts route final abstract handoff ci FORCE
+all: final abstract handoff
 
 # A stage is redone when the content of its inputs changes. Its stamp holds one hash over the
 # inputs' contents, the settings given, and the stamps of the stages before it, and is rewritten
@@ -21,6 +21,9 @@ endef
 FORCE:
 
 include tools/*.mk
+
+# Hand-off views of both levels, each in its views folder under build/
+handoff: fal_site-handoff fal_top-handoff
 
 # Sign-off of the sources at both levels, coverage and mutants included, and of the top's
 # constraints on its synthesized netlist. The partition's own flow adds its checks to ci from

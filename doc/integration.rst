@@ -1,10 +1,10 @@
 Nowata-FAL integration notes
 ============================
 
-Nowata-FAL is delivered as one hard block, ``fal_top``, of about 3.76 mm by
-1.93 mm in IHP SG13G2 (planned). It contains four ``fal_site`` partitions and
-four fail memory SRAMs and needs no logic outside it beyond the pin front end
-and an AHB-Lite master. The pin ASIC places two of these blocks, each with its
+Nowata-FAL is delivered as one hard block, ``fal_top``, of 3.85 mm by 1.97 mm
+in IHP SG13G2 (3,850.56 by 1,969.38 um as routed). It contains four
+``fal_site`` partitions and four fail memory SRAMs and needs no logic outside
+it beyond the pin front end and an AHB-Lite master. The pin ASIC places two of these blocks, each with its
 own clocks and resets. The ports, registers and their behaviour are given in
 the *Nowata-FAL interface*. How the block is built is described in the
 *Nowata-FAL specification*.
@@ -12,27 +12,37 @@ the *Nowata-FAL interface*. How the block is built is described in the
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` writes the views of the block into ``build/fal_top/views``
+and those of the partition into ``build/fal_site/views``. Each timing view is
+written in a session of its own from the routed database with its clock tree,
+so its arcs carry the clock insertion delay of that corner. The constraints
+for the views leave out the input driving cell, which would otherwise be
+counted into every arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - ``fal_top`` with the partitions and SRAMs merged in
-   * - LEF
+   * - ``fal_top.gds``
+     - the block with the partitions and SRAMs merged in
+   * - ``fal_top.lef``
      - outline, pins with their layers, routing obstructions and supply pins
-   * - Liberty
-     - one timing model per corner: slow (1.08 V, 125 C), fast (1.32 V) and
-       typical (1.20 V, 25 C), with the clock insertion delays
-   * - Netlist
-     - gate-level Verilog of ``fal_top`` and ``fal_site``
-   * - SPEF
-     - extracted parasitics of both levels, per corner
-   * - SDC
-     - one file per mode, ``func`` and ``shift``
+   * - ``fal_top_slow.lib``, ``fal_top_fast.lib``, ``fal_top_typ.lib``
+     - one timing model per corner: slow (1.08 V, 125 C), fast (1.32 V,
+       -40 C) and typical (1.20 V, 25 C)
+   * - ``fal_top.v``
+     - routed gate-level netlist, with each partition as one cell whose
+       netlist is ``fal_site.v``
+   * - ``fal_top.spef``, ``fal_top_slow.spef``, ``fal_top_fast.spef``
+     - parasitics extracted at nominal RC, and copies with every capacitance
+       scaled by 1.12 and 0.88 for the slow and fast corners, because the
+       kit's extraction rules hold one nominal model (the partition has the
+       same three files)
+   * - ``fal_top_func.sdc``, ``fal_top_shift.sdc``
+     - constraints of the modes ``func`` and ``shift``, and the same pair for
+       the partition
 
 Clocks
 ------
