@@ -47,7 +47,28 @@ signoff: fal_site-final fal_site-abstract fal_top
 	exit $$status
 
 own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
-    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad
+    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad \
+    check-views check-views-bad
+
+# The hand-off views of each level checked against each other: the same pins in LEF, netlist and
+# every timing view, and every delay arc shorter at fast than at typical and at typical than at
+# slow. A fast view that took the slow corner's delays must fail it.
+VIEW_CHECK = scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
+    --slow $(2)/$(1)_slow.lib --typ $(2)/$(1)_typ.lib --fast $(3)
+.PHONY: check-views check-views-bad
+check-views: handoff
+	status=0; \
+	$(call VIEW_CHECK,fal_site,$(BUILD)/fal_site/views,$(BUILD)/fal_site/views/fal_site_fast.lib) || status=1; \
+	$(call VIEW_CHECK,fal_top,$(BUILD)/fal_top/views,$(BUILD)/fal_top/views/fal_top_fast.lib) || status=1; \
+	exit $$status
+
+check-views-bad: handoff
+	mkdir -p $(BUILD)/views_bad
+	cp $(BUILD)/fal_top/views/fal_top_slow.lib $(BUILD)/views_bad/fal_top_fast.lib
+	! $(call VIEW_CHECK,fal_top,$(BUILD)/fal_top/views,$(BUILD)/views_bad/fal_top_fast.lib) > $(BUILD)/views_bad/check.log
+	grep '^arcs ' $(BUILD)/views_bad/check.log
+	grep -q '^arcs .* FAIL' $(BUILD)/views_bad/check.log
+	@echo "the view check rejects a fast view with the slow corner's delays, as it must"
 
 # Antenna check of the top's merged layout with the stricter deck, and the same check seen to
 # fail on a bad input. Sign-off's own antenna check reads the router's view, which has no antenna
