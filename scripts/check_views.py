@@ -115,7 +115,7 @@ def liberty_view(path):
                 key = (pin, timing["related_pin"], timing["timing_type"], timing["times"], table)
                 if key in arcs:
                     raise ViewError(f"{path}:{number}: a second {table} table for {key[:4]}")
-                arcs[key] = max(values)
+                arcs[key] = (max(values), values[0])
             table = None
         if depth == 0:
             timing = None
@@ -164,20 +164,20 @@ def main():
     if not keys:
         print("arcs   no delay arc in the views  FAIL")
         failures += 1
-    wrong = [key for key in sorted(keys)
-             if not views["fast"][1][key] < views["typ"][1][key] < views["slow"][1][key]]
+    delay = {corner: {key: value[0] for key, value in views[corner][1].items()} for corner in CORNERS}
+    wrong = [key for key in sorted(keys) if not delay["fast"][key] < delay["typ"][key] < delay["slow"][key]]
     status = "PASS" if not wrong else "FAIL"
     failures += bool(wrong)
     print(f"arcs   {len(keys)} delay arcs, fast < typ < slow in {len(keys) - len(wrong)}  {status}")
     for key in wrong[:10]:
-        print(f"       {key[0]} from {key[1]} ({key[2]}, {key[3]}, {key[4]}): fast {views['fast'][1][key]:.3f}, "
-              f"typ {views['typ'][1][key]:.3f}, slow {views['slow'][1][key]:.3f} ns")
+        print(f"       {key[0]} from {key[1]} ({key[2]}, {key[3]}, {key[4]}): fast {delay['fast'][key]:.3f}, "
+              f"typ {delay['typ'][key]:.3f}, slow {delay['slow'][key]:.3f} ns")
 
-    # clock insertion as the views give it
+    # clock insertion as the views give it, at the smallest transition at the clock pin
     for key in sorted(keys):
         if key[2] == "max_clock_tree_path" and key[4] == "cell_rise":
-            print(f"clock  {key[0]:<10} insertion fast {views['fast'][1][key]:.3f}, "
-                  f"typ {views['typ'][1][key]:.3f}, slow {views['slow'][1][key]:.3f} ns")
+            figures = ", ".join(f"{corner} {views[corner][1][key][1]:.3f}" for corner in CORNERS)
+            print(f"clock  {key[0]:<10} insertion {figures} ns")
 
     print("VIEWS PASS" if not failures else "VIEWS FAIL")
     return 1 if failures else 0
