@@ -76,7 +76,11 @@ the balance of our own tree, starting from 50% at the pin, so any duty-cycle
 error at the pin comes out of that margin.
 
 The clocks reach the block's registers up to 5.1 ns after the pin. The Liberty
-views give the measured insertion delay once the block is built. Port budgets
+views give the insertion delay of each corner. At the slow corner they give
+2.97 to 3.14 ns for the site clocks and 2.97 ns for ``fab_clk`` at the
+smallest pin transition, and flat timing reaches 3.43 ns at the registers
+inside the partitions (runs ``both-levels-delivered`` and
+``both-levels-signed-off``). Port budgets
 count from the mean clock arrival at the block's port registers, not from the
 pin, so the chip must balance its launch and capture clocks for these ports
 against that insertion delay.

@@ -148,3 +148,13 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - n/a
      - both-levels-test-mode-sites
+   * - both levels, whole sign-off of the delivered sources; hand-off views
+     - 65ac631 (views 534a40a)
+     - GDS, SIGNOFF PASS at both levels
+     - partition +0.220, top +0.294 (sign-off)
+     - 0
+     - partition +0.081, top +0.071 (sign-off)
+     - routing check passed
+     - 0 DRC markers, LVS clean at both levels
+     - unchanged
+     - both-levels-delivered
