@@ -2,7 +2,9 @@
 
 PROJECT_ROOT := $(CURDIR)
 BUILD := $(PROJECT_ROOT)/build
-THREADS ?= 4
+# The layouts of record were built at eight threads, and a run repeats exactly only at the same
+# count, so eight is the default.
+THREADS ?= 8
 export PROJECT_ROOT
 
 .PHONY: all synth floorplan place cts route final abstract handoff ci FORCE

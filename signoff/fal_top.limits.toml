@@ -54,3 +54,7 @@ min = 100
 [[goal]]
 figure = "bench_merge_rate_pct"
 min = 100
+
+[[goal]]
+figure = "die_area_um2"
+max = 7600000

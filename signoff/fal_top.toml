@@ -72,12 +72,6 @@ name = "fab_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
-# The top is 7.8 mm2 with about 110,000 cells flat. This setting leaves the kit's extra rules out
-# only for blocks of over 10,000 cells, and sign-off counts the top's own 8,170, so they still
-# run. On the top of commit 50105d7 the whole deck took 4 h 8 min and found no marker.
-[decks]
-extra_rules = false
-
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n"]
