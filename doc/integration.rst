@@ -90,22 +90,36 @@ against that insertion delay.
 
    * - Ports
      - Clock
+     - Mode
      - Budget at the block
    * - ``siteN_vec_*``
      - ``siteN_clk``
+     - ``func``
      - input valid at most 3.2 ns after the edge
    * - ``siteN_status``
      - ``siteN_clk``
+     - ``func``
      - output needs 2.9 ns before the next edge
    * - AHB-Lite inputs and ``fab_rst_n``
      - ``fab_clk``
+     - ``func``
      - input valid at most 5.0 ns after the edge
    * - AHB-Lite outputs
      - ``fab_clk``
+     - ``func``
      - output needs 4.5 ns before the next edge
+   * - scan, vector, AHB-Lite inputs and ``fab_rst_n``
+     - ``scan_clk``
+     - ``shift``
+     - input valid at most 10 ns after the edge
+   * - ``scan_out``, status and AHB-Lite outputs
+     - ``scan_clk``
+     - ``shift``
+     - output needs 10 ns before the next edge
 
 Hold at these ports is checked with inputs that change no earlier than the
-clock edge at the port registers.
+clock edge at the port registers. Every input is timed with an
+``sg13g2_buf_4`` driving it and every output with a 10 fF load.
 
 Front end
 ---------
@@ -118,6 +132,35 @@ stops, restarts and resets. Accept is low during a site reset, from a stop
 request until after the restart, and for a few cycles after each restart. A
 front end that ignores accept loses vectors at every stop, and the window
 count of that site is wrong until the next ``vec_first``.
+
+Stopping a site
+---------------
+
+The host stops site N by writing 1 to bit N of ``CTRL``, and restarts it by
+writing 0. No other step is needed, and the other sites are not disturbed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Limit
+     - Simulated on the RTL
+   * - last gated pulse after the write that sets the bit
+     - 9 site cycles
+     - 6.43 cycles
+   * - first full gated pulse after the write that clears it
+     - 4 site periods
+     - 3.46 periods
+   * - high phase of any gated pulse
+     - at least 45% of the period
+     - 50% (48.4% at slow on the routed tree)
+
+The stop can be seen in ``siteN_status[1]`` and in bit 1 of the site's status
+word 0. Accept (``siteN_status[0]``) falls as soon as the request is
+synchronised and rises a few cycles after the restart, so a front end that
+follows accept loses no vector. A stopped site still delivers the records in
+its record FIFO to the fail memory, because the FIFO's read side runs on
+``fab_clk``.
 
 Resets
 ------
@@ -165,15 +208,37 @@ which registers they hold are listed in the *Nowata-FAL interface*, section
 Scan chains. Chain lengths are set by the stitching in placement and can be
 read from the netlist of each build.
 
+In ``func`` the chip must hold ``scan_mode`` and ``scan_en`` at 0 and
+``scan_in`` static (tied low is simplest), and may leave ``scan_clk`` stopped.
+In ``shift`` it holds ``scan_mode`` at 1, ``scan_en`` at 1 while shifting and
+every reset deasserted, and drives ``scan_in`` from the tester against
+``scan_clk``. The site and fabric clocks are not used in ``shift``. A change of
+``scan_mode`` is made only with every clock stopped.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS, on the top level's TopMetal2
 stripes, which the LEF shows as its supply pins. The SRAMs' array supply is
-joined to VDD inside the block. The block's own static IR drop is limited to
-3% per rail, shared as 1.5% inside each partition and 1.5% at the top,
-measured from the block's supply pins. The drop in the chip's grid up to those
-pins is not part of that share and must be budgeted by the chip.
+joined to VDD inside the block.
+
+The static IR-drop limit is 3% per rail for the block and the chip's supply to
+it together. The partitions take 1.5% of it, measured from their own supply
+pins, so 1.5% per rail is left to everything above them: the top's own grid
+and the chip's grid up to the block's supply pins. Sign-off measured 0.027% in
+the partition (VDD) and 0.049% at the top (VDD, from the block's 32 TopMetal2
+supply pins with ideal supplies there), so the chip's grid may drop up to
+1.45% per rail at the block's pins.
+
+Sign-off's power figure is 138.3 mW for the whole block in mode ``func`` at
+the typical corner, on the testbench's sustained workload (``+test=workload``,
+in which every site takes a vector each cycle at 140 MHz until the fail memory
+is full, and the host then reads it out in bursts). A partition alone takes 30.55 mW on its own
+workload run.
+
+The block carries no metal fill, and sign-off checked no layer density. Fill
+and density are left to chip assembly, which must fill the block's area with
+the kit's fill rules together with the rest of the chip.
 
 Pin sides
 ---------
@@ -197,11 +262,9 @@ Partition 0 is the westmost. Block signals use every layer up to TopMetal1
 and the block's grid covers it in TopMetal2, so chip signals must be routed
 around the block.
 
-Open items
-----------
+What was not checked
+--------------------
 
-No sign-off has passed yet, and the README has the current status. Every
-figure in these notes is planned, and the block size and insertion delays are
-estimates until the partition and the top are routed. The bound of 4.0 ns on
-the stop request path, which the restart latency needs, is not yet in the
-constraints.
+Layer density and metal fill were not checked, because the block carries no
+fill (see Power). The README lists the open items of the current release and
+the runs that made every figure in these notes.

@@ -561,10 +561,20 @@ the estimate of 16,000 cells.
 With the core 1.6 times as tall as it is wide, the width is
 ``sqrt(1,288,000 / 1.6)`` = 897 um and the height 1,436 um (380 rows of
 3.78 um). A margin of ten sites and two rows brings the outline to about
-907 um by 1,452 um. These figures rest on the cell estimate. The first
-synthesis gave 21,365 cells and 337,000 um\ :sup:`2` of standard cells, from
-which the floorplan script computed a core of 934 um by 1,497 um, and the
-abstract came to 943.7 um by 1,512 um (see the runs in ``runs/``).
+907 um by 1,452 um on the cell estimate.
+
+The floorplan script makes the same computation on the synthesized netlist.
+At ``STREAMS`` = 64 synthesis gives 338,148 um\ :sup:`2` of standard cells
+with 3,637 flops. Scan adds 14.52 um\ :sup:`2` a flop (52,811 um\ :sup:`2`)
+and repair and the clock tree 11.4%, so the placed cells are estimated at
+435,526 um\ :sup:`2`. With the SRAMs' 282,628 um\ :sup:`2` the core at 53%
+is 1,355,008 um\ :sup:`2`, or 920.3 um by 1,472.5 um, which snaps to 920.64
+um (1,918 sites) by 1,474.20 um (390 rows). The margins of 4.80 um and 7.56
+um bring the outline to 930.24 um by 1,489.32 um, 1.60 to 1 and 1,385,425
+um\ :sup:`2`. The outline goal of the partition is 1,390,000 um\ :sup:`2`.
+Routed, the partition holds 438,479 um\ :sup:`2` of cells, which with the
+SRAMs fills 53.1% of the core (figures of the partition's whole sign-off run,
+record *both-levels-clean-checkout* in ``runs/``).
 
 The banks fix the minimum width. A bank is 784.5 um wide, it needs a 10 um
 halo on each side, and the wiring between the south band and the bank band
@@ -629,14 +639,23 @@ and the slave.
      - 1,894 um (501 rows)
 
 With a margin of about 20 um on each side the die comes to about 3.76 mm by
-1.93 mm. The south band (21 rows) takes the four trunks and 38 port registers
-per site with their hold buffers. The logic band (45 rows) and the SRAM row
-gap have far more area than the 9,000 top cells need. Their height is set by
-the wiring from the partitions' north pins to the merge and from the merge to
-the four SRAMs. All top figures rest on the partition's estimated outline and
-are estimates until the partition's abstract is built. Top signals reach up
+1.93 mm on the estimated partition outline. The south band (21 rows) takes
+the four trunks and 38 port registers per site with their hold buffers. The
+logic band (45 rows) and the SRAM row gap have far more area than the top's
+own cells need. Their height is set by the wiring from the partitions' north
+pins to the merge and from the merge to the four SRAMs. Top signals reach up
 to TopMetal1, and TopMetal2 stripes join the partitions' TopMetal1 supply
 pins.
+
+The floorplan script derives the die from the partition and SRAM abstracts.
+Four partitions of 930.24 um and three channels of 29.76 um make a core
+3,810.24 um wide. The south band of 79.38 um, the partition's 1,489.32 um,
+the logic band of 170.10 um and the SRAM's 191.34 um add up to 1,930.14 um,
+which rounds up to 511 rows (1,931.58 um). Margins of 20.16 um and 18.90 um
+bring the die to 3,850.56 um by 1,969.38 um, 7,583,216 um\ :sup:`2`, against
+the top's outline goal of 7,600,000 um\ :sup:`2`. The goal leaves 16,784
+um\ :sup:`2`, which is one more row of height or about 2.8 um more on each
+channel.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -671,16 +690,53 @@ its read queue, and 250 in counters and snapshots. ``STREAMS`` is set at the
 first synthesis to come nearest 16,000 cells per site. The SRAMs' BIST pins
 are tied off and their ``A_DLY`` and ``B_DLY`` pins tied high.
 
+The ``cells`` setting of each level's sign-off limits is a ceiling, not a
+restatement of the estimate. It is set at twice the estimate (32,000 for the
+partition and 18,000 for the top's own logic), because synthesis settings
+alone move a count by half, and sign-off's size check bounds the synthesized
+count at 1.5 times that setting.
+
+Synthesis gives more partition cells than estimated at every accepted
+``STREAMS`` value (18,272 at 32, 21,339 at 96, record
+*fal_site-first-synthesis*). We keep 64, because the interleave register
+resets to 4 and must lie within 2 to ``STREAMS/16``, and 64 is the smallest
+value at which that reset value is legal. In the first synthesis the cells
+above the estimate sat in the bitmap banks (8,920 cells, with 768 dirty and
+next-pattern flags and their update logic), the chain map (3,723) and the
+record FIFO (1,667, with the joint-reset push and pop stages and the read
+queue). The planned sizes are therefore the synthesized ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed cells
+   * - ``fal_site``
+     - 21,417 (``STREAMS`` = 64)
+     - 26,743
+   * - ``fal_top`` own logic
+     - 4,415
+     - 8,162
+   * - Whole block, flat
+     - 90,083
+     - 115,134
+
+Placed cells include scan, the clock tree, repair buffers and tap cells. Of
+the flat block's placed cells, 83,162 are logic cells, with buffers and ties
+aside. The figures are those of the whole sign-off runs of both levels
+(record *both-levels-clean-checkout*).
+
 Planned figures and results
 ---------------------------
 
-Every figure in this document is planned. The cell counts and areas, the
-partition outline, the top die and the partition's internal latency as used at
-the top are estimates, because they rest on the cell estimate or on the
-partition's abstract. The SRAM timing comes from the kit's Liberty tables at
-the slow corner. No run has produced figures yet. The records in ``runs/``
+The figures of the sections before the results of the floorplan scripts are
+planned. The cell estimates, and the partition outline and top die derived
+from them, were the plan before the first synthesis. The SRAM timing comes
+from the kit's Liberty tables at the slow corner, and the partition's internal
+latency as used at the top from its timing views. The records in ``runs/``
 give the figures of each run, and the README holds the table of targets
-against measured results.
+against the results of the runs of record.
 
 .. [CTS] *Clock Tree Synthesis (CTS)*, a lecture of a course on the VLSI
    design flow.
