@@ -4,9 +4,9 @@ Nowata-FAL integration notes
 Nowata-FAL is delivered as one hard block, ``fal_top``, of 3.85 mm by 1.97 mm
 in IHP SG13G2 (3,850.56 by 1,969.38 um as routed). It contains four
 ``fal_site`` partitions and four fail memory SRAMs and needs no logic outside
-it beyond the pin front end and an AHB-Lite master. The pin ASIC places two of these blocks, each with its
-own clocks and resets. The ports, registers and their behaviour are given in
-the *Nowata-FAL interface*. How the block is built is described in the
+it beyond the pin front end and an AHB-Lite master. The pin ASIC places two
+of these blocks, each with its own clocks and resets. Ports, registers and
+their behaviour are in the *Nowata-FAL interface*, and the design in the
 *Nowata-FAL specification*.
 
 Hand-off views
@@ -174,7 +174,8 @@ arrives while the site is stopped waits for the restart. What each reset does
 alone is given in the *Nowata-FAL interface*, section Resets.
 
 At power-up, assert all five resets together and keep them asserted while
-every clock runs for at least eight ``fab_clk`` cycles. The stop
+every clock runs, for at least 8 ``fab_clk`` cycles and 8 cycles of each site
+clock (*Nowata-FAL interface*, section Resets). The stop
 synchroniser and the clock gate control of each site have no reset of their
 own. They take the stop bit's reset value over six edges of the site clock,
 and the record FIFOs' joint reset needs two edges of each clock to leave
@@ -222,13 +223,14 @@ The block has one supply pair, VDD and VSS, on the top level's TopMetal2
 stripes, which the LEF shows as its supply pins. The SRAMs' array supply is
 joined to VDD inside the block.
 
-The static IR-drop limit is 3% per rail for the block and the chip's supply to
-it together. The partitions take 1.5% of it, measured from their own supply
-pins, so 1.5% per rail is left to everything above them: the top's own grid
-and the chip's grid up to the block's supply pins. Sign-off measured 0.027% in
-the partition (VDD) and 0.049% at the top (VDD, from the block's 32 TopMetal2
-supply pins with ideal supplies there), so the chip's grid may drop up to
-1.45% per rail at the block's pins.
+The static IR-drop limit is 3% per rail for the block. It is shared as 1.5%
+inside each partition, measured from the partition's own supply pins, and 1.5%
+at the top, measured from the block's 32 TopMetal2 supply pins with ideal
+supplies there. Sign-off measured 0.027% in the partition and 0.049% at the
+top (VDD, the worse rail at both levels). The chip's grid up to the block's
+supply pins is outside both shares. A chip that counts it into the block's
+3% must hold it within the top's share of 1.5% per rail, less the top's own
+0.049%, which leaves 1.45% per rail to the chip.
 
 Sign-off's power figure is 138.3 mW for the whole block in mode ``func`` at
 the typical corner, on the testbench's sustained workload (``+test=workload``,
