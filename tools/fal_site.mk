@@ -203,6 +203,28 @@ fal_site-check-layout-bad: $(SITE_STAMPS)/place.done
 	grep -q 'FAULT chain 3 branches or breaks' $(SITE)/check_layout_bad.log
 	@echo "layout check rejects the spoilt layout, as it must"
 
+# where the global route runs over the adjusted capacity, by layer and band, with a picture.
+# The marked cells are the dirty and next-pattern flags of the banks.
+SITE_CONGESTION := $(SITE)/congestion
+SITE_CONGESTION_CELLS := u_banks.dirty0* u_banks.dirty1* u_banks.next_flags*
+SITE_CONGESTION_MAP = $(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/congestion_map.tcl \
+    CONGESTION_CELLS="$(SITE_CONGESTION_CELLS)"
+.PHONY: fal_site-congestion fal_site-congestion-bad
+fal_site-congestion: $(SITE_STAMPS)/route.done
+	rm -rf $(SITE_CONGESTION) && mkdir -p $(SITE_CONGESTION)
+	$(SITE_CONGESTION_MAP) RUN_LOG_NAME_STEM=5_congestion CONGESTION_ODB=$(SITE_RESULTS)/5_1_grt.odb \
+	    CONGESTION_DIR=$(SITE_CONGESTION) > $(SITE_CONGESTION)/map.log 2>&1 || { tail -20 $(SITE_CONGESTION)/map.log; exit 1; }
+	grep -E '^(layer|band|gcells|cell area|marked|nets|  )' $(SITE_CONGESTION)/map.log | tee $(SITE_CONGESTION)/map.txt
+	tclsh scripts/congestion_picture.tcl $(SITE_CONGESTION) $(SITE_CONGESTION)/fal_site_congestion.png
+
+# The map must refuse a database without a global route (the clock tree stage's).
+fal_site-congestion-bad: $(SITE_STAMPS)/cts.done
+	rm -rf $(SITE)/congestion_bad && mkdir -p $(SITE)/congestion_bad
+	! $(SITE_CONGESTION_MAP) RUN_LOG_NAME_STEM=4_congestion_bad CONGESTION_ODB=$(SITE_RESULTS)/4_cts.odb \
+	    CONGESTION_DIR=$(SITE)/congestion_bad > $(SITE)/congestion_bad/map.log 2>&1
+	grep 'FAULT .* holds no global route' $(SITE)/congestion_bad/map.log
+	@echo "congestion map refuses a database without a global route, as it must"
+
 # clock insertion and gated high phase on the routed partition, at slow and fast
 SITE_FINAL_ODB := $(SITE_RESULTS)/6_final.odb
 SITE_CLOCK_CHECK = $(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_clocks.tcl CLOCK_SDC=$(PROJECT_ROOT)/$(SITE_SDC)
