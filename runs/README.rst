@@ -158,3 +158,23 @@ otherwise. A record of each run stands beside this table.
      - 0 DRC markers, LVS clean at both levels
      - unchanged
      - both-levels-delivered
+   * - fal_site, congestion map of the layout of record
+     - 4b866ab (map a4897d6)
+     - final; map of global route
+     - +0.340 at global route (flow)
+     - 0
+     - +0.101 at global route (flow)
+     - 220 edges by 233 tracks (last report), all in a ring round the flag logic between the banks
+     - 0 router violations
+     - 53 % utilisation
+     - fal_site-congestion
+   * - fal_site, trial with the router's adjustments at placement
+     - 4b866ab with one setting changed
+     - final
+     - +0.298 at global route (flow)
+     - 0
+     - +0.100 at global route (flow)
+     - 197 edges by 208 tracks (last report), 291 tracks after the diodes
+     - 0 router violations
+     - 53 % utilisation
+     - fal_site-congestion
