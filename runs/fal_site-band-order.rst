@@ -7,11 +7,10 @@ between the banks. Global routing overflowed at the two channels beside bank
 1. The SRAMs block Metal1 to Metal4 and Metal5 runs across them, so every
 wire between the south band and the rest of the partition climbs through those
 channels, about 75 um on each side. The router counted the cut at the top edge
-of bank 1::
-
-    [WARNING GRT-1285] 635 nets must cross the edge of the area from (0.0, 0.0) to (943.7, 568.8) um,
-    but at these settings the router counts 334 tracks across it, so the route can't finish.
-    [INFO GRT-9011] Tightest area (57.6, 532.8) (86.4, 561.6) um: 151% of what detailed routing can fill
+of bank 1. It found 635 nets that had to cross the edge of the area from
+(0.0, 0.0) to (943.7, 568.8) um, against 334 tracks across it at those
+settings, so the route could not finish. Its tightest area, (57.6, 532.8) to
+(86.4, 561.6) um, stood at 151% of what detailed routing can fill.
 
 Most of the crossing nets lead to the dirty flags and the drain. The placer
 spread the dirty flags over the south band and the bank band (99 of 512 flags

@@ -3,11 +3,11 @@ fal_site: where global routing runs over capacity
 
 The partition routes clean, but its global route ends over the adjusted capacity on a few
 hundred gcell edges. We built the layout of record from commit 4b866ab (``make fal_site-final``,
-eight threads, with the same stage log as the main build) and read stage 5_1::
-
-    [INFO GRT-9010] 229 gcell edges exceed the adjusted capacity by 263 tracks; all have free tracks.
-    Total           738733        206340           27.93%             3 /  5 / 263
-    [INFO GRT-9011] Tightest area (619.2, 345.6) (648.0, 374.4) um: 101% of what detailed routing can fill; 0.0% of the die is above 100%.
+eight threads, with the same stage log as the main build) and read stage 5_1. Its first global
+route left 229 gcell edges over the adjusted capacity by 263 tracks, all of them with free
+tracks. It used 206,340 of 738,733 tracks (27.93%), and its tightest area, (619.2, 345.6) to
+(648.0, 374.4) um, stood at 101% of what detailed routing can fill, with no part of the die above
+100%.
 
 The repairs later in the stage reroute what they touch, and the last report of the stage is
 220 edges by 233 tracks. The figure of 240 edges by 275 tracks in the routing record came from

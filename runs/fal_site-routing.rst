@@ -5,11 +5,10 @@ The first routes of the partition, with the band order that the floorplan first 
 stage, chain map and attribution south of bank 1, the bank band between the banks), overflowed
 in global routing at the two channels beside bank 1. The SRAMs block Metal1 to Metal4, so every
 wire between the south band and the bank band had to climb through those channels, about 75 um
-wide on each side::
-
-    [WARNING GRT-1285] 635 nets must cross the edge of the area from (0.0, 0.0) to (943.7, 568.8) um,
-    but at these settings the router counts 334 tracks across it, so the route can't finish.
-    [INFO GRT-9011] Tightest area (57.6, 532.8) (86.4, 561.6) um: 151% of what detailed routing can fill
+wide on each side. The router found 635 nets that had to cross the top edge of
+the area from (0.0, 0.0) to (943.7, 568.8) um, against 334 tracks across it at
+those settings, and its tightest area, (57.6, 532.8) to (86.4, 561.6) um, at
+151% of what detailed routing can fill.
 
 Most of the crossing nets led to the dirty flags and the drain, which the placer spread over
 both bands. We moved bank 1 against the south edge (``FAL_BAND_SHARES = 0.0 0.55``), so that

@@ -25,10 +25,9 @@ What failed on the way
 ----------------------
 
 Global routing first left two Metal2 edges over capacity under the pin row of
-fail memory SRAM 1::
-
-    Metal2          113668         13925           12.25%             0 /  1 /  2
-    [INFO GRT-9011] Tightest area (1512.0, 1785.6) (1540.8, 1814.4) um: 96% of what detailed routing can fill
+fail memory SRAM 1. Metal2 had 113,668 tracks of capacity and used 13,925
+(12.25%), with two edges over, and the tightest area, (1512.0, 1785.6) to
+(1540.8, 1814.4) um, stood at 96% of what detailed routing can fill.
 
 Every SRAM pin escapes south on Metal2, and the adjustment of 0.65 that suits
 the crowded partition left too few tracks there. The top's logic is sparse, so
