@@ -11,10 +11,9 @@ the records of the four sites into a fail memory that a host reads over a
 32-bit AHB-Lite slave on the 100 MHz fabric clock. The pin ASIC carries two of
 these blocks.
 
-What is seen at the ports and registers, including every outcome where
-requests meet, is given in the *Nowata-FAL interface*. Here we describe how
-the block is built and derive its sizes and margins. Review findings (DR-01 and
-so on) are those of the *Nowata-FAL design review*.
+The ports and registers, with every outcome where requests meet, are
+specified in the *Nowata-FAL interface*. Review findings (DR-01 and so on) are
+those of the *Nowata-FAL design review*.
 
 Architecture
 ------------
@@ -93,8 +92,9 @@ Drain (``drain``)
    Takes a word of pattern ``n`` once its last lane's write has reached the
    SRAM, reads only dirty words, and clears the word's flag in the cycle its
    read is issued. Writes have priority on the SRAM port. A word that misses
-   its deadline is counted as lost and reported in a loss record and a
-   counter. It is never merged with a later pattern.
+   its deadline (see `Dirty flags and the drain deadline`_) is counted as
+   lost and reported in a loss record and a counter. It is never merged with
+   a later pattern.
 
 Tagger (``tagger``)
    Turns each set bit back into stream and position with the interleave in
@@ -106,7 +106,8 @@ Record FIFO (``record_fifo``)
    An asynchronous FIFO in the 256x32 two-port SRAM, written on the gated site
    clock (port A) and read on ``fab_clk`` (port B), with Gray pointers and an
    eight-entry queue of flops on the read side that feeds ``rec_valid`` and
-   ``rec_data``.
+   ``rec_data``. Its records survive a reset of either domain alone (see
+   `Record FIFO across resets`_).
 
 Clock control, reset, mailbox and status
    ``site_clock_ctrl`` drives the site clock gate and the accept status (see
@@ -116,58 +117,6 @@ Clock control, reset, mailbox and status
 
 End of test is the mailbox command END_OF_TEST, which treats the partial
 next-pattern bitmap as complete and drains it.
-
-Dirty flags and the drain deadline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In window ``n+1`` the next-pattern bits are pattern ``n+2`` and go to bank
-``n mod 2``, the bank that still holds whatever of pattern ``n`` the drain has
-not read. One dirty flag per word cannot tell these two patterns apart
-(review finding DR-12). Each bank therefore has a dirty flag per word for the
-pattern it holds, and one more set of 256 next flags marks the words that the
-open window has written with next-pattern bits. Only one bank takes
-next-pattern bits at a time, so one set serves both, 768 flags in all.
-
-* A next-pattern write to a word whose pattern ``n`` bits are still undrained
-  is that word's deadline. The word is counted as lost and its dirty flag
-  dropped, and the write goes ahead as a first write under the next flag.
-* When a window opens, whatever remains of the pattern two back in that bank
-  is counted as lost and dropped, and the next flags become the bank's dirty
-  flags. A word that window ``n+1`` never touched therefore still meets its
-  deadline when window ``n+2`` opens.
-* END_OF_TEST opens no window, so nothing is dropped. The drain first finishes
-  the pattern two back in the bank of the next pattern, and then the next
-  flags become that bank's dirty flags and the next pattern drains.
-
-As an example, take ``I = 4`` and all lengths 256, so that a window is 1,024
-cycles and no bit goes to the next pattern. Pattern ``n`` fails in word 200
-(``t`` from 800 to 803). The drain may read that word from shortly after
-``t = 803`` of window ``n`` until window ``n+2`` opens, which is more than a
-whole window of 1,024 cycles. If the record FIFO and the fail memory stay full
-for all that time, the word is counted lost when window ``n+2`` opens, and a
-fail of pattern ``n+2`` in word 200 is then written as a first write, with no
-bits of pattern ``n`` left in it.
-
-Record FIFO across resets
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Records already in the FIFO must survive a reset of either domain alone. The
-pointers and the read queue are cleared only by a joint reset, which asserts
-when both domains are in reset and is released through a reset synchroniser on
-each side. A reset of one domain alone resets only its own producer or
-consumer (review findings DR-09 and DR-13). A fabric reset alone clears
-``rec_valid`` and then offers the head of the queue again, because a pop that
-met the reset may have left ``rec_data`` half loaded.
-
-Pushes and pops reach the pointers only through two flops that are reset with
-the pointers alone. The records travel beside the push bits in flops without
-reset. An asynchronous reset of one side can then make one push or pop land a
-cycle early or late, but it cannot change a pointer between edges, so no
-pointer is torn and no record is split from its push. The two cycles of delay
-are covered by counting pushes in flight when the write side computes full,
-and by the eight-entry read queue, which keeps one record per fabric cycle
-flowing while pops pass the two flops. The FIFO holds 256 records plus the one
-on offer.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -261,6 +210,37 @@ DR-16). Any other read of the window, NONSEQ or SEQ that does not follow on,
 reads all four SRAMs in the cycle after its address phase and takes two wait
 states.
 
+Dirty flags and the drain deadline
+----------------------------------
+
+In window ``n+1`` the next-pattern bits are pattern ``n+2`` and go to bank
+``n mod 2``, the bank that still holds whatever of pattern ``n`` the drain has
+not read. One dirty flag per word cannot tell these two patterns apart
+(review finding DR-12). Each bank therefore has a dirty flag per word for the
+pattern it holds, and one more set of 256 next flags marks the words that the
+open window has written with next-pattern bits. Only one bank takes
+next-pattern bits at a time, so one set serves both, 768 flags in all.
+
+* A next-pattern write to a word whose pattern ``n`` bits are still undrained
+  is that word's deadline. The word is counted as lost and its dirty flag
+  dropped, and the write goes ahead as a first write under the next flag.
+* When a window opens, whatever remains of the pattern two back in that bank
+  is counted as lost and dropped, and the next flags become the bank's dirty
+  flags. A word that window ``n+1`` never touched therefore still meets its
+  deadline when window ``n+2`` opens.
+* END_OF_TEST opens no window, so nothing is dropped. The drain first finishes
+  the pattern two back in the bank of the next pattern, and then the next
+  flags become that bank's dirty flags and the next pattern drains.
+
+As an example, take ``I = 4`` and all lengths 256, so that a window is 1,024
+cycles and no bit goes to the next pattern. Pattern ``n`` fails in word 200
+(``t`` from 800 to 803). The drain may read that word from shortly after
+``t = 803`` of window ``n`` until window ``n+2`` opens, which is more than a
+whole window of 1,024 cycles. If the record FIFO and the fail memory stay full
+for all that time, the word is counted lost when window ``n+2`` opens, and a
+fail of pattern ``n+2`` in word 200 is then written as a first write, with no
+bits of pattern ``n`` left in it.
+
 Clocks
 ------
 
@@ -326,8 +306,8 @@ Clock budget
      - 0.3 ns
 
 The 5.1 ns limit from the top pin is the sum of the two level budgets,
-2.4 ns + 2.7 ns. We expect about 2 ns for the far trunk at the slow corner, an
-estimate until the top's clock tree is built. In synthesis and in the
+2.4 ns + 2.7 ns. The routed trunks give 1.60 to 1.67 ns at the partition pins
+at slow (record *fal_top-clock-trunks*). In synthesis and in the
 partition's constraints these delays are estimated latencies, and after
 clock tree synthesis they are propagated ([CTS]_, on insertion delay and
 latency).
@@ -351,8 +331,8 @@ about 2.7 ns, 2.4 ns ahead of the partition's registers, which is four times
 the skew limit and a 2 ns hold miss into the partition (review finding DR-10).
 The padding on that branch is built from the same clock buffers as the
 partition's tree, so that both scale alike between the slow and fast corners.
-The internal latency is taken from the partition's Liberty view, so it is an
-estimate until the partition is routed.
+The internal latency is taken from the partition's Liberty view, which is
+written from the routed partition.
 
 The fabric clock enters at the north edge, passes its own scan mux and clocks
 the top's logic and the four partitions' fabric pins. The top's fabric tree is
@@ -487,9 +467,12 @@ root, so that removal also holds at the fast corner.
      - 5.1
 
 A tree to 4,000 flops at a fanout of about ten needs four levels, plus buffers
-on about 1.4 mm of wire, which we expect to take 2 to 2.5 ns at slow. That
-leaves more than 2.5 ns of recovery margin, an estimate until the tree is
-built.
+on about 1.4 mm of wire. We planned 2 to 2.5 ns for it at slow, which would
+leave more than 2.5 ns of recovery margin. Sign-off's slack check times
+recovery and removal at every reset flop, in both modes at the slow, typical
+and fast corners, and it passed at both levels on the layouts of record
+(record *both-levels-delivered*). No record gives the margin of the site
+reset tree as a figure of its own.
 
 Removal is the hold check of the same path at the fast corner. The release
 must arrive after the capturing edge at the latest sink plus the removal time
@@ -506,11 +489,33 @@ the slave and the partitions' fabric side leave reset on the same edge as the
 bus master (review finding DR-08). Its release is timed from the pin with the
 AHB-Lite input budget of 5.0 ns, which leaves 4.7 ns for the fabric reset tree.
 
-The record FIFO's pointers are cleared only by the joint reset (see `Record
-FIFO across resets`_). In mode ``shift`` the site resets and the joint reset
-are taken from their pins, bypassing the synchronisers, so recovery and
-removal are timed against ``scan_clk`` in both modes. The *Nowata-FAL
-interface*, section Resets, states what each reset does alone.
+In mode ``shift`` the site resets, and the joint resets described below, are
+taken from their pins, bypassing the synchronisers, so recovery and removal
+are timed against ``scan_clk`` in both modes. The *Nowata-FAL interface*,
+section Resets, states what each reset does alone.
+
+Record FIFO across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records already in the FIFO must survive a reset of either domain alone. The
+pointers and the read queue are cleared only by a joint reset, which asserts
+whenever both domains are in reset at the same time, however briefly, and is
+released through a reset synchroniser on each side. A reset of one domain
+alone resets only its own producer or consumer (review findings DR-09 and
+DR-13). A fabric reset alone clears ``rec_valid`` and then offers the head of
+the queue again, because a pop that met the reset may have left ``rec_data``
+half loaded. The status handshake that carries the STAT words to the fabric
+side has a joint reset of the same kind.
+
+Pushes and pops reach the pointers only through two flops that are reset with
+the pointers alone. The records travel beside the push bits in flops without
+reset. An asynchronous reset of one side can then make one push or pop land a
+cycle early or late, but it cannot change a pointer between edges, so no
+pointer is torn and no record is split from its push. The two cycles of delay
+are covered by counting pushes in flight when the write side computes full,
+and by the eight-entry read queue, which keeps one record per fabric cycle
+flowing while pops pass the two flops. The FIFO holds 256 records plus the one
+on offer.
 
 Scan
 ----
@@ -617,12 +622,12 @@ Top die
 ~~~~~~~
 
 The top places the four partitions in R0 in one row, west to east, with plain
-channels of 30 um between them, above a south band for the port registers,
-the trunks and the port buffers. Above the partitions a logic band holds each
-site's record buffer over its partition, the merge and the registers. The four
-512x64 SRAMs sit along the north edge in R0 with their pins facing south into
-that band, two on each side of a gap of about 540 um that holds the AHB pins
-and the slave.
+channels of at most 30 um (29.76 um as placed) between them, above a south
+band for the port registers, the trunks and the port buffers. Above the
+partitions a logic band holds each site's record buffer over its partition,
+the merge and the registers. The four 512x64 SRAMs sit along the north edge in
+R0 with their pins facing south into that band, two on each side of a gap of
+about 540 um that holds the AHB pins and the slave.
 
 .. list-table::
    :header-rows: 1
@@ -730,13 +735,11 @@ aside. The figures are those of the whole sign-off runs of both levels
 Planned figures and results
 ---------------------------
 
-The figures of the sections before the results of the floorplan scripts are
-planned. The cell estimates, and the partition outline and top die derived
-from them, were the plan before the first synthesis. The SRAM timing comes
-from the kit's Liberty tables at the slow corner, and the partition's internal
-latency as used at the top from its timing views. The records in ``runs/``
-give the figures of each run, and the README holds the table of targets
-against the results of the runs of record.
+The cell estimates, and the partition outline and top die that we derived
+from them, were the plan before the first synthesis. The floorplan scripts
+repeat those computations on the synthesized netlist and the abstracts, and
+give the figures of the runs. The results are in the records in ``runs/`` and
+in the README's table of targets against results.
 
 .. [CTS] *Clock Tree Synthesis (CTS)*, a lecture of a course on the VLSI
    design flow.
