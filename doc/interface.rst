@@ -6,8 +6,7 @@ Each site delivers one 16-bit compare-fail vector and its mask on every cycle
 of its own site clock. The block turns every unmasked fail into a 32-bit fail
 record, merges the records of the four sites into a fail memory of 4,096
 records, and lets the host read them over a 32-bit AHB-Lite slave on the
-fabric clock. This document gives what is seen at the ports and registers,
-fully enough to verify the block from it.
+fabric clock.
 
 The block has two levels. The partition ``fal_site`` is placed four times
 (``u_site0`` to ``u_site3``) inside the top ``fal_top``.
@@ -48,9 +47,9 @@ clock may be stopped and restarted alone (see `Clock stop and restart`_).
    * - ``siteN_rst_n``
      - low
      - asynchronous
-     - asynchronous at the pin; the partition synchronises it to the ungated
+     - asynchronous at the pin. The partition synchronises it to the ungated
        ``siteN_clk`` with two flops, and a third flop passes the release only
-       while the site clock runs
+       while the site clock runs (see `Resets`_)
    * - ``fab_rst_n``
      - low
      - asynchronous
@@ -58,6 +57,9 @@ clock may be stopped and restarted alone (see `Clock stop and restart`_).
 
 Top ports (``fal_top``)
 -----------------------
+
+The input and output delay budgets of these ports in both modes are given in
+the *Nowata-FAL integration notes*, section Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +153,7 @@ Top ports (``fal_top``)
      - 3
      - ``fab_clk``
      - north, centre
-     - transfer size; only 2 (32 bits) is accepted
+     - transfer size, of which only 2 (32 bits) is accepted
    * - ``ahb_hwdata``
      - in
      - 32
@@ -169,19 +171,19 @@ Top ports (``fal_top``)
      - 1
      - ``fab_clk``
      - north, centre
-     - this slave ends its data phase; from a flop
+     - this slave ends its data phase, from a flop
    * - ``ahb_hresp``
      - out
      - 1
      - ``fab_clk``
      - north, centre
-     - 0 OKAY, 1 ERROR (two-cycle response); from a flop
+     - 0 OKAY, 1 ERROR (two-cycle response), from a flop
    * - ``ahb_hrdata``
      - out
      - 32
      - ``fab_clk``
      - north, centre
-     - read data; from flops
+     - read data, from flops
    * - ``scan_clk``
      - in
      - 1
@@ -219,8 +221,8 @@ Partition ports (``fal_site``)
 
 The partition carries only signals of one clock domain on each edge. Every
 output is driven by a flop. The parameter ``STREAMS`` is the chain map's
-capacity in streams (64 planned, 32 to 96 accepted, a multiple of 16); the top
-never overrides it.
+capacity in streams (64 planned, 32 to 96 accepted, a multiple of 16). The
+top never overrides it.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +268,8 @@ never overrides it.
      - 1
      - ``site_clk``
      - south
-     - the synchronised site reset; clears the top's status port register
+     - the synchronised site reset, which clears the top's status port
+       register
    * - ``scan_mode``
      - in
      - 1
@@ -283,7 +286,7 @@ never overrides it.
      - in, out
      - 4 each
      - ``scan_clk``
-     - chains 0 to 2 south, west end; chain 3 north
+     - chains 0 to 2 south, west end, and chain 3 north
      - chains 0 to 2 on ``site_clk``, chain 3 on ``fab_clk``
    * - ``fab_clk``
      - in
@@ -314,7 +317,7 @@ never overrides it.
      - 32
      - ``fab_clk``
      - north
-     - the record; bits 31:30 are 0
+     - the record, with bits 31:30 at 0
    * - ``rec_ready``
      - in
      - 1
@@ -326,7 +329,7 @@ never overrides it.
      - 1
      - ``fab_clk``
      - north
-     - one-cycle pulse: ``cfg_data`` is a mailbox command
+     - a one-cycle pulse that marks ``cfg_data`` as a mailbox command
    * - ``cfg_data``
      - in
      - 32
@@ -345,9 +348,9 @@ never overrides it.
      - 1
      - ``fab_clk``
      - north
-     - the site is in reset as the site logic sees it: set at once by
-       ``site_rst_n``, cleared a few fabric cycles after the synchronised
-       release
+     - the site is in reset as the site logic sees it. It is set at once by
+       ``site_rst_n`` and cleared at the second rising edge of ``fab_clk``
+       after the synchronised release (``site_rst_sync_n`` rising)
    * - ``stat_sel``
      - in
      - 3
@@ -402,7 +405,7 @@ and position cannot occur, because each window cycle is seen once.
 
 END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
 site then counts pattern ``n + 1`` as complete and leaves no window open.
-Nothing is dropped: patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
+Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
 next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
 the older patterns at that moment is lost and counted. The command takes
 effect after every vector accepted before the command reaches the site. When
@@ -426,24 +429,6 @@ interleave. The interleave and the chain map must be changed only while no
 window is open (after a reset, or once END_OF_TEST has drained), because a
 change applies at once to the attribution and to the decoding of bits already
 stored.
-
-Drain deadline
---------------
-
-A word of pattern ``n`` must be drained before bank ``n mod 2`` takes bits of
-pattern ``n + 2`` into the same word (next-pattern fails in window ``n + 1``),
-and at the latest when the window of pattern ``n + 2`` opens. A word that is
-still undrained at that point is lost: its fails are never reported, never
-reported under another pattern, and the site adds one to its lost-word
-counter and sets status bit 3. For each pattern with lost words, a loss
-record gives the pattern and the number of words. If a loss record is still
-waiting to leave when another is due, the two are sent as one record that
-names the later pattern and holds the sum of the counts, saturated at 511.
-Words are lost only when records back up (record FIFO full, fail memory
-full) or when fails are denser than one record per site cycle over a window.
-A loss record waiting in front of a full record FIFO still counts as waiting.
-The words lost at one window opening after END_OF_TEST can reach 512 and are
-counted as 511.
 
 Record formats
 --------------
@@ -517,10 +502,10 @@ records written and ``FM_RPTR`` records freed by the host, both modulo 8,192,
 and slot ``FM_WPTR mod 4096`` is written next. ``FM_COUNT`` is
 ``(FM_WPTR - FM_RPTR) mod 8192``, from 0 to 4,096. The host reads slot ``i``
 at address ``0x4000 + 4 * i`` and frees slots by writing ``FM_RPTR`` (bits 12:0
-of the write data are used). A record counts as written from the cycle in which ``FM_WPTR`` includes
-it. A read of a slot returns the record written there when the read's address
-phase is in that cycle or later and the slot has not been freed; otherwise its
-value is not specified.
+of the write data are used). A record counts as written from the cycle in
+which ``FM_WPTR`` includes it. A read of a slot returns the record written
+there when the read's address phase is in that cycle or later and the slot has
+not been freed. Otherwise its value is not specified.
 
 Sequential reads (HTRANS SEQ with the address of the previous read plus 4)
 of written slots are served from a read-ahead buffer with no wait state, so
@@ -531,25 +516,84 @@ selected, and ends with any other transfer to the slave. A merge write
 has priority over a read-ahead fetch of the same SRAM, and the read-ahead is
 deep enough that this never adds a wait state to a sequential burst.
 
+Drain deadline
+--------------
+
+A word of pattern ``n`` must be drained before bank ``n mod 2`` takes bits of
+pattern ``n + 2`` into the same word (next-pattern fails in window ``n + 1``),
+and at the latest when the window of pattern ``n + 2`` opens. A word that is
+still undrained at that point is lost. Its fails are never reported, under
+their own pattern or any other, and the site adds one to its lost-word counter
+(STAT word 4) and sets status bit 3. For each pattern with lost words, a loss
+record gives the pattern and the number of words. If a loss record is still
+waiting to leave when another is due, the two are sent as one record that
+names the later pattern and holds the sum of the counts, saturated at 511.
+Words are lost only when records back up (record FIFO full, fail memory
+full) or when fails are denser than one record per site cycle over a window.
+A loss record waiting in front of a full record FIFO still counts as waiting.
+The words lost at one window opening after END_OF_TEST can reach 512 and are
+counted as 511.
+
 AHB-Lite slave
 --------------
 
 The slave accepts 32-bit transfers (``ahb_hsize`` = 2) to the addresses
-below. Every other transfer gets a two-cycle ERROR response and has no
-effect: a size other than 32 bits, an address that is not a multiple of 4,
-an unmapped address, a write to the fail
-memory window, a write to a busy mailbox or to the mailbox of a site in
-reset, and a write to ``FM_RPTR`` that would free more slots than
-``FM_COUNT`` holds. Writes to read-only registers are ignored with OKAY.
-IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout``,
+below. The following transfers are refused with an ERROR response and have no
+effect:
+
+* a size other than 32 bits, an address that is not a multiple of 4, or an
+  unmapped address,
+* a write to the fail memory window,
+* a write to a busy mailbox or to the mailbox of a site in reset,
+* a write to ``FM_RPTR`` that would free more slots than ``FM_COUNT`` holds.
+
+Writes to read-only registers are ignored with OKAY. ``ahb_hreadyout``,
 ``ahb_hresp`` and ``ahb_hrdata`` come from flops, and ``ahb_hreadyout`` is
 high in reset. The slave takes a transfer in the first cycle after
-``fab_rst_n`` is released.
+``fab_rst_n`` is released. The data phase of each kind of transfer is as
+follows.
 
-Register reads and writes have no wait state, except reads of the fail
-memory window (see above) and of the STAT words, which take two wait states,
-and writes to ``FM_RPTR``, which take two, because the write data is
-registered and checked before the write takes effect.
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Cycles with ``ahb_hreadyout`` low
+     - Response
+   * - IDLE or BUSY
+     - 0
+     - OKAY
+   * - read of ``ID``, ``CTRL``, ``FM_WPTR``, ``FM_RPTR``, ``FM_COUNT`` or
+       ``MBOX``
+     - 0
+     - OKAY
+   * - sequential read of the fail memory window (see `Fail memory`_)
+     - 0
+     - OKAY
+   * - any other read of the window, and every ``STAT`` read
+     - 2
+     - OKAY
+   * - write to ``CTRL``, ``MBOX`` or a read-only register
+     - 0
+     - OKAY
+   * - write to ``FM_RPTR`` that frees at most ``FM_COUNT`` slots
+     - 2
+     - OKAY
+   * - write to ``FM_RPTR`` that frees more
+     - 3
+     - ERROR, with ``ahb_hresp`` high in the third cycle and the one after
+   * - every other refused transfer
+     - 1
+     - ERROR, with ``ahb_hresp`` high in that cycle and the one after
+
+A write takes effect at the rising edge of ``fab_clk`` that ends its data
+phase. The exception is ``FM_RPTR``, whose write data is registered and
+checked against ``FM_COUNT`` in the second of its two wait states. An
+accepted ``FM_RPTR`` write takes effect at the edge that ends that wait state,
+and a refused one gets its ERROR response only after both. A register read in
+the next transfer returns the new value, so a ``CTRL`` read whose address
+phase is the data phase of a ``CTRL`` write returns the value written.
+``ahb_hrdata`` is not specified in the data phase of a write or of an ERROR
+response.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +612,7 @@ registered and checked before the write takes effect.
      - ``CTRL``
      - RW
      - 0
-     - bit N: stop request for site N (1 = stop); bits 31:4 read 0
+     - bit N is the stop request for site N (1 = stop), and bits 31:4 read 0
    * - 0x0010
      - ``FM_WPTR``
      - R
@@ -587,13 +631,13 @@ registered and checked before the write takes effect.
    * - 0x0100 + 0x40 N
      - ``MBOX`` N
      - RW
-     - 0
-     - write: a command to site N's mailbox; read: bit 0 busy, bit 1 site N in
-       reset (``site_in_reset`` of partition N)
+     - 0x3 while site N is in reset, power-up included, then 0
+     - A write passes a command to site N's mailbox. A read gives bit 0 busy
+       and bit 1 site N in reset (``site_in_reset`` of partition N).
    * - 0x0120 + 0x40 N + 4 k
      - ``STAT`` N k
      - R
-     - 0
+     - see `STAT words`_
      - status word ``k`` (0 to 7) of site N
    * - 0x4000 to 0x7FFC
      - fail memory window
@@ -607,9 +651,7 @@ Mailbox
 A write to ``MBOX`` N passes one 32-bit command to site N. The mailbox is busy
 from the address phase of the write that it accepts until the site has taken
 the command, so a second write in the next transfer gets ERROR, and the first
-command takes effect. A site takes a command within 4 fabric cycles plus 4
-site cycles while its clock runs, and when it restarts if it is stopped. Bits
-31:28 give the operation:
+command takes effect. Bits 31:28 give the operation:
 
 .. list-table::
    :header-rows: 1
@@ -642,11 +684,18 @@ site cycles while its clock runs, and when it restarts if it is stopped. Bits
 A command with another operation, a stream ``s`` not below ``STREAMS`` or an
 interleave outside 2 to ``STREAMS/16`` changes nothing and sets the
 command-error bit of STAT word 0, which only a site reset clears. SET_CAPTURE
-applies to the records built after the site takes it. The busy bit falls
-within 4 fabric cycles plus 4 site cycles of the write while the site clock
-runs. After a fabric reset the mailbox holds its first command for 7 fabric
-cycles before passing it on, so that bound holds from the eighth cycle after
-the release.
+applies to the records built after the site takes it.
+
+While the site clock runs, the busy bit falls within 4 ``fab_clk`` cycles
+plus 4 site clock cycles after the end of the write's data phase, and the site
+has taken the command by then. This bound holds when the data phase ends at
+least 4 ``fab_clk`` cycles after the busy bit fell for the previous command,
+because the site must first signal that it is ready again. A write that comes
+sooner is still accepted, and its busy bit falls within 4 ``fab_clk`` cycles
+plus 6 site clock cycles after its data phase ends. A stopped site takes the
+command when it restarts. After a fabric reset the mailbox holds its first
+command for 7 fabric cycles before passing it on, so these bounds hold from
+the eighth cycle after the release.
 
 Chain map reset values are length 0x3FF and domain 0 for every stream. The
 capture table resets to pulse 0 for every domain.
@@ -662,8 +711,8 @@ Site status bits
      - Meaning
    * - 0
      - accept
-     - the site takes vectors; 0 in reset, from a stop request until the
-       restart, and in the first cycles after a restart
+     - the site takes vectors. It is 0 in reset, and from a stop request
+       until edge R+5 of the restart (see `Clock stop and restart`_).
    * - 1
      - stopped
      - the gated site clock is stopped
@@ -687,37 +736,50 @@ STAT words
 
    * - k
      - Contents
+     - Reset
    * - 0
      - bit 0 accept, bit 1 stopped, bit 2 in reset, bit 3 window open, bit 4
        drained (no undrained word, nothing waiting in the tagger or for the
        FIFO), bit 5 command error (sticky), bits 31:16 pattern number
+     - 0x00000014 (bits 2 and 4 set)
    * - 1
      - vectors accepted (framed, unframed and overrun), 16 bits, wrapping
+     - 0
    * - 2
      - fails seen (unmasked fail bits of framed vectors below ``t`` = 1,024),
        16 bits, wrapping
+     - 0
    * - 3
      - fail records written to the record FIFO (loss records not counted),
        16 bits, wrapping
+     - 0
    * - 4
      - words lost, 16 bits, saturating
+     - 0
    * - 5
      - bits 15:0 unframed vectors, bits 31:16 overrun vectors, each wrapping
+     - 0
    * - 6
      - bits 2:0 interleave, bits 15:8 ``STREAMS``
+     - 0x00004004 (interleave 4, ``STREAMS`` = 64)
    * - 7
+     - 0
      - 0
 
 The fabric side holds a copy of these words that the site refreshes through
-a handshake while its clock runs. A read returns a value that the counter
-held no more than 24 fabric cycles before the read. While the site is
-stopped its counters do not move, and the copy keeps their last values. Bits
-0 and 1 of word 0 are live levels of the status register, and bit 2 is
-``site_in_reset``. From a site reset until two fresh copies have arrived after
-it (about 16 fabric cycles) the words read their reset values. The pattern
-number reads 0 until the first window opens, and ``n + 1`` after END_OF_TEST
-has closed the window of pattern ``n``. CLEAR_COUNTERS clears words 1 to 5 and
-status bit 3; a counter event in the same cycle is lost.
+a handshake while its clock runs. A new copy arrives every 4 or 5 ``fab_clk``
+cycles, and a read returns a value that the counter held no more than 24
+fabric cycles before the read. While the site is stopped its counters do not
+move, and the copy keeps their last values. Bits 0 and 1 of word 0 are live
+levels of the status register, and bit 2 is ``site_in_reset``.
+
+From the assertion of a site reset until two copies have arrived after
+``site_in_reset`` fell, the words read the values of the Reset column, except
+that bits 0 to 2 of word 0 stay live. That is 5 to 10 ``fab_clk`` cycles after
+``site_in_reset`` falls. The pattern number reads 0 until the first window
+opens, and ``n + 1`` after END_OF_TEST has closed the window of pattern ``n``.
+CLEAR_COUNTERS clears words 1 to 5 and status bit 3. A counter event in the
+same cycle as CLEAR_COUNTERS is lost.
 
 Clock stop and restart
 ----------------------
@@ -726,8 +788,9 @@ Writing 1 to ``CTRL`` bit N requests a stop of site N. The partition
 synchronises the request on the ungated site clock, drops the accept bit at
 once and closes the clock gate a fixed number of cycles later, so that every
 vector that the front end sent before it saw accept fall is still taken in.
-Writing 0 restarts the site: the gate opens straight from the synchroniser,
-and accept rises a few cycles after the first gated pulses.
+The *Nowata-FAL specification*, section Clock stop and restart, gives the
+stop edge by edge. Writing 0 restarts the site. The gate opens straight from
+the synchroniser, and accept rises four edges later.
 
 .. list-table::
    :header-rows: 1
@@ -749,13 +812,41 @@ restart. State, configuration and SRAM contents hold through a stop. A
 stopped site still delivers the records already in its record FIFO, since
 the FIFO's read side runs on ``fab_clk``.
 
+A restart runs as below, counting rising edges of ``siteN_clk`` with R the
+edge at which the synchroniser output falls. The first synchroniser flop takes
+the cleared ``CTRL`` bit at R-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - R
+     - the synchroniser output falls, and the gate opens after this edge
+   * - R+1
+     - the first full gated pulse
+   * - R+4
+     - the closing shift register has emptied, and accept rises after this
+       edge
+   * - R+5
+     - the partition's status register holds accept = 1
+   * - R+6
+     - the top's status port register holds 1 on ``siteN_status[0]``
+   * - R+7
+     - the front end samples 1 and drives its first vector after this edge
+   * - R+8
+     - that vector enters the top's vector port register
+   * - R+9
+     - that vector enters the partition input register and is the first
+       taken
+
 Resets
 ------
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset alone
+   * - Reset
      - Effect
    * - ``siteN_rst_n``
      - Site N only. ``siteN_status`` falls to 0 at once. The window, pattern
@@ -764,7 +855,7 @@ Resets
        Records already in the record FIFO survive and are merged exactly once,
        and a record being written into the FIFO is either written whole or
        not at all. ``MBOX`` N reads busy and in reset, and writes to it get
-       ERROR; a command not yet taken is discarded. The clock stop state does
+       ERROR. A command not yet taken is discarded. The clock stop state does
        not change. A release while the site is stopped waits for the restart.
        After the release the site takes vectors as soon as accept rises, and
        the first ``vec_first`` opens pattern 0.
@@ -776,11 +867,25 @@ Resets
        the prefetch registers included, survive and are merged after the
        release. A mailbox command not yet taken by its site is discarded. The
        sites go on taking vectors throughout.
-   * - all together
-     - Everything above, and the record FIFOs are emptied.
+   * - ``siteN_rst_n`` and ``fab_rst_n`` overlapping
+     - Both rows above, and record FIFO N is emptied, with every record in
+       it lost. The STAT copy of site N returns to its reset values.
 
-``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The first vector,
-AHB read and AHB write after each release are served normally.
+Record FIFO N and the status handshake of site N are cleared by a joint
+reset, which asserts whenever ``siteN_rst_n`` and ``fab_rst_n`` are low at the
+same time. Any overlap of the two, however short, therefore empties FIFO N,
+whichever reset came first. A reset of one of them that ends before the other
+starts leaves the FIFO as the rows above say.
+
+``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The partition
+releases site N at the third rising edge of ``siteN_clk`` after
+``siteN_rst_n`` rises, which is when ``site_rst_sync_n`` rises. A release
+that would come while the site is stopping or stopped, up to edge R+4 of its
+restart (see `Clock stop and restart`_), waits until edge R+5.
+``site_in_reset`` (bit 1 of ``MBOX`` N and bit 2 of STAT word 0) falls at
+the second rising edge of ``fab_clk`` after that, and the mailbox's busy bit
+one ``fab_clk`` cycle later. The first vector, AHB read and AHB write
+after each release are served normally.
 
 At power-up all five resets must be asserted together while every clock runs
 for at least 8 ``fab_clk`` cycles and 8 cycles of each site clock, with every
@@ -794,6 +899,12 @@ Scan chains
 In mode ``shift`` (``scan_mode`` = 1, ``scan_en`` = 1) every clock root
 carries ``scan_clk``, the clock gates are forced open, and each chain shifts
 from its ``scan_in`` bit to its ``scan_out`` bit on the rising edge.
+
+In capture (``scan_mode`` = 1, ``scan_en`` = 0) every clock root still carries
+``scan_clk``, and each register takes its functional input at the rising
+edge. The site resets and the joint resets come straight from their pins,
+bypassing the synchronisers. Each clock gate follows its functional enable,
+which comes from the clock control's flops as the chains loaded them.
 
 .. list-table::
    :header-rows: 1
@@ -809,6 +920,13 @@ from its ``scan_in`` bit to its ``scan_out`` bit on the rising edge.
    * - 20, 21
      - the top's fabric clock registers
 
+The chains are stitched in placement, so in the RTL ``scan_out`` is tied to 0
+at both levels and scan can only be verified on the placed netlists. Chain
+lengths come from that stitching. ``make dft`` prints them for every chain,
+read from the stitch reports and the placed netlists
+(``tests/scan/chain_lengths.py``), and then simulates a shift through every
+chain of both levels.
+
 Ordering where requests meet
 ----------------------------
 
@@ -822,23 +940,23 @@ Ordering where requests meet
    * - a write to ``MBOX`` N while site N is in reset
      - ERROR, no effect
    * - drain read and bitmap write to one bank in one cycle
-     - the write goes first; the read waits
+     - the write goes first and the read waits
    * - merge write and read-ahead fetch to one fail memory SRAM
-     - the write goes first; the fetch waits, with no added wait state on a
-       sequential burst
+     - the write goes first and the fetch waits, with no added wait state on
+       a sequential burst
    * - non-sequential window read and merge write in one cycle
-     - the read goes first; the merge waits one cycle
+     - the read goes first and the merge waits one cycle
    * - records of several sites ready in one cycle
-     - round robin; the order between sites is free
+     - round robin, and the order between sites is free
    * - record FIFO full
-     - the drain waits; vectors are still accepted; words may be lost
+     - the drain waits, vectors are still accepted, and words may be lost
    * - fail memory full
-     - the merge waits; the record FIFOs fill
+     - the merge waits and the record FIFOs fill
    * - drain deadline missed
      - the word is lost and counted, never merged with a later pattern
    * - ``FM_RPTR`` write and a merge write in one cycle
-     - both take effect; ``FM_COUNT`` counts both
+     - both take effect, and ``FM_COUNT`` counts both
    * - a STAT read while its counter moves
-     - the old or the new value; the order is free
+     - either the old or the new value
    * - stop request and site reset
-     - independent; neither changes the other
+     - independent, since neither changes the other
