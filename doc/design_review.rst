@@ -1,12 +1,19 @@
 Nowata-FAL design review
 ========================
 
-Before any design work the plan was reviewed against the requirements by
-reviewers who had no part in it. They worked concrete cases through it step by
-step, recomputed its budgets and reported only faults that they could show.
-Every finding was accepted and the plan was changed as listed. DR-15 to DR-17
-came up later, while the budgets in the specification were derived, and DR-18
-in the first placement runs; they were handled the same way. Bench runs are named by their plusargs.
+DR-01 to DR-11 are the findings of the design review, which checked the plan
+against the requirements by reading, before any design work. Each came with a
+failing case worked step by step. All were accepted, and the plan was changed
+as listed.
+
+We found DR-12 to DR-17 later by our own reading, while the specification
+worked out the plan's mechanisms and derived its budgets. DR-12 lies in the
+plan's dirty flags, DR-17 in the stop request's delay, and the others in
+fixes of the review: DR-13 in the FIFO reset rule of DR-09, DR-14 in the
+clock control's reset of DR-07, DR-15 in the accept rule of DR-06 and DR-16 in
+the read-ahead of DR-01. DR-18 came from the first placement and routing runs
+of the partition (record *fal_site-band-order*). These were fixed in the same
+way. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +115,7 @@ in the first placement runs; they were handled the same way. Bench runs are name
        reset. A reset of one domain resets only its own producer or consumer.
      - ``+test=site_reset`` and ``+test=fab_reset`` (each domain alone in
        mid-traffic, with records waiting in the FIFOs behind a full fail
-       memory; every record merged exactly once)
+       memory, and every record merged exactly once)
    * - DR-10
      - The port registers were clocked off the trunk at about 2.7 ns, while
        the partition's registers sit at about 5.1 ns. That is 2.4 ns of skew
@@ -231,5 +238,5 @@ in the first placement runs; they were handled the same way. Bench runs are name
        roughly 150 vertical tracks a layer in each 75 um column. The
        attribution-to-bank write path becomes shorter, since both now sit in
        one band.
-     - partition routing run in ``runs/`` (global route overflow and
-       detailed route violations)
+     - records *fal_site-band-order* and *fal_site-routing* (global route
+       overflow and detailed route violations)
