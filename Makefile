@@ -50,7 +50,7 @@ signoff: fal_site-final fal_site-abstract fal_top
 
 own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
     fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad \
-    check-views check-views-bad
+    check-views check-views-bad view-against-flat view-against-flat-bad
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
@@ -71,6 +71,24 @@ check-views-bad: handoff
 	grep '^arcs ' $(BUILD)/views_bad/check.log
 	grep -q '^arcs .* FAIL' $(BUILD)/views_bad/check.log
 	@echo "the view check rejects a fast view with the slow corner's delays, as it must"
+
+# The top's views against flat timing of both levels, port group by port group, at slow and fast
+# in func. A view whose setup at one input was cut by 0.1 ns must fail it.
+VIEW_AGAINST_FLAT = scripts/compare_views.py --sdc $(TOP_VIEW_SDC) --view slow $(1) \
+    --view fast $(TOP_VIEWS)/fal_top_fast.lib --flat slow $(PORT_FIGURES)/slow --flat fast $(PORT_FIGURES)/fast
+.PHONY: view-against-flat view-against-flat-bad
+view-against-flat: fal_top-port-figures
+	$(call VIEW_AGAINST_FLAT,$(TOP_VIEWS)/fal_top_slow.lib) > $(PORT_FIGURES)/compare.log; \
+	status=$$?; cat $(PORT_FIGURES)/compare.log; exit $$status
+
+view-against-flat-bad: fal_top-port-figures
+	mkdir -p $(BUILD)/views_bad
+	python3 tests/cases/view_setup_reduced.py $(TOP_VIEWS)/fal_top_slow.lib site0_vec_valid 0.1 \
+	    $(BUILD)/views_bad/fal_top_slow_setup.lib
+	! $(call VIEW_AGAINST_FLAT,$(BUILD)/views_bad/fal_top_slow_setup.lib) > $(BUILD)/views_bad/compare.log
+	grep -E '^site vectors +setup +slow' $(BUILD)/views_bad/compare.log
+	grep -Eq '^site vectors +setup +slow +site0_vec_valid .* FAIL' $(BUILD)/views_bad/compare.log
+	@echo "the comparison rejects a view with a reduced setup, as it must"
 
 # Antenna check of the top's merged layout with the stricter deck, and the same check seen to
 # fail on a bad input. Sign-off's own antenna check reads the router's view, which has no antenna
