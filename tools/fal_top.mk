@@ -312,3 +312,20 @@ fal_top-flat-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
 	    TOP_SITE_VIEWS= TOP_SITE_GDS=
 	grep -q '^pins  site_clk .* FAIL' $(FLAT_BAD_DIR)/func_slow.log
 	@echo "flat timing rejects the spoilt top, as it must"
+
+# Figures of every port from flat timing under the views' constraints, one corner a run, for the
+# comparison of the views with flat timing
+PORT_FIGURES := $(TOP)/port_figures
+PORT_FIGURES_RUN = rm -rf $(PORT_FIGURES)/$(1) && \
+    FLAT_LIBS="$(FLAT_CORNER_LIBS_$(1))" FLAT_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" \
+    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF:.spef=_$(1).spef) FLAT_SITE_SPEF=$(FLAT_SITE_SPEF:.spef=_$(1).spef) \
+    FLAT_SDC=$(TOP_VIEW_SDC) FIGURES_DIR=$(PORT_FIGURES)/$(1) \
+    $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_port_figures.tcl > $(PORT_FIGURES)/$(1).log 2>&1 && \
+    grep '^FIGURES written' $(PORT_FIGURES)/$(1).log
+
+.PHONY: fal_top-port-figures
+fal_top-port-figures: $(TOP_STAMPS)/views.done \
+    $(foreach corner,slow fast,$(FLAT_SITE_SPEF:.spef=_$(corner).spef) $(FLAT_TOP_SPEF:.spef=_$(corner).spef))
+	mkdir -p $(PORT_FIGURES)
+	$(call PORT_FIGURES_RUN,slow)
+	$(call PORT_FIGURES_RUN,fast)
