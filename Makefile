@@ -87,7 +87,7 @@ view-against-flat-bad: fal_top-port-figures
 	    $(BUILD)/views_bad/fal_top_slow_setup.lib
 	! $(call VIEW_AGAINST_FLAT,$(BUILD)/views_bad/fal_top_slow_setup.lib) > $(BUILD)/views_bad/compare.log
 	grep -E '^site vectors +setup +slow' $(BUILD)/views_bad/compare.log
-	grep -Eq '^site vectors +setup +slow +site0_vec_valid .* FAIL' $(BUILD)/views_bad/compare.log
+	grep -Eq '^site vectors +setup +slow +[0-9]+ +site0_vec_valid .* FAIL' $(BUILD)/views_bad/compare.log
 	@echo "the comparison rejects a view with a reduced setup, as it must"
 
 # Antenna check of the top's merged layout with the stricter deck, and the same check seen to
