@@ -138,26 +138,9 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_SITE_GDS)
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_def.tcl > $(TOP)/write_final_def.log
 	touch $@
 
-# views of the whole block for the chip, as the partition's are written: a LEF abstract and one
-# timing view a corner, each corner in a session of its own
+# views of the whole block for the chip, written after flat timing's inputs below
 TOP_VIEWS := $(TOP)/views
 TOP_VIEW_SDC := $(TOP_VIEWS)/fal_top_view.sdc
-TOP_VIEW_ARGS = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SDC=$(TOP_VIEW_SDC) VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1
-$(TOP_STAMPS)/views.inputs: FORCE
-	$(call content_stamp,$@,$(TOP_STAMPS)/route.inputs $(TOP_SDC) $(FAL_SITE_LIB_TYP) flow/common/views.tcl)
-
-$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs $(TOP_STAMPS)/final.done
-	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
-	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEW_SDC)
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	    VIEW_CORNER=slow $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_slow.lib VIEW_LEF=$(TOP_VIEWS)/fal_top.lef
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	    VIEW_CORNER=fast $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_fast.lib
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typ \
-	    VIEW_CORNER=typ $(TOP_VIEW_ARGS) VIEW_LIB=$(TOP_VIEWS)/fal_top_typ.lib
-	test -s $(TOP_VIEWS)/fal_top.lef && test -s $(TOP_VIEWS)/fal_top_slow.lib
-	test -s $(TOP_VIEWS)/fal_top_fast.lib && test -s $(TOP_VIEWS)/fal_top_typ.lib
-	touch $@
 
 # the rest of the hand-off beside the views: merged GDS, routed netlist, parasitics at nominal RC
 # with the slow and fast copies that sign-off's corners derive from it, constraints of both modes
@@ -312,6 +295,38 @@ fal_top-flat-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
 	    TOP_SITE_VIEWS= TOP_SITE_GDS=
 	grep -q '^pins  site_clk .* FAIL' $(FLAT_BAD_DIR)/func_slow.log
 	@echo "flat timing rejects the spoilt top, as it must"
+
+# Views of the whole block: a LEF abstract of the routed database, and one timing view a corner,
+# each in a session of its own, written from the partitions' own netlists with the parasitics that
+# flat timing reads at that corner (unscaled at typical)
+FLAT_CORNER_LIBS_typ = $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_SPEF_slow = _slow
+VIEW_SPEF_fast = _fast
+VIEW_SPEF_typ =
+TOP_VIEW_RUN = VIEW_CORNER=$(1) VIEW_LIBS="$(FLAT_CORNER_LIBS_$(1))" \
+    VIEW_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" \
+    VIEW_TOP_SPEF=$(FLAT_TOP_SPEF:.spef=$(VIEW_SPEF_$(1)).spef) VIEW_SITE_SPEF=$(FLAT_SITE_SPEF:.spef=$(VIEW_SPEF_$(1)).spef) \
+    VIEW_SDC=$(TOP_VIEW_SDC) VIEW_LEF=$(TOP_VIEWS)/fal_top.lef VIEW_LIB=$(TOP_VIEWS)/fal_top_$(1).lib \
+    $(LAYPNR) -exit -no_init -threads $(THREADS) flow/fal_top/views.tcl > $(TOP)/views_$(1).log 2>&1 || \
+    { tail -20 $(TOP)/views_$(1).log; exit 1; }
+
+$(TOP_STAMPS)/views.inputs: FORCE
+	$(call content_stamp,$@,$(TOP_STAMPS)/route.inputs $(TOP_SDC) flow/fal_top/views.tcl flow/fal_top/abstract.tcl \
+	    scripts/flat_inputs.tcl scripts/scale_spef.py)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs $(TOP_STAMPS)/final.done \
+    $(foreach corner,slow fast typ,$(FLAT_SITE_SPEF:.spef=$(VIEW_SPEF_$(corner)).spef) $(FLAT_TOP_SPEF:.spef=$(VIEW_SPEF_$(corner)).spef))
+	rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)
+	grep -v '^set_driving_cell' $(TOP_SDC) > $(TOP_VIEW_SDC)
+	ODB_FILE=$(TOP_RESULTS)/6_final.odb LEF_FILE=$(TOP_VIEWS)/fal_top.lef \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/fal_top/abstract.tcl > $(TOP)/views_abstract.log 2>&1
+	$(call TOP_VIEW_RUN,slow)
+	$(call TOP_VIEW_RUN,fast)
+	$(call TOP_VIEW_RUN,typ)
+	test -s $(TOP_VIEWS)/fal_top.lef && test -s $(TOP_VIEWS)/fal_top_slow.lib
+	test -s $(TOP_VIEWS)/fal_top_fast.lib && test -s $(TOP_VIEWS)/fal_top_typ.lib
+	touch $@
 
 # Figures of every port from flat timing under the views' constraints, one corner a run, for the
 # comparison of the views with flat timing
