@@ -297,7 +297,7 @@ fal_top-flat-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
 	@echo "flat timing rejects the spoilt top, as it must"
 
 # Views of the whole block: a LEF abstract of the routed database, and one timing view a corner,
-# each in a session of its own, written from the partitions' own netlists with the parasitics that
+# each in a laypnr run of its own, written from the partitions' own netlists with the parasitics that
 # flat timing reads at that corner (unscaled at typical)
 FLAT_CORNER_LIBS_typ = $(TOP_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
