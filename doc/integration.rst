@@ -107,6 +107,251 @@ against that insertion delay.
 Hold at these ports is checked with inputs that change no earlier than the
 clock edge at the port registers.
 
+Timing views against flat timing
+--------------------------------
+
+The block's timing views are written from the routed netlists of both levels,
+with each partition's own netlist in its place rather than its view, and with
+the parasitics that flat timing reads at that corner (capacitance scaled by
+1.12 at slow and 0.88 at fast). ``make view-against-flat`` compares every
+port of the slow and fast views with flat timing under the same constraints,
+the functional SDC without the input driving cell. Setup and hold are the
+requirements at an input pin against the clock edge at the clock pin,
+clock-to-output runs from that edge to the output pin with the SDC's 0.010 pF
+load, and insertion is the latest clock arrival at a register. Every figure is
+taken at zero transition at the pins. A row covers the port and clock pairs
+of one group (the column Arcs), gives the pair whose view figure is kindest
+against flat timing, and passes where that view is kinder by 5 ps at most. A
+view is kinder where its figure is smaller, except for early clock-to-output,
+where a later figure is the kinder one.
+
+The views' setup and hold include the 5% OCV derates (0.95 early, 1.05 late),
+but their clock-to-output and clock tree delays are nominal. The chip's
+timing must therefore apply the same derates to the block's delay arcs, as
+the view column below does, and leave the block's setup and hold as they are.
+
+Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Arc
+     - Corner
+     - Arcs
+     - Kindest port (clock)
+     - View (ns)
+     - Flat (ns)
+     - View minus flat (ns)
+     - Result
+   * - Site vectors
+     - setup
+     - slow
+     - 136
+     - ``site2_vec_mask[9]`` (site2_clk)
+     - -1.848
+     - -1.848
+     - 0.000
+     - PASS
+   * - Site vectors
+     - hold
+     - slow
+     - 136
+     - ``site2_vec_fail[0]`` (site2_clk)
+     - 2.330
+     - 2.330
+     - 0.000
+     - PASS
+   * - Site status
+     - clock-to-output late
+     - slow
+     - 16
+     - ``site3_status[2]`` (site3_clk)
+     - 5.097
+     - 5.092
+     - +0.005
+     - PASS
+   * - Site status
+     - clock-to-output early
+     - slow
+     - 16
+     - ``site3_status[0]`` (site3_clk)
+     - 4.664
+     - 4.664
+     - 0.000
+     - PASS
+   * - AHB inputs
+     - setup
+     - slow
+     - 56
+     - ``ahb_hwdata[13]`` (fab_clk)
+     - -1.685
+     - -1.685
+     - 0.000
+     - PASS
+   * - AHB inputs
+     - hold
+     - slow
+     - 56
+     - ``ahb_hwdata[7]`` (fab_clk)
+     - 2.248
+     - 2.248
+     - 0.000
+     - PASS
+   * - AHB outputs
+     - clock-to-output late
+     - slow
+     - 34
+     - ``ahb_hrdata[24]`` (fab_clk)
+     - 3.974
+     - 3.971
+     - +0.003
+     - PASS
+   * - AHB outputs
+     - clock-to-output early
+     - slow
+     - 34
+     - ``ahb_hrdata[6]`` (fab_clk)
+     - 3.415
+     - 3.415
+     - 0.000
+     - PASS
+   * - Resets
+     - setup
+     - slow
+     - 13
+     - ``fab_rst_n`` (site1_clk)
+     - -1.186
+     - -1.186
+     - 0.000
+     - PASS
+   * - Resets
+     - hold
+     - slow
+     - 1
+     - ``fab_rst_n`` (fab_clk)
+     - 2.194
+     - 2.194
+     - 0.000
+     - PASS
+   * - Clock insertion
+     - insertion
+     - slow
+     - 5
+     - ``site0_clk`` (site0_clk)
+     - 3.349
+     - 3.349
+     - 0.000
+     - PASS
+   * - Site vectors
+     - setup
+     - fast
+     - 136
+     - ``site0_vec_valid`` (site0_clk)
+     - -0.747
+     - -0.747
+     - 0.000
+     - PASS
+   * - Site vectors
+     - hold
+     - fast
+     - 136
+     - ``site1_vec_mask[5]`` (site1_clk)
+     - 0.947
+     - 0.947
+     - 0.000
+     - PASS
+   * - Site status
+     - clock-to-output late
+     - fast
+     - 16
+     - ``site3_status[2]`` (site3_clk)
+     - 2.077
+     - 2.076
+     - +0.001
+     - PASS
+   * - Site status
+     - clock-to-output early
+     - fast
+     - 16
+     - ``site3_status[1]`` (site3_clk)
+     - 1.839
+     - 1.839
+     - 0.000
+     - PASS
+   * - AHB inputs
+     - setup
+     - fast
+     - 56
+     - ``ahb_hwdata[25]`` (fab_clk)
+     - -0.704
+     - -0.704
+     - 0.000
+     - PASS
+   * - AHB inputs
+     - hold
+     - fast
+     - 56
+     - ``ahb_hwdata[30]`` (fab_clk)
+     - 0.942
+     - 0.942
+     - 0.000
+     - PASS
+   * - AHB outputs
+     - clock-to-output late
+     - fast
+     - 34
+     - ``ahb_hrdata[8]`` (fab_clk)
+     - 1.584
+     - 1.584
+     - 0.000
+     - PASS
+   * - AHB outputs
+     - clock-to-output early
+     - fast
+     - 34
+     - ``ahb_hrdata[27]`` (fab_clk)
+     - 1.420
+     - 1.420
+     - 0.000
+     - PASS
+   * - Resets
+     - setup
+     - fast
+     - 13
+     - ``site2_rst_n`` (site2_clk)
+     - -0.317
+     - -0.317
+     - 0.000
+     - PASS
+   * - Resets
+     - hold
+     - fast
+     - 1
+     - ``fab_rst_n`` (fab_clk)
+     - 0.884
+     - 0.884
+     - 0.000
+     - PASS
+   * - Clock insertion
+     - insertion
+     - fast
+     - 5
+     - ``site3_clk`` (site3_clk)
+     - 1.310
+     - 1.310
+     - 0.000
+     - PASS
+
+The views also give ``fab_rst_n`` a hold check against each site clock, which
+flat timing does not have, because the constraints cut those paths for hold
+and the view writer keeps no exception that names an endpoint. These checks
+only make the views stricter. The scan ports are left out, since they are held
+by case analysis in ``func``. The shift mode and the typical view are not
+compared. Written from the partitions' views instead, the views of commit
+2776bf9 were kinder than flat timing in 13 of these 22 rows, by up to 0.113 ns
+(record ``runs/fal_top-views-against-flat.rst``).
+
 Front end
 ---------
 

@@ -158,3 +158,13 @@ otherwise. A record of each run stands beside this table.
      - 0 DRC markers, LVS clean at both levels
      - unchanged
      - both-levels-delivered
+   * - fal_top, hand-off timing views against flat timing, before and after writing them from both levels' netlists
+     - 2776bf9, 66f9fd1
+     - hand-off views, layouts unchanged
+     - not timed (views only)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - fal_top-views-against-flat
