@@ -14,10 +14,12 @@ Hand-off views
 
 ``make handoff`` writes the views of the block into ``build/fal_top/views``
 and those of the partition into ``build/fal_site/views``. Each timing view is
-written in a session of its own from the routed database with its clock tree,
-so its arcs carry the clock insertion delay of that corner. The constraints
-for the views leave out the input driving cell, which would otherwise be
-counted into every arc.
+written in a session of its own for one corner, so its arcs carry the clock
+insertion delay of that corner. The block's views are timed on the routed
+netlists of both levels with that corner's parasitics (see Timing views
+against flat timing below), and the partition's from its routed database. The
+constraints for the views leave out the input driving cell, which would
+otherwise be counted into every arc.
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +79,10 @@ error at the pin comes out of that margin.
 
 The clocks reach the block's registers up to 5.1 ns after the pin. The Liberty
 views give the insertion delay of each corner. At the slow corner they give
-2.97 to 3.14 ns for the site clocks and 2.97 ns for ``fab_clk`` at the
-smallest pin transition, and flat timing reaches 3.43 ns at the registers
-inside the partitions (runs ``both-levels-delivered`` and
-``both-levels-signed-off``). Port budgets
+3.08 to 3.23 ns for the site clocks and 3.04 ns for ``fab_clk`` at the
+smallest pin transition (record ``fal_top-views-against-flat``, commit
+66f9fd1), and flat timing reaches 3.43 ns at the registers inside the
+partitions (record ``both-levels-signed-off``). Port budgets
 count from the mean clock arrival at the block's port registers, not from the
 pin, so the chip must balance its launch and capture clocks for these ports
 against that insertion delay.
