@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the top's timing views with flat timing, port group by port group."""
+"""Compare a level's timing views with timing of its own netlists, port group by port group."""
 
 import argparse
 import json
@@ -13,13 +13,22 @@ import sys
 # point of its table, and the path reports round margins to 0.1 ps.
 TOLERANCE = 0.005
 
-GROUPS = [
-    ("site vectors", "input", re.compile(r"site\d_vec_")),
-    ("site status", "output", re.compile(r"site\d_status")),
-    ("AHB inputs", "input", re.compile(r"ahb_")),
-    ("AHB outputs", "output", re.compile(r"ahb_")),
-    ("resets", "input", re.compile(r"(site\d|fab)_rst_n$")),
-]
+GROUPS = {
+    "fal_top": [
+        ("site vectors", "input", re.compile(r"site\d_vec_")),
+        ("site status", "output", re.compile(r"site\d_status")),
+        ("AHB inputs", "input", re.compile(r"ahb_")),
+        ("AHB outputs", "output", re.compile(r"ahb_")),
+        ("resets", "input", re.compile(r"(site\d|fab)_rst_n$")),
+    ],
+    "fal_site": [
+        ("site vectors", "input", re.compile(r"vec_")),
+        ("site status", "output", re.compile(r"(status|site_rst_sync_n)")),
+        ("fabric inputs", "input", re.compile(r"(rec_ready|cfg_valid|cfg_data|stat_sel|clk_stop_req)")),
+        ("fabric outputs", "output", re.compile(r"(rec_valid|rec_data|cfg_busy|site_in_reset|stat_data)")),
+        ("resets", "input", re.compile(r"(site|fab)_rst_n$")),
+    ],
+}
 # Held by case analysis in func, so neither the view nor flat timing has arcs for them
 NOT_COMPARED = re.compile(r"scan_")
 
@@ -255,19 +264,26 @@ def sdc_settings(path):
     """The output load and the early and late derates of the constraints."""
     text = open(path).read()
     load = re.search(r"^set_load\s+([0-9.]+)\s+\[all_outputs\]", text, re.M)
-    early = re.search(r"^set_timing_derate\s+-early\s+([0-9.]+)\s*$", text, re.M)
-    late = re.search(r"^set_timing_derate\s+-late\s+([0-9.]+)\s*$", text, re.M)
-    if not (load and early and late):
+    derates = {}
+    for match in re.finditer(r"^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*(-cell_delay|-net_delay)?\s*$",
+                             text, re.M):
+        derates.setdefault(match.group(1), set()).add(float(match.group(2)))
+    if not load or set(derates) != {"early", "late"}:
         raise ReadError(f"{path}: no set_load on all outputs, or no early and late derate")
-    return float(load.group(1)), float(early.group(1)), float(late.group(1))
+    # A view's delay is read under one derate, so cells and nets must share it.
+    if any(len(values) != 1 for values in derates.values()):
+        raise ReadError(f"{path}: cell and net derates differ")
+    return float(load.group(1)), derates["early"].pop(), derates["late"].pop()
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(GROUPS), default="fal_top")
     parser.add_argument("--sdc", required=True, help="the constraints that the views were written from")
     parser.add_argument("--view", nargs=2, action="append", metavar=("CORNER", "LIB"), required=True)
     parser.add_argument("--flat", nargs=2, action="append", metavar=("CORNER", "FOLDER"), required=True)
     args = parser.parse_args()
+    groups = GROUPS[args.level]
     views = dict(args.view)
     flats = dict(args.flat)
     if set(views) != set(flats):
@@ -298,7 +314,7 @@ def main():
                     del figures[key]
                 print(f"{corner}: {len(scan)} {name} figures of scan ports not compared")
             for key in sorted(set(view) | set(flat)):
-                if key[0] != "insertion" and not any(pattern.match(key[1]) for _, _, pattern in GROUPS):
+                if key[0] != "insertion" and not any(pattern.match(key[1]) for _, _, pattern in groups):
                     print(f"{corner}: {key[0]} of {key[1]} in no port group  FAIL")
                     failures += 1
 
@@ -314,7 +330,7 @@ def main():
                 print(f"{corner}: {key[0]} of {key[1]} against {key[2]} missing from the view  FAIL")
                 failures += 1
 
-            for group, direction, pattern in GROUPS + [("clock insertion", "clock", None)]:
+            for group, direction, pattern in groups + [("clock insertion", "clock", None)]:
                 arcs = ARCS.get(direction, [("insertion", True)])
                 for arc, larger_safe in arcs:
                     keys = [key for key in set(view) & set(flat) if key[0] == arc and

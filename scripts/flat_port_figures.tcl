@@ -1,4 +1,4 @@
-# Port figures of fal_top from the partitions' own netlists, one corner a run
+# Port figures of a level from its routed netlists, one corner a run
 
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -6,16 +6,25 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
     read_verilog $netlist
 }
-link_design fal_top
-
-set sites [lsort [lmap cell [get_cells -filter "ref_name == fal_site" *] { get_full_name $cell }]]
-if {[llength $sites] != 4} {
-    puts "FIGURES FAIL: found [llength $sites] partitions, not four"
-    exit 1
+set design fal_top
+if {[info exists ::env(FIGURES_DESIGN)]} {
+    set design $::env(FIGURES_DESIGN)
 }
-read_spef $::env(FLAT_TOP_SPEF)
-foreach site $sites {
-    read_spef -path $site $::env(FLAT_SITE_SPEF)
+link_design $design
+
+# Parasitics
+if {$design eq "fal_site"} {
+    read_spef $::env(FLAT_SITE_SPEF)
+} else {
+    set sites [lsort [lmap cell [get_cells -filter "ref_name == fal_site" *] { get_full_name $cell }]]
+    if {[llength $sites] != 4} {
+        puts "FIGURES FAIL: found [llength $sites] partitions, not four"
+        exit 1
+    }
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach site $sites {
+        read_spef -path $site $::env(FLAT_SITE_SPEF)
+    }
 }
 
 set ::clock_tree_built 1
