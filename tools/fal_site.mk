@@ -347,3 +347,24 @@ fal_site-early: $(SITE_STAMPS)/place.done
 
 # CI: the flow through global placement and everything that judges it
 ci-site: fal_site-place fal_site-gate fal_site-check-layout fal_site-check-layout-bad fal_site-eqcheck fal_site-early
+
+# Figures of the partition's ports from its routed netlist at each corner's scaled parasitics, under
+# the views' constraints, one laypnr run a corner, for the comparison with the partition's views
+SITE_FIGURES := $(SITE)/port_figures
+
+$(SITE_FIGURES)/fal_site.spef: $(SITE_STAMPS)/final.done scripts/flat_inputs.tcl
+	mkdir -p $(SITE_FIGURES)
+	ODB_FILE=$(SITE_FINAL_ODB) RCX_RULES=$(FLAT_RCX_RULES) SPEF_FILE=$@ NETLIST_FILE=$(SITE_FIGURES)/fal_site_final.v \
+	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_inputs.tcl > $(SITE_FIGURES)/inputs.log 2>&1
+
+SITE_FIGURES_RUN = rm -rf $(SITE_FIGURES)/$(1) && \
+    FIGURES_DESIGN=fal_site FLAT_LIBS="$(FLAT_CORNER_LIBS_$(1))" FLAT_NETLISTS=$(SITE_FIGURES)/fal_site_final.v \
+    FLAT_SITE_SPEF=$(SITE_FIGURES)/fal_site_$(1).spef FLAT_SDC=$(SITE_VIEW_SDC) FIGURES_DIR=$(SITE_FIGURES)/$(1) \
+    $(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_port_figures.tcl > $(SITE_FIGURES)/$(1).log 2>&1 && \
+    grep '^FIGURES written' $(SITE_FIGURES)/$(1).log
+
+.PHONY: fal_site-port-figures
+fal_site-port-figures: $(SITE_STAMPS)/abstract.done scripts/flat_port_figures.tcl \
+    $(SITE_FIGURES)/fal_site_slow.spef $(SITE_FIGURES)/fal_site_fast.spef
+	$(call SITE_FIGURES_RUN,slow)
+	$(call SITE_FIGURES_RUN,fast)
