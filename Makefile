@@ -50,7 +50,8 @@ signoff: fal_site-final fal_site-abstract fal_top
 
 own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
     fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad \
-    check-views check-views-bad view-against-flat view-against-flat-bad
+    check-views check-views-bad view-against-flat view-against-flat-bad \
+    fal_site-views-against-timing fal_site-views-against-timing-bad
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
@@ -89,6 +90,25 @@ view-against-flat-bad: fal_top-port-figures
 	grep -E '^site vectors +setup +slow' $(BUILD)/views_bad/compare.log
 	grep -Eq '^site vectors +setup +slow +[0-9]+ +site0_vec_valid .* FAIL' $(BUILD)/views_bad/compare.log
 	@echo "the comparison rejects a view with a reduced setup, as it must"
+
+# The partition's views against its routed netlist at each corner's scaled parasitics, port group
+# by port group, at slow and fast in func. A view whose setup at one input was cut by 0.1 ns must
+# fail it.
+SITE_VIEW_AGAINST_TIMING = scripts/compare_views.py --level fal_site --sdc $(SITE_VIEW_SDC) --view slow $(1) \
+    --view fast $(FAL_SITE_LIB_FAST) --flat slow $(SITE_FIGURES)/slow --flat fast $(SITE_FIGURES)/fast
+.PHONY: fal_site-views-against-timing fal_site-views-against-timing-bad
+fal_site-views-against-timing: fal_site-port-figures
+	$(call SITE_VIEW_AGAINST_TIMING,$(FAL_SITE_LIB_SLOW)) > $(SITE_FIGURES)/compare.log; \
+	status=$$?; cat $(SITE_FIGURES)/compare.log; exit $$status
+
+fal_site-views-against-timing-bad: fal_site-port-figures
+	mkdir -p $(BUILD)/views_bad
+	python3 tests/cases/view_setup_reduced.py $(FAL_SITE_LIB_SLOW) vec_valid 0.1 \
+	    $(BUILD)/views_bad/fal_site_slow_setup.lib
+	! $(call SITE_VIEW_AGAINST_TIMING,$(BUILD)/views_bad/fal_site_slow_setup.lib) > $(BUILD)/views_bad/site_compare.log
+	grep -E '^site vectors +setup +slow' $(BUILD)/views_bad/site_compare.log
+	grep -Eq '^site vectors +setup +slow +[0-9]+ +vec_valid .* FAIL' $(BUILD)/views_bad/site_compare.log
+	@echo "the comparison rejects a partition view with a reduced setup, as it must"
 
 # Antenna check of the top's merged layout with the stricter deck, and the same check seen to
 # fail on a bad input. Sign-off's own antenna check reads the router's view, which has no antenna
