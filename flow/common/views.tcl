@@ -11,11 +11,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # A routed database is extracted before the constraints, so that their mean clock arrivals include
 # the clock wires. Its parasitics are read again after them, because a load set later is not timed
 # until then.
+# The extraction rules hold one nominal model, so each corner reads a copy with its capacitance
+# scaled by VIEW_CAP_SCALE, as sign-off and flat timing derive their corners.
 set extract [expr {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)}]
 set spef $::env(RESULTS_DIR)/views_$corner.spef
 if {$extract} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+    set nominal $::env(RESULTS_DIR)/views_${corner}_nominal.spef
+    write_spef $nominal
+    exec $::env(PROJECT_ROOT)/scripts/scale_spef.py $::env(VIEW_CAP_SCALE) $nominal $spef
     read_spef $spef
 }
 
