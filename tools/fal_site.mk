@@ -312,22 +312,26 @@ fal_site-eqcheck: $(SITE_STAMPS)/place.done
 	    "report_json: report.json" > $(SITE_EQ)/job.yaml
 	cd $(SITE_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
-# views for the top level, from the routed database with extracted parasitics
+# views for the top level, from the routed database with extracted parasitics, their capacitance
+# scaled for each corner as sign-off's corners are derived
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
 SITE_VIEW_SDC := $(SITE_VIEWS)/fal_site_view.sdc
 SITE_VIEW_ARGS = VIEW_ODB=$(SITE_RESULTS)/6_final.odb VIEW_SDC=$(SITE_VIEW_SDC) VIEW_CLOCK_TREE=1 VIEW_EXTRACT=1
 $(SITE_STAMPS)/abstract.inputs: $(SITE_STAMPS)/eco.inputs FORCE
-	$(call content_stamp,$@,$(SITE_STAMPS)/eco.inputs flow/common/views.tcl)
+	$(call content_stamp,$@,$(SITE_STAMPS)/eco.inputs flow/common/views.tcl scripts/scale_spef.py,$(CAP_SCALE_slow) $(CAP_SCALE_fast))
 
 $(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/final.done
 	rm -f $(FAL_SITE_LEF) $(FAL_SITE_LIB_SLOW) $(FAL_SITE_LIB_FAST) $(FAL_SITE_LIB_TYP) $(SITE_VIEW_SDC)
 	mkdir -p $(SITE_VIEWS)
 	grep -v '^set_driving_cell' $(SITE_SDC) > $(SITE_VIEW_SDC)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	    VIEW_CORNER=slow $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_SLOW) VIEW_LEF=$(FAL_SITE_LEF)
+	    VIEW_CORNER=slow VIEW_CAP_SCALE=$(CAP_SCALE_slow) $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_SLOW) \
+	    VIEW_LEF=$(FAL_SITE_LEF)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	    VIEW_CORNER=fast $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_FAST)
+	    VIEW_CORNER=fast VIEW_CAP_SCALE=$(CAP_SCALE_fast) $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_FAST)
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_typ \
-	    VIEW_CORNER=typ $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_TYP)
+	    VIEW_CORNER=typ VIEW_CAP_SCALE=1 $(SITE_VIEW_ARGS) VIEW_LIB=$(FAL_SITE_LIB_TYP)
 	test -s $(FAL_SITE_LEF) && test -s $(FAL_SITE_LIB_SLOW) && test -s $(FAL_SITE_LIB_FAST) && test -s $(FAL_SITE_LIB_TYP)
 	touch $@
 
@@ -336,8 +340,8 @@ $(SITE_STAMPS)/abstract.done: $(SITE_STAMPS)/abstract.inputs $(SITE_STAMPS)/fina
 fal_site-handoff: $(SITE_STAMPS)/abstract.done
 	cp $(SITE_RESULTS)/6_final.v $(SITE_VIEWS)/fal_site.v
 	cp $(SITE_RESULTS)/6_final.spef $(SITE_VIEWS)/fal_site.spef
-	scripts/scale_spef.py 1.12 $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_slow.spef
-	scripts/scale_spef.py 0.88 $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_fast.spef
+	scripts/scale_spef.py $(CAP_SCALE_slow) $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_slow.spef
+	scripts/scale_spef.py $(CAP_SCALE_fast) $(SITE_VIEWS)/fal_site.spef $(SITE_VIEWS)/fal_site_fast.spef
 	cp $(SITE_SDC) $(SITE_VIEWS)/fal_site_func.sdc
 	cp constraints/fal_site_shift.sdc $(SITE_VIEWS)/fal_site_shift.sdc
 

@@ -150,8 +150,8 @@ fal_top-handoff: $(TOP_STAMPS)/views.done
 	cp $(TOP_GDS) $(TOP_VIEWS)/fal_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/fal_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/fal_top.spef
-	scripts/scale_spef.py 1.12 $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_slow.spef
-	scripts/scale_spef.py 0.88 $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_fast.spef
+	scripts/scale_spef.py $(CAP_SCALE_slow) $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_slow.spef
+	scripts/scale_spef.py $(CAP_SCALE_fast) $(TOP_VIEWS)/fal_top.spef $(TOP_VIEWS)/fal_top_fast.spef
 	cp $(TOP_SDC) constraints/fal_top_shift.sdc $(TOP_VIEWS)/
 
 # placed timing and size, setup at the slow corner and hold at the fast one
@@ -240,10 +240,10 @@ $(FLAT_TOP_ODB): $(TOP_STAMPS)/final.done ;
 # One extraction serves both corners, since the rules hold a single, nominal model. Each corner
 # reads a copy with its capacitance scaled, as sign-off's corners are derived.
 %_slow.spef: %.spef scripts/scale_spef.py
-	scripts/scale_spef.py 1.12 $< $@
+	scripts/scale_spef.py $(CAP_SCALE_slow) $< $@
 
 %_fast.spef: %.spef scripts/scale_spef.py
-	scripts/scale_spef.py 0.88 $< $@
+	scripts/scale_spef.py $(CAP_SCALE_fast) $< $@
 
 $(FLAT_DIR)/fal_site.spef: $(FLAT_SITE_ODB) scripts/flat_inputs.tcl
 	mkdir -p $(FLAT_DIR)
