@@ -188,3 +188,13 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - unchanged
      - fal_top-views-against-flat
+   * - fal_site views written at each corner's scaled parasitics, fal_top rebuilt on them
+     - 5f2d848 (record), 3c42330 (fixed views, top rebuilt)
+     - top GDS; sign-off of slack, clocks, electrical, sdc, constrained (levels failed, no partition run in that build)
+     - top +0.341 (sign-off); flat shift slow insertion 6.051 ns against 5.1
+     - 0
+     - top +0.074 (sign-off)
+     - 1 track on 1 edge at global route
+     - 0 router violations; DRC not run
+     - 4,423 cells synthesized
+     - fal_site-views-at-corners
