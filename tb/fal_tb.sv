@@ -736,7 +736,76 @@ module fal_tb;
       fm_read_until_quiet();
       finish_exact();
 
+      joint_reset();
       test_mode_resets();
+    endtask
+
+    // Every domain together in func while vectors arrive and the STAT copies move. The fabric
+    // comes first with reads in its first cycle, then each site at a random point of its period.
+    // Afterwards every STAT word reads its reset value. The registers behind each partition's
+    // joint reset are watched by tb/joint_reset_check.sv where that is bound in.
+    task automatic joint_reset();
+      int order[$] = '{0, 1, 2, 3};
+      ahb_xfer_t x[$];
+      bit [31:0] cmd[4];
+      order.shuffle();
+
+      // interleave 2, so that STAT6 must fall back to 4
+      for (int n = 0; n < 4; n++)
+        cmd[n] = cmd_set_interleave(2);
+      mbox_send_all(cmd, 4'hF);
+      for (int n = 0; n < 4; n++)
+        for (int t = 0; t < 400; t++)
+          push_vector(n, t == 0, 16'h0, 16'h0);
+      fab_wait($urandom_range(200, 60));
+
+      ahb_acquire();
+      @(posedge fab_root);
+      #($urandom_range(900) / 100.0);
+      set_site_reset(4'hF, 1'b0);
+      set_fab_reset(1'b0);
+      for (int n = 0; n < 4; n++) begin
+        fe_queue[n].delete();
+        model[n].site_reset();
+      end
+      #0.2;
+      for (int n = 0; n < 4; n++)
+        check(site_status[n] == 0, $sformatf("site %0d status %b as every reset asserts", n, site_status[n]));
+      fab_wait(8);
+      fm_rptr = 0;
+
+      // fabric release
+      @(posedge fab_root);
+      #(DRIVE_NS);
+      set_fab_reset(1'b1);
+      x.push_back(ahb_make(0, ADDR_ID));
+      x.push_back(ahb_make(0, ADDR_FM_COUNT));
+      x.push_back(ahb_make(0, addr_mbox(order[0])));
+      ahb_run(x, 1);
+      ahb_release();
+      check(x[0].rdata == ID_VALUE && !x[0].resp, $sformatf("ID read in the first cycle after every reset: %08h", x[0].rdata));
+      check(x[1].rdata == 0 && !x[1].resp, $sformatf("FM_COUNT reads %08h after every reset", x[1].rdata));
+      check(x[2].rdata[1:0] == 2'b11 && !x[2].resp, $sformatf("MBOX %0d reads %08h with its site in reset", order[0], x[2].rdata));
+
+      // site releases
+      foreach (order[i]) begin
+        @(posedge site_root[order[i]]);
+        #(DRIVE_NS + $urandom_range(600) / 100.0);
+        set_site_reset(4'(1 << order[i]), 1'b1);
+        site_wait(order[i], 4);
+      end
+
+      for (int n = 0; n < 4; n++)
+        check_stats(n, 1);
+      check_pointers();
+      $display("bench: every reset together in func, sites released in order %0d %0d %0d %0d",
+               order[0], order[1], order[2], order[3]);
+
+      // records of the new epochs, each merged once
+      fm_reader_on = 1;
+      for (int n = 0; n < 4; n++)
+        push_epoch_traffic(n, 2, 300, 14);
+      finish_exact();
     endtask
 
     // Test mode (scan_mode = 1, scan_en = 0): every root runs on scan_clk and the resets come
