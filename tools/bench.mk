@@ -15,19 +15,25 @@ BENCH_MODELS := $(BENCH_CELLS)/sg13g2_udp.v $(BENCH_CELLS)/sg13g2_stdcell.v \
     $(BENCH_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
     $(BENCH_SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 BENCH_RTL = $(shell cat rtl/fal_top.f)
-BENCH_SOURCES = $(BENCH_RTL) tb/fal_model.sv tb/fal_bench.svh
+BENCH_SOURCES = $(BENCH_RTL) tb/fal_model.sv tb/fal_bench.svh tb/joint_reset_check.sv
 
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY= -Itb --build-jobs $(BENCH_JOBS)
 
 .PHONY: bench stop-restart
 
+# The joint reset checker is bound into the partitions here only, since sign-off's bench must not
+# reach inside the design.
 $(BENCH_DIR)/fal_tb/Vfal_tb: $(BENCH_SOURCES) tb/fal_tb.sv rtl/fal_top.f
 	@mkdir -p $(BENCH_DIR)
 	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_DIR)/fal_tb \
-	    $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tb/fal_tb.sv > $(BENCH_DIR)/fal_tb.build.log 2>&1
+	    $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(BENCH_DIR)/fal_tb.build.log 2>&1
 
-# every run of designs/fal_top.json; a run passes when its last line is BENCH PASS
+# Every run of designs/fal_top.json. A run passes when its last line is BENCH PASS, ahead of the
+# joint reset checkers' closing lines, and all 16 checkers closed with no failure.
+BENCH_CHECKERS := 16
+
 bench: $(BENCH_DIR)/fal_tb/Vfal_tb
 	@mkdir -p $(BENCH_DIR)/runs
 	@python3 -c 'import json; print("\n".join(json.load(open("designs/fal_top.json"))["bench"]["plusargs"]))' \
@@ -37,12 +43,35 @@ bench: $(BENCH_DIR)/fal_tb/Vfal_tb
 	    name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
 	    log=$(BENCH_DIR)/runs/$$name.log; \
 	    $(BENCH_DIR)/fal_tb/Vfal_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	    last=$$(grep -v '^- ' $$log | tail -1); \
-	    echo "$$name: $$last"; \
-	    [ "$$last" = "BENCH PASS" ] || failed=1; \
+	    last=$$(grep -v '^- \|^joint reset check ' $$log | tail -1); \
+	    checkers=$$(grep -c '^joint reset check .* 0 failures$$' $$log); \
+	    echo "$$name: $$last, $$checkers joint reset checkers passed"; \
+	    [ "$$last" = "BENCH PASS" ] && [ "$$checkers" -eq $(BENCH_CHECKERS) ] || failed=1; \
 	done < $(BENCH_DIR)/runs.txt; \
 	grep -h '^FIGURE' $(BENCH_DIR)/runs/*.log; \
 	exit $$failed
+
+# Bad case of the joint reset checker: a copy of the RTL with the fault of the patch below, built
+# with the options of sign-off's mutation check and run as it runs the site reset case. It passes
+# only when that run fails on the checker in a partition's status handshake.
+BENCH_BAD_DIR := $(BUILD)/bench_joint_reset_bad
+BENCH_BAD_FAULT := tests/cases/joint_fabric_reset_stuck.patch
+
+.PHONY: bench-joint-reset-bad
+bench-joint-reset-bad:
+	rm -rf $(BENCH_BAD_DIR)
+	mkdir -p $(BENCH_BAD_DIR)
+	cp -r rtl $(BENCH_BAD_DIR)/rtl
+	patch -d $(BENCH_BAD_DIR) -p1 --no-backup-if-mismatch < $(BENCH_BAD_FAULT)
+	$(BENCH_VERILATOR) --x-initial unique --x-assign unique --top-module fal_tb --Mdir $(BENCH_BAD_DIR)/obj \
+	    $(BENCH_MODELS) $(addprefix $(BENCH_BAD_DIR)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv \
+	    tb/fal_tb.sv > $(BENCH_BAD_DIR)/build.log 2>&1
+	$(BENCH_BAD_DIR)/obj/Vfal_tb +verilator+seed+1 +test=site_reset +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_BAD_DIR)/run.log 2>&1 || true
+	grep -m 4 'joint reset: \|BENCH' $(BENCH_BAD_DIR)/run.log
+	[ "$$(grep -v '^- \|^joint reset check ' $(BENCH_BAD_DIR)/run.log | tail -1)" != "BENCH PASS" ]
+	grep -q 'joint reset: fal_tb\.dut\.u_site[0-3]\.u_status\.u_joint_fabric_check: ' $(BENCH_BAD_DIR)/run.log
+	@echo "the joint reset checker rejects the status handshake's fabric side left out of the joint reset, as it must"
 
 stop-restart:
 	@mkdir -p $(BENCH_DIR)
