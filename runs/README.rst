@@ -158,3 +158,13 @@ otherwise. A record of each run stands beside this table.
      - 0 DRC markers, LVS clean at both levels
      - unchanged
      - both-levels-delivered
+   * - fal_site survivor 16: joint reset checker in the project's bench runs, testbench checks of both levels
+     - 817aba3
+     - sources only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - fal_site-survivor-16
