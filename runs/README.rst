@@ -188,6 +188,16 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - unchanged
      - fal_top-views-against-flat
+   * - fal_site survivor 16: joint reset checker in the project's bench runs, testbench checks of both levels
+     - 817aba3
+     - sources only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - fal_site-survivor-16
    * - fal_site views written at each corner's scaled parasitics, fal_top rebuilt on them
      - 5f2d848 (record), 3c42330 (fixed views, top rebuilt)
      - top GDS; sign-off of slack, clocks, electrical, sdc, constrained (levels failed, no partition run in that build)
