@@ -231,7 +231,7 @@ proc mean_pin_arrival {iterms} {
 proc trunk_cells {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(site\d+_(trunk_|port_root|port_delay|fabric_tap)|fabric_(west|east)_trunk_|fabric_top_root|fabric_delay|scan_(site_root|trunk_|delay)|(site|fabric)_trunk_pad)} [$inst getName]]} {
+        if {[regexp {^(site\d+_(trunk_|port_root|port_delay|fabric_tap)|fabric_(west|east)_trunk_|fabric_top_root|fabric_delay|scan_(root|site_root|trunk_|delay)|(site|fabric)_trunk_pad)} [$inst getName]]} {
             lappend found $inst
         }
     }

@@ -123,13 +123,32 @@ foreach iterm $top_pins {
 # mux across the die, up the channel between partitions 1 and 2. The site
 # muxes get a branch of their own, which is delayed after the tree to match.
 set scan_net [[$fab_mux findITerm A1] getNet]
+
+# Scan clock source
+# One trunk cell beside the pin drives both branches. Placement leaves the
+# port net alone, so the cell is added here. A cell that still stands on the
+# net becomes the trunk cell, and one that cannot (an inverter, say) stops the
+# flow, because two sg13g2_inv_1 left there once added 1.01 ns to the
+# insertion in shift.
+set source_x [expr {$core_left + 2.0}]
+set source_y [expr {$core_bottom + $row * 5}]
+if {[llength [$scan_net getBTerms]]} {
+    $scan_net setDoNotTouch 0
+    foreach iterm [$scan_net getITerms] {
+        $iterm disconnect
+    }
+    set port_net $scan_net
+    set scan_net [add_buffer scan_root $::env(FAL_TRUNK_CELL) $source_x $source_y $port_net scan_root_clock]
+    $port_net setDoNotTouch 1
+}
 set scan_source [driver_inst $scan_net]
-# The source drives both branches. Placement's repair may have put a small buffer here (a
-# sg13g2_buf_1 gave 0.46 ns and a 0.59 ns slew on this net, and 5.17 ns of insertion in shift,
-# in the flat timing of the layout of commit a051407), so it becomes a trunk cell, kept as such.
 $scan_source swapMaster [[ord::get_db] findMaster $::env(FAL_TRUNK_CELL)]
+if {[[$scan_source getMaster] getName] ne $::env(FAL_TRUNK_CELL)} {
+    utl::error FLW 942 "scan clock source [$scan_source getName] is a [[$scan_source getMaster] getName],\
+        which cannot become a $::env(FAL_TRUNK_CELL)"
+}
 $scan_source setDoNotTouch 1
-move_cell $scan_source [expr {$core_left + 2.0}] [expr {$core_bottom + $row * 5}]
+move_cell $scan_source $source_x $source_y
 foreach iterm [$scan_net getITerms] {
     if {![$iterm isOutputSignal]} {
         $iterm disconnect

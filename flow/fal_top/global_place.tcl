@@ -14,3 +14,10 @@ if {[info commands ::flow_global_placement] eq ""} {
         uplevel 1 [list ::flow_global_placement {*}$args]
     }
 }
+
+# Clock inputs kept from repair
+# The functional constraints hold scan_mode at 0, so repair takes scan_clk for
+# an ordinary input, and it once drove the fabric mux from it through two
+# sg13g2_inv_1, which the trunk script cannot turn into a trunk cell. The
+# clock inputs stay unbuffered, and the trunk script gives scan_clk its driver.
+set_dont_touch [get_nets -of_objects [get_ports *_clk]]
