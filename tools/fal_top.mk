@@ -79,7 +79,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 	touch $@
 
 # floorplan: outline from the abstracts, partitions and SRAMs, pins, grid
-$(TOP_STAMPS)/floorplan.inputs: FORCE
+$(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.inputs FORCE
 	$(call content_stamp,$@,$(TOP_STAMPS)/synth.inputs $(FAL_SITE_LEF) flow/fal_top/config.mk \
 	    flow/fal_top/outline.tcl flow/fal_top/query.tcl flow/fal_top/macros.tcl flow/fal_top/pins.tcl \
 	    flow/fal_top/pdn.tcl flow/fal_top/tracks.tcl flow/fal_top/scan.tcl flow/common/scan_swap.tcl)
@@ -94,7 +94,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs $(TOP_STAMPS)/synth
 	touch $@
 
 # placement, with the scan chains stitched after global placement
-$(TOP_STAMPS)/place.inputs: FORCE
+$(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.inputs FORCE
 	$(call content_stamp,$@,$(TOP_STAMPS)/floorplan.inputs flow/fal_top/global_place.tcl \
 	    flow/fal_top/stitch.tcl flow/common/scan_stitch.tcl)
 
@@ -106,7 +106,7 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs $(TOP_STAMPS)/floorplan.don
 	touch $@
 
 # clock trunks, the trees below them, and repair in both modes
-$(TOP_STAMPS)/cts.inputs: FORCE
+$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.inputs FORCE
 	$(call content_stamp,$@,$(TOP_STAMPS)/place.inputs $(FAL_SITE_LIB_SLOW) $(FAL_SITE_LIB_FAST) \
 	    flow/fal_top/clock_trunks.tcl flow/fal_top/clock_tree.tcl flow/fal_top/clock_query.tcl tools/fal_top_trunks.tcl \
 	    constraints/fal_top_shift.sdc)
@@ -117,8 +117,21 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs $(TOP_STAMPS)/place.done
 	grep -hE 'FLW-09(40|41|50|51)' $(TOP_LOGS)/4_1_cts.log | tee $(TOP)/cts_summary.txt
 	touch $@
 
+# The trunk script must stop where it cannot make the scan clock's trunk driver: the bad case runs
+# the clock tree stage on a copy of the placed top, with two inverters put ahead of the fabric mux.
+TRUNK_BAD := $(TOP)/trunk_bad
+.PHONY: fal_top-trunk-bad
+fal_top-trunk-bad: $(TOP_STAMPS)/place.done
+	rm -rf $(TRUNK_BAD) && mkdir -p $(TRUNK_BAD)/results/ihp-sg13g2/fal_top/base
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TRUNK_BAD)/results/ihp-sg13g2/fal_top/base/
+	! $(TOP_ORFS) WORK_HOME=$(TRUNK_BAD) PRE_CTS_TCL=$(PROJECT_ROOT)/tests/cases/fal_top_scan_inverter.tcl \
+	    do-4_1_cts > $(TRUNK_BAD)/cts.log 2>&1
+	grep -h 'scan_inverter_2' $(TRUNK_BAD)/cts.log
+	grep -h 'FLW-0942' $(TRUNK_BAD)/cts.log
+	@echo "the trunk script stops on the inverted scan clock source, as it must"
+
 # antenna diodes, global and detailed routing, fill
-$(TOP_STAMPS)/route.inputs: FORCE
+$(TOP_STAMPS)/route.inputs: $(TOP_STAMPS)/cts.inputs FORCE
 	$(call content_stamp,$@,$(TOP_STAMPS)/cts.inputs flow/fal_top/global_route.tcl \
 	    flow/fal_top/global_route_repair.tcl)
 
@@ -311,7 +324,7 @@ TOP_VIEW_RUN = VIEW_CORNER=$(1) VIEW_LIBS="$(FLAT_CORNER_LIBS_$(1))" \
     $(LAYPNR) -exit -no_init -threads $(THREADS) flow/fal_top/views.tcl > $(TOP)/views_$(1).log 2>&1 || \
     { tail -20 $(TOP)/views_$(1).log; exit 1; }
 
-$(TOP_STAMPS)/views.inputs: FORCE
+$(TOP_STAMPS)/views.inputs: $(TOP_STAMPS)/route.inputs FORCE
 	$(call content_stamp,$@,$(TOP_STAMPS)/route.inputs $(TOP_SDC) flow/fal_top/views.tcl flow/fal_top/abstract.tcl \
 	    scripts/flat_inputs.tcl scripts/scale_spef.py)
 
