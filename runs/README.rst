@@ -208,3 +208,13 @@ otherwise. A record of each run stands beside this table.
      - 0 router violations; DRC not run
      - 4,423 cells synthesized
      - fal_site-views-at-corners
+   * - fal_top scan clock driven by a trunk cell of its own, clock inputs kept from placement's repair
+     - 2485852 (views of 3c42330)
+     - top GDS; sign-off of slack, clocks, electrical, sdc, constrained, routing, antenna, placement, macros, grid, corners, parasitics, exceptions (levels not run)
+     - top +0.507 (sign-off); flat shift slow insertion 4.626 ns against 5.1
+     - 0
+     - top +0.041 (sign-off, shift fast)
+     - 1 track on 1 edge at global route
+     - 0 router violations; DRC not run
+     - 8,211 cells placed, 121,897 um2
+     - fal_top-scan-trunk-driver

@@ -206,6 +206,8 @@ Nothing in this comparison points at the views themselves.
 The shift slow insertion misses the specification's 5.1 ns by 0.951 ns. The
 top's layout was not repaired, so this change waits for the next whole
 sign-off, together with a mend of the scan clock source in the trunk script.
+The mend of the scan clock source, and the top rebuilt with it, are recorded
+in ``fal_top-scan-trunk-driver.rst``.
 
 Not checked
 -----------
