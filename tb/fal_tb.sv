@@ -1429,6 +1429,21 @@ module fal_tb;
       finish_exact();
     endtask
 
+    // Drain cursor against its registered group search. Window 0 leaves one next-pattern fail in
+    // word 85 (group 5) of bank 1. The only fail of window 1 is in lane 3 of word 79, the last word
+    // of group 4, so group 5 comes within the limit in the same cycle that word 79 turns dirty,
+    // while the search registered a cycle earlier still shows group 5 alone. Word 79 must still be
+    // drained and reported.
+    task automatic test_drain_skip();
+      fm_reader_on = 1;
+      mbox_send(0, cmd_set_stream(1, 0, 10));
+      for (int t = 0; t < 400; t++)
+        push_vector(0, t == 0, (t == 340) ? 16'h0002 : 16'h0, 16'h0);
+      for (int t = 0; t < 400; t++)
+        push_vector(0, t == 0, (t == 319) ? 16'h0004 : 16'h0, 16'h0);
+      finish_exact();
+    endtask
+
     task automatic run();
       case (test_name)
         "workload": test_workload();
@@ -1441,6 +1456,7 @@ module fal_tb;
         "stop": test_stop();
         "loss_merge": test_loss_merge();
         "overtake": test_overtake();
+        "drain_skip": test_drain_skip();
         default: check(0, $sformatf("unknown test %s", test_name));
       endcase
     endtask
