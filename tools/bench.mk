@@ -73,6 +73,51 @@ bench-joint-reset-bad:
 	grep -q 'joint reset: fal_tb\.dut\.u_site[0-3]\.u_status\.u_joint_fabric_check: ' $(BENCH_BAD_DIR)/run.log
 	@echo "the joint reset checker rejects the status handshake's fabric side left out of the joint reset, as it must"
 
+# Runs that sign-off does not list: the directed +test=drain_skip, and +test=site_reset from a
+# random start at seeds 1 to 20. +verilator+seed+N seeds the testbench's own random choices as well
+# as the start state. The RTL of record fails both, because the drain cursor can pass a group whose
+# first word has just turned dirty, so they stand in signoff/pending. The same runs on a copy of
+# the RTL with the proposed mend must pass.
+BENCH_RANDOM_SEEDS ?= $(shell seq 1 20)
+BENCH_RANDOM_RUNS := $(foreach seed,$(BENCH_RANDOM_SEEDS),site_reset.seed$(seed))
+BENCH_MENDED_DIR := $(BUILD)/bench_drain_mended
+BENCH_MENDED_PATCH := tests/cases/drain_search_limit.patch
+
+#   $(call bench_extra_runs,BINARY,LOG_DIR,RUNS)
+define bench_extra_runs
+	@mkdir -p $(2)
+	@failed=0; \
+	for name in $(3); do \
+	    args="+test=$${name%%.seed*}"; \
+	    case "$$name" in *.seed*) args="$$args +verilator+rand+reset+2 +verilator+seed+$${name#*.seed}";; esac; \
+	    log=$(2)/$$name.log; \
+	    $(1) $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v '^- \|^joint reset check ' $$log | tail -1); \
+	    checkers=$$(grep -c '^joint reset check .* 0 failures$$' $$log); \
+	    echo "$$name: $$last, $$checkers joint reset checkers passed"; \
+	    grep '^BENCH FAIL \|^scoreboard: missing' $$log | awk '!seen[$$0]++' | head -4; \
+	    [ "$$last" = "BENCH PASS" ] && [ "$$checkers" -eq $(BENCH_CHECKERS) ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+.PHONY: bench-drain-skip bench-random-start bench-drain-mended
+bench-drain-skip: $(BENCH_DIR)/fal_tb/Vfal_tb
+	$(call bench_extra_runs,$(BENCH_DIR)/fal_tb/Vfal_tb,$(BENCH_DIR)/extra,drain_skip)
+
+bench-random-start: $(BENCH_DIR)/fal_tb/Vfal_tb
+	$(call bench_extra_runs,$(BENCH_DIR)/fal_tb/Vfal_tb,$(BENCH_DIR)/extra,$(BENCH_RANDOM_RUNS))
+
+bench-drain-mended:
+	rm -rf $(BENCH_MENDED_DIR)
+	mkdir -p $(BENCH_MENDED_DIR)
+	cp -r rtl $(BENCH_MENDED_DIR)/rtl
+	patch -d $(BENCH_MENDED_DIR) -p1 --no-backup-if-mismatch < $(BENCH_MENDED_PATCH)
+	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_MENDED_DIR)/obj $(BENCH_MODELS) \
+	    $(addprefix $(BENCH_MENDED_DIR)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(BENCH_MENDED_DIR)/build.log 2>&1
+	$(call bench_extra_runs,$(BENCH_MENDED_DIR)/obj/Vfal_tb,$(BENCH_MENDED_DIR)/runs,drain_skip $(BENCH_RANDOM_RUNS))
+
 stop-restart:
 	@mkdir -p $(BENCH_DIR)
 	poppy sim $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tests/stop_restart/stop_restart_tb.sv \
