@@ -182,6 +182,12 @@ otherwise. A record of each run stands beside this table.
      - 2776bf9, 66f9fd1
      - hand-off views, layouts unchanged
      - not timed (views only)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - fal_top-views-against-flat
    * - fal_site survivor 16: joint reset checker in the project's bench runs, testbench checks of both levels
      - 817aba3
      - sources only
@@ -190,7 +196,5 @@ otherwise. A record of each run stands beside this table.
      - not timed
      - n/a
      - n/a
-     - unchanged
-     - fal_top-views-against-flat
      - n/a
      - fal_site-survivor-16
