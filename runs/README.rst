@@ -198,3 +198,13 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - n/a
      - fal_site-survivor-16
+   * - site reset run from random starts: a bitmap word passed by the drain cursor, directed case and proposed mend
+     - f077f30
+     - sources only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - bench-random-start
