@@ -6,6 +6,17 @@ import fal_model_pkg::*;
 localparam real DRIVE_NS = 0.5;
 localparam real SAMPLE_NS = 0.8;
 
+// With BENCH_IO_TIMED, for a netlist with back-annotated delays, the bench's edges come at the mean
+// clock arrival of the top's registers, from which the port budgets count, and outputs are sampled
+// late in the cycle, inside the window that their output budget leaves (2.9 ns site, 4.5 ns AHB).
+`ifdef BENCH_IO_TIMED
+`define BENCH_SITE_SAMPLE_NS (period_ns - 2.9 / 2.0)
+`define BENCH_FAB_SAMPLE_NS (fab_period_ns - 4.5 / 2.0)
+`else
+`define BENCH_SITE_SAMPLE_NS SAMPLE_NS
+`define BENCH_FAB_SAMPLE_NS SAMPLE_NS
+`endif
+
 localparam bit [15:0] ADDR_ID = 16'h0000;
 localparam bit [15:0] ADDR_CTRL = 16'h0004;
 localparam bit [15:0] ADDR_FM_WPTR = 16'h0010;
@@ -85,8 +96,35 @@ end
 
 // Clock roots as the design's muxes select them. Every process of the bench is timed from these,
 // so the same runs work in test mode.
+`ifdef BENCH_IO_TIMED
+wire fab_pin_root = scan_mode ? scan_clk : fab_clk;
+wire [3:0] site_pin_root = scan_mode ? {4{scan_clk}} : site_clk;
+logic fab_root = 1'b0;
+logic [3:0] site_root = 4'b0;
+real fab_io_ns = 0.0;
+real site_io_ns[4] = '{0.0, 0.0, 0.0, 0.0};
+
+initial begin
+  void'($value$plusargs("fab_io_ns=%f", fab_io_ns));
+  void'($value$plusargs("site0_io_ns=%f", site_io_ns[0]));
+  void'($value$plusargs("site1_io_ns=%f", site_io_ns[1]));
+  void'($value$plusargs("site2_io_ns=%f", site_io_ns[2]));
+  void'($value$plusargs("site3_io_ns=%f", site_io_ns[3]));
+  $display("bench: clock arrivals at the top's registers %0.3f %0.3f %0.3f %0.3f ns site, %0.3f ns fabric",
+           site_io_ns[0], site_io_ns[1], site_io_ns[2], site_io_ns[3], fab_io_ns);
+end
+
+always @(fab_pin_root)
+  fab_root <= #(fab_io_ns) fab_pin_root;
+
+for (genvar n = 0; n < 4; n++) begin : g_site_root
+  always @(site_pin_root[n])
+    site_root[n] <= #(site_io_ns[n]) site_pin_root[n];
+end
+`else
 wire fab_root = scan_mode ? scan_clk : fab_clk;
 wire [3:0] site_root = scan_mode ? {4{scan_clk}} : site_clk;
+`endif
 
 
 // resets and design inputs
@@ -236,6 +274,9 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
         vec_fail[n] = steady_inputs ? 16'h0 : 16'($urandom);
         vec_mask[n] = steady_inputs ? 16'h0 : 16'($urandom);
       end
+`ifdef BENCH_IO_TIMED
+      #(`BENCH_SITE_SAMPLE_NS - DRIVE_NS);
+`endif
       fe_status[n] = site_status[n];
       if (fe_watch_accept[n] && fe_seen_accept[n] && !site_status[n][0])
         fe_accept_lost[n]++;
@@ -262,17 +303,17 @@ for (genvar n = 0; n < 4; n++) begin : g_release_watch
       @(posedge site_rst_n[n]);
       if (scan_mode) begin
         @(posedge site_root[n]);
-        #(SAMPLE_NS);
+        #(`BENCH_SITE_SAMPLE_NS);
         harness.check(site_status[n] == 4'h0,
                       $sformatf("site %0d status %b at the first scan_clk edge after its reset release", n, site_status[n]));
         @(posedge site_root[n]);
-        #(SAMPLE_NS);
+        #(`BENCH_SITE_SAMPLE_NS);
         harness.check(site_status[n][0] && !site_status[n][1],
                       $sformatf("site %0d status %b at the second scan_clk edge after its reset release", n, site_status[n]));
       end else begin
         for (int edge_count = 1; edge_count <= 4; edge_count++) begin
           @(posedge site_root[n]);
-          #(SAMPLE_NS);
+          #(`BENCH_SITE_SAMPLE_NS);
           harness.check(site_status[n] == 4'h0,
                         $sformatf("site %0d status %b at site edge %0d after its reset release", n, site_status[n], edge_count));
         end
@@ -329,7 +370,7 @@ initial begin
   wait (clocks_ready);
   forever begin
     @(posedge fab_root);
-    #(SAMPLE_NS);
+    #(`BENCH_FAB_SAMPLE_NS);
     ahb_last_ready = ahb_hready;
     ahb_last_resp = ahb_hresp;
     ahb_last_rdata = ahb_hrdata;

@@ -6,84 +6,67 @@ module stop_restart_tb;
 
 `include "fal_bench.svh"
 
-  // probes at each partition: the gated clock net and the stop request pin
-  wire [3:0] gated_clk = {dut.u_site3.clk, dut.u_site2.clk, dut.u_site1.clk, dut.u_site0.clk};
-  wire [3:0] stop_req = {dut.u_site3.clk_stop_req, dut.u_site2.clk_stop_req, dut.u_site1.clk_stop_req,
-                         dut.u_site0.clk_stop_req};
-
-  // worst figures over all sites, in site periods
+  // worst figures over all probes, in site periods
   real worst_stop = 0.0;
   real worst_restart = 0.0;
   real worst_high = 1.0;
+  string worst_high_net = "";
   int stops_measured = 0;
   int restarts_measured = 0;
+  int stops_withdrawn = 0;
   int pulses_measured = 0;
+  int root_falls[4] = '{0, 0, 0, 0};
 
-  for (genvar n = 0; n < 4; n++) begin : g_measure
-    real request_time;
-    real release_time;
-    real rise_time;
-    real fall_time;
-    bit stop_pending;
-    bit restart_pending;
+  // Probes on the gated clocks: the gate outputs on the RTL, and on the routed netlists every net
+  // of the gated trees, in a list written with the delays. Each list names its tree's root first.
+`ifdef GATED_PROBES
+`include "gated_probes.svh"
+`else
+  gated_clock_probe #(.SITE(0), .ROOT(1)) probe_0 (.gated_clk(dut.u_site0.clk), .stop_req(dut.u_site0.clk_stop_req));
+  gated_clock_probe #(.SITE(1), .ROOT(1)) probe_1 (.gated_clk(dut.u_site1.clk), .stop_req(dut.u_site1.clk_stop_req));
+  gated_clock_probe #(.SITE(2), .ROOT(1)) probe_2 (.gated_clk(dut.u_site2.clk), .stop_req(dut.u_site2.clk_stop_req));
+  gated_clock_probe #(.SITE(3), .ROOT(1)) probe_3 (.gated_clk(dut.u_site3.clk), .stop_req(dut.u_site3.clk_stop_req));
+`endif
 
-    initial begin
-      stop_pending = 0;
-      restart_pending = 0;
-      rise_time = -1.0;
-      fall_time = -1.0;
-    end
-
-    // A stop is measured at the restart that ends it, to the fall of the last pulse. A stop
-    // withdrawn before the gate closed has pulses up to its withdrawal and is not counted.
-    always @(posedge stop_req[n]) begin
-      if (fab_rst_n) begin
-        request_time = $realtime;
-        stop_pending = 1;
-      end
-    end
-
-    always @(negedge stop_req[n]) begin
-      if (stop_pending && $realtime - fall_time > 1.5 * period_ns)
-        measure_stop((fall_time - request_time) / period_ns);
-      stop_pending = 0;
-      release_time = $realtime;
-      restart_pending = 1;
-    end
-
-    always @(posedge gated_clk[n])
-      rise_time = $realtime;
-
-    always @(negedge gated_clk[n]) begin
-      real high;
-      high = ($realtime - rise_time) / period_ns;
-      fall_time = $realtime;
-      if (clocks_ready && rise_time >= 0.0 && fab_reset_checks) begin
-        pulses_measured++;
-        if (high < worst_high)
-          worst_high = high;
-        harness.check(high >= 0.45, $sformatf("site %0d gated pulse high for %0.3f of the period", n, high));
-      end
-      if (restart_pending && rise_time > release_time) begin
-        measure_restart(n, ($realtime - release_time) / period_ns);
-        restart_pending = 0;
-      end
-    end
-  end
-
-  function automatic void measure_stop(real cycles);
-    stops_measured++;
+  function automatic void measure_stop(int n, bit root, string net, real cycles);
+    if (root)
+      stops_measured++;
     if (cycles > worst_stop)
       worst_stop = cycles;
-    harness.check(cycles <= 9.0, $sformatf("clock stopped %0.2f site cycles after the stop request", cycles));
+    if (cycles > 9.0)
+      harness.check(0, $sformatf("site %0d %s: clock stopped %0.2f site cycles after the stop request", n, net, cycles));
   endfunction
 
-  function automatic void measure_restart(int n, real periods);
-    restarts_measured++;
+  function automatic void measure_restart(int n, bit root, string net, real periods);
+    if (root)
+      restarts_measured++;
     if (periods > worst_restart)
       worst_restart = periods;
-    harness.check(periods <= 4.0, $sformatf("site %0d: first full pulse %0.2f periods after the restart request",
-                                            n, periods));
+    if (periods > 4.0)
+      harness.check(0, $sformatf("site %0d %s: first full pulse %0.2f periods after the restart request", n, net,
+                                 periods));
+  endfunction
+
+  function automatic void measure_pulse(int n, bit root, string net, int falls, real high);
+    // messages are formatted only on a miss, since every net of every tree calls this
+    if (root)
+      root_falls[n] = falls;
+    else if (falls != root_falls[n])
+      harness.check(0, $sformatf("site %0d %s: pulse %0d of the tree, %0d at its root", n, net, falls, root_falls[n]));
+    if (clocks_ready && fab_reset_checks) begin
+      pulses_measured++;
+      if (high < worst_high) begin
+        worst_high = high;
+        worst_high_net = $sformatf("site %0d %s", n, net);
+      end
+      if (high < 0.45)
+        harness.check(0, $sformatf("site %0d %s: gated pulse high for %0.3f of the period", n, net, high));
+    end
+  endfunction
+
+  function automatic void unknown_clock(int n, string net);
+    if (clocks_ready && fab_reset_checks)
+      harness.check(0, $sformatf("site %0d %s: gated clock unknown", n, net));
   endfunction
 
   int stat_lost[4] = '{-1, -1, -1, -1};
@@ -93,8 +76,15 @@ module stop_restart_tb;
     bit [3:0] ctrl;
     // resets released while stopped, restarts during a reset
     int reset_cases[2] = '{0, 0};
+    int stops_requested = 0;
+    int restarts_requested = 0;
+    int short_gaps = 0;
 
     task automatic set_ctrl(bit [3:0] value);
+      for (int n = 0; n < 4; n++) begin
+        stops_requested += value[n] & !ctrl[n];
+        restarts_requested += !value[n] & ctrl[n];
+      end
       ctrl = value;
       reg_write(ADDR_CTRL, 32'(ctrl));
     endtask
@@ -140,17 +130,32 @@ module stop_restart_tb;
 
     task automatic run();
       int events = 40;
+      int windows = 6;
+      bit every_kind = 0;
+      // With +every_kind a short run opens with each kind of event on a fixed site: a stop, a
+      // restart and a stop again at once, a reset released while stopped, a stop withdrawn before
+      // the gate closes, and a restart during a reset.
+      int opening_site[8] = '{0, 0, 0, 1, 2, 2, 3, 0};
+      int opening_action[8] = '{3, 2, 3, 0, 2, 3, 1, 3};
+      int opening_wait[8] = '{60, 0, 60, 60, 0, 60, 60, 60};
       void'($value$plusargs("events=%d", events));
+      void'($value$plusargs("windows=%d", windows));
+      every_kind = $test$plusargs("every_kind");
       ctrl = 0;
       configure_all(2, 60, 220);
       fm_reader_on = 1;
       for (int n = 0; n < 4; n++)
-        push_traffic(n, 6);
+        push_traffic(n, windows);
 
       // every run has both kinds of reset at least once
       for (int i = 0; i < events; i++) begin
         int n = $urandom_range(3);
         int action = (i == 3) ? 0 : (i == 9) ? 1 : $urandom_range(9);
+        int gap;
+        if (every_kind && i < 8) begin
+          n = opening_site[i];
+          action = opening_action[i];
+        end
         if (action == 0) begin
           reset_while_stopped(n, 0);
           reset_cases[0]++;
@@ -160,10 +165,11 @@ module stop_restart_tb;
         end else begin
           set_ctrl(ctrl ^ 4'(1 << n));
         end
-        if (action == 2)
-          fab_wait($urandom_range(3));
-        else
-          fab_wait($urandom_range(150, 10));
+        gap = (action == 2) ? $urandom_range(3) : $urandom_range(150, 10);
+        if (every_kind && i < 8)
+          gap = opening_wait[i];
+        short_gaps += action == 2;
+        fab_wait(gap);
         for (int m = 0; m < 4; m++)
           if (fe_queue[m].size() < 800)
             push_traffic(m, 2);
@@ -184,6 +190,13 @@ module stop_restart_tb;
                restarts_measured, pulses_measured);
       $display("stop_restart: %0d resets released while stopped, %0d restarts during a reset",
                reset_cases[0], reset_cases[1]);
+      $display("stop_restart: %0d stops and %0d restarts requested, %0d short gaps, %0d stops withdrawn",
+               stops_requested, restarts_requested, short_gaps, stops_withdrawn);
+      if (every_kind)
+        check(stops_requested > 0 && restarts_requested > 0 && short_gaps > 0 && stops_withdrawn > 0 &&
+              reset_cases[0] > 0 && reset_cases[1] > 0, "a kind of event did not occur");
+      if (worst_high_net != "")
+        $display("stop_restart: narrowest gated pulse at %s", worst_high_net);
       $display("FIGURE stop_latency_site_cycles %0.2f", worst_stop);
       $display("FIGURE restart_latency_site_periods %0.2f", worst_restart);
       $display("FIGURE gated_high_min_pct %0.1f", 100.0 * worst_high);
