@@ -46,7 +46,7 @@ bench: $(BENCH_DIR)/fal_tb/Vfal_tb
 
 stop-restart:
 	@mkdir -p $(BENCH_DIR)
-	poppy sim $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tests/stop_restart/stop_restart_tb.sv \
+	poppy sim $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tests/stop_restart/gated_clock_probe.sv tests/stop_restart/stop_restart_tb.sv \
 	    -Itb -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --top stop_restart_tb --seed $(BENCH_SEED) \
 	    --build-threads $(BENCH_JOBS) --threads 1 +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/stop_restart.log 2>&1
