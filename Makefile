@@ -48,9 +48,9 @@ signoff: fal_site-final fal_site-abstract fal_top
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
-    fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad \
-    check-views check-views-bad
+own-checks: bench stop-restart stop-restart-timed stop-restart-timed-bad dft \
+    fal_site-check-clocks fal_site-check-clocks-bad fal_site-check-ir fal_site-check-ir-bad \
+    fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad check-views check-views-bad
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
