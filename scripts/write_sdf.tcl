@@ -52,6 +52,34 @@ foreach name {site0_clk site1_clk site2_clk site3_clk fab_clk} {
 }
 close $arguments
 
+# Stop request of each partition at the control register's output
+# Latencies count from there, so that they take in the request's wire delay at the top.
+proc request_source {site} {
+    set net [get_nets -of_objects [get_pins $site/clk_stop_req]]
+    while 1 {
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            puts "SDF FAIL: $site/clk_stop_req has [llength $drivers] drivers"
+            exit 1
+        }
+        set cell [get_cells -of_objects $drivers]
+        if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    if {![get_property $cell is_sequential]} {
+        puts "SDF FAIL: $site/clk_stop_req comes from [get_full_name $cell], no register"
+        exit 1
+    }
+    puts [format "request %s from %s" $site [get_full_name $net]]
+    return [get_full_name $net]
+}
+
+proc reference {name} {
+    expr {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $name] ? $name : "\\$name "}
+}
+
 # Gated clock nets of each partition
 # The tree below each clock gate is followed through its buffers and inverters down to the nets
 # that reach registers and SRAMs. Each net is written as a probe instance for the testbench.
@@ -78,15 +106,12 @@ foreach site $sites {
         }
     }
     set index [string range $site end end]
+    set request [reference [request_source $site]]
     set root 1
     foreach net $nets {
         set local [string range $net [string length $site/] end]
-        set reference $local
-        if {![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $local]} {
-            set reference "\\$local "
-        }
         puts $probes "gated_clock_probe #(.SITE($index), .ROOT($root), .NET(\"$local\"))\
-            probe_$count (.gated_clk(dut.$site.$reference), .stop_req(dut.$site.clk_stop_req));"
+            probe_$count (.gated_clk(dut.$site.[reference $local]), .stop_req(dut.$request));"
         set root 0
         incr count
     }

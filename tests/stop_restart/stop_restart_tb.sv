@@ -19,13 +19,15 @@ module stop_restart_tb;
 
   // Probes on the gated clocks: the gate outputs on the RTL, and on the routed netlists every net
   // of the gated trees, in a list written with the delays. Each list names its tree's root first.
+  // Requests are taken at the control register's output, so that a netlist run counts the
+  // request's wire delay at the top.
 `ifdef GATED_PROBES
 `include "gated_probes.svh"
 `else
-  gated_clock_probe #(.SITE(0), .ROOT(1)) probe_0 (.gated_clk(dut.u_site0.clk), .stop_req(dut.u_site0.clk_stop_req));
-  gated_clock_probe #(.SITE(1), .ROOT(1)) probe_1 (.gated_clk(dut.u_site1.clk), .stop_req(dut.u_site1.clk_stop_req));
-  gated_clock_probe #(.SITE(2), .ROOT(1)) probe_2 (.gated_clk(dut.u_site2.clk), .stop_req(dut.u_site2.clk_stop_req));
-  gated_clock_probe #(.SITE(3), .ROOT(1)) probe_3 (.gated_clk(dut.u_site3.clk), .stop_req(dut.u_site3.clk_stop_req));
+  gated_clock_probe #(.SITE(0), .ROOT(1)) probe_0 (.gated_clk(dut.u_site0.clk), .stop_req(dut.ctrl[0]));
+  gated_clock_probe #(.SITE(1), .ROOT(1)) probe_1 (.gated_clk(dut.u_site1.clk), .stop_req(dut.ctrl[1]));
+  gated_clock_probe #(.SITE(2), .ROOT(1)) probe_2 (.gated_clk(dut.u_site2.clk), .stop_req(dut.ctrl[2]));
+  gated_clock_probe #(.SITE(3), .ROOT(1)) probe_3 (.gated_clk(dut.u_site3.clk), .stop_req(dut.ctrl[3]));
 `endif
 
   function automatic void measure_stop(int n, bit root, string net, real cycles);
