@@ -41,7 +41,7 @@ $(TIMED)/%/fal_top.sdf: $(FLAT_DIR)/fal_site_%.spef $(FLAT_DIR)/fal_top_%.spef s
 	SDF_FILE=$@.new SDF_PROBES=$(dir $@)gated_probes.svh SDF_BENCH_ARGS=$(dir $@)bench.args \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/write_sdf.tcl > $(dir $@)write_sdf.log 2>&1 \
 	    || { tail -20 $(dir $@)write_sdf.log; exit 1; }
-	grep -E '^(arrival|gated) ' $(dir $@)write_sdf.log
+	grep -E '^(arrival|request|gated) ' $(dir $@)write_sdf.log
 	mv $@.new $@
 
 # One run: $(1) corner, $(2) SDF, $(3) output folder
