@@ -158,3 +158,13 @@ otherwise. A record of each run stands beside this table.
      - 0 DRC markers, LVS clean at both levels
      - unchanged
      - both-levels-delivered
+   * - both levels, stop and restart on the routed netlists with delays at slow and fast
+     - ce5a80a
+     - simulation of the layouts of record: stop 6.62 cycles, restart 3.50 periods, high phase 49.2 % (slow)
+     - n/a
+     - n/a
+     - timing checks missed only at synchroniser first stages
+     - n/a
+     - n/a
+     - unchanged
+     - both-levels-timed-stop-restart
