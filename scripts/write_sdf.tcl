@@ -1,4 +1,4 @@
-# Delays of both routed levels for gate-level simulation, one corner a session
+# Delays of both routed levels for gate-level simulation, one corner a run
 
 foreach lib $::env(SDF_LIBS) {
     read_liberty $lib
