@@ -198,6 +198,26 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - n/a
      - fal_site-survivor-16
+   * - site reset run from random starts: a bitmap word passed by the drain cursor, directed case and proposed mend
+     - f077f30
+     - sources only
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - bench-random-start
+   * - both levels, stop and restart on the routed netlists with delays at slow and fast
+     - ce5a80a
+     - simulation of the layouts of record: stop 6.62 cycles, restart 3.50 periods, high phase 49.2 % (slow)
+     - n/a
+     - n/a
+     - timing checks missed only at synchroniser first stages
+     - n/a
+     - n/a
+     - unchanged
+     - both-levels-timed-stop-restart
    * - fal_site views written at each corner's scaled parasitics, fal_top rebuilt on them
      - 5f2d848 (record), 3c42330 (fixed views, top rebuilt)
      - top GDS; sign-off of slack, clocks, electrical, sdc, constrained (levels failed, no partition run in that build)
