@@ -44,6 +44,7 @@ module drain (
     reg  [3:0]   group;
     reg  [15:0]  group_any;
     reg  [15:0]  group_any_now;
+    reg  [4:0]   search_limit_group;
     reg          search_ready;
     reg  [1:0]   credits;
 
@@ -176,24 +177,29 @@ module drain (
     assign read_next = (source == NEXT);
     assign read_word = {group, index};
 
-    // search of the groups above the cursor, from last cycle's flags
+    // search of the groups above the cursor, from last cycle's flags and limit
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
             group_any_now[j] = |source_flags[j * 16 +: 16];
         end
     end
 
+    // Register the limit together with the flags it bounds. A group whose first
+    // word turns dirty as the limit passes it is then found before any group
+    // above it, instead of being skipped with the live limit.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             group_any <= 16'd0;
+            search_limit_group <= 5'd0;
         end else begin
             group_any <= group_any_now;
+            search_limit_group <= limit_group;
         end
     end
 
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
-            search_mask[j] = (j > group) && ((source != CURRENT) || (j <= limit_group));
+            search_mask[j] = (j > group) && ((source != CURRENT) || (j <= search_limit_group));
         end
     end
 
