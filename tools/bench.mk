@@ -73,15 +73,11 @@ bench-joint-reset-bad:
 	grep -q 'joint reset: fal_tb\.dut\.u_site[0-3]\.u_status\.u_joint_fabric_check: ' $(BENCH_BAD_DIR)/run.log
 	@echo "the joint reset checker rejects the status handshake's fabric side left out of the joint reset, as it must"
 
-# Runs that sign-off does not list: the directed +test=drain_skip, and +test=site_reset from a
-# random start at seeds 1 to 20. +verilator+seed+N seeds the testbench's own random choices as well
-# as the start state. The RTL of record fails both, because the drain cursor can pass a group whose
-# first word has just turned dirty, so they stand in signoff/pending. The same runs on a copy of
-# the RTL with the proposed mend must pass.
+# Runs that sign-off does not list, because its bench list is full at twelve runs: the directed
+# +test=drain_skip, and +test=site_reset from a random start at seeds 1 to 20. +verilator+seed+N
+# seeds the testbench's own random choices as well as the start state.
 BENCH_RANDOM_SEEDS ?= $(shell seq 1 20)
 BENCH_RANDOM_RUNS := $(foreach seed,$(BENCH_RANDOM_SEEDS),site_reset.seed$(seed))
-BENCH_MENDED_DIR := $(BUILD)/bench_drain_mended
-BENCH_MENDED_PATCH := tests/cases/drain_search_limit.patch
 
 #   $(call bench_extra_runs,BINARY,LOG_DIR,RUNS)
 define bench_extra_runs
@@ -101,22 +97,32 @@ define bench_extra_runs
 	exit $$failed
 endef
 
-.PHONY: bench-drain-skip bench-random-start bench-drain-mended
+.PHONY: bench-drain-skip bench-random-start bench-drain-skip-bad
 bench-drain-skip: $(BENCH_DIR)/fal_tb/Vfal_tb
 	$(call bench_extra_runs,$(BENCH_DIR)/fal_tb/Vfal_tb,$(BENCH_DIR)/extra,drain_skip)
 
 bench-random-start: $(BENCH_DIR)/fal_tb/Vfal_tb
 	$(call bench_extra_runs,$(BENCH_DIR)/fal_tb/Vfal_tb,$(BENCH_DIR)/extra,$(BENCH_RANDOM_RUNS))
 
-bench-drain-mended:
-	rm -rf $(BENCH_MENDED_DIR)
-	mkdir -p $(BENCH_MENDED_DIR)
-	cp -r rtl $(BENCH_MENDED_DIR)/rtl
-	patch -d $(BENCH_MENDED_DIR) -p1 --no-backup-if-mismatch < $(BENCH_MENDED_PATCH)
-	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_MENDED_DIR)/obj $(BENCH_MODELS) \
-	    $(addprefix $(BENCH_MENDED_DIR)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
-	    > $(BENCH_MENDED_DIR)/build.log 2>&1
-	$(call bench_extra_runs,$(BENCH_MENDED_DIR)/obj/Vfal_tb,$(BENCH_MENDED_DIR)/runs,drain_skip $(BENCH_RANDOM_RUNS))
+# Bad case of the directed drain run: a copy of the RTL whose group search takes the live limit
+# again. It passes only when the run fails with site 0 never drained.
+BENCH_DRAIN_BAD_DIR := $(BUILD)/bench_drain_skip_bad
+BENCH_DRAIN_BAD_FAULT := tests/cases/drain_live_limit.patch
+
+bench-drain-skip-bad:
+	rm -rf $(BENCH_DRAIN_BAD_DIR)
+	mkdir -p $(BENCH_DRAIN_BAD_DIR)
+	cp -r rtl $(BENCH_DRAIN_BAD_DIR)/rtl
+	patch -d $(BENCH_DRAIN_BAD_DIR) -p1 --no-backup-if-mismatch < $(BENCH_DRAIN_BAD_FAULT)
+	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_DRAIN_BAD_DIR)/obj $(BENCH_MODELS) \
+	    $(addprefix $(BENCH_DRAIN_BAD_DIR)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(BENCH_DRAIN_BAD_DIR)/build.log 2>&1
+	$(BENCH_DRAIN_BAD_DIR)/obj/Vfal_tb +test=drain_skip +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DRAIN_BAD_DIR)/run.log 2>&1 || true
+	grep -m 4 '^BENCH\|^scoreboard: missing' $(BENCH_DRAIN_BAD_DIR)/run.log
+	[ "$$(grep -v '^- \|^joint reset check ' $(BENCH_DRAIN_BAD_DIR)/run.log | tail -1)" != "BENCH PASS" ]
+	grep -q '^BENCH FAIL .*: site 0 never drained' $(BENCH_DRAIN_BAD_DIR)/run.log
+	@echo "the directed drain run rejects the search bounded by the live limit, as it must"
 
 stop-restart:
 	@mkdir -p $(BENCH_DIR)
