@@ -48,7 +48,7 @@ signoff: fal_site-final fal_site-abstract fal_top
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
+own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start bench-drain-skip-bad stop-restart dft fal_site-check-clocks fal_site-check-clocks-bad \
     fal_site-check-ir fal_site-check-ir-bad fal_top-flat-all fal_top-flat-bad fal_top-antenna antenna-bad \
     check-views check-views-bad view-against-flat view-against-flat-bad
 
