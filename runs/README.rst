@@ -208,3 +208,13 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - unchanged
      - bench-random-start
+   * - both levels after the drain mend: source checks, rebuilt layouts without drc, lvs and levels
+     - f9657bd (checks on 1ecd208)
+     - final; top fails electrical (one SRAM output at 68.23 fF against 64 fF, slow)
+     - partition +0.324, top +0.185 (sign-off)
+     - 0
+     - partition +0.072, top +0.055 (sign-off)
+     - routing check passed
+     - not run
+     - unchanged (1,385,425 and 7,583,216 um2)
+     - bench-random-start

@@ -174,3 +174,127 @@ run on the mended copy. Coverage and mutants were not run on this branch,
 because the listed runs did not change. Note that sign-off's gate-level check
 reseeds the testbench's ``$urandom`` for its random starts, so it can meet
 this fault at an unlucky seed, as seeds 4 and 16 do here.
+
+The mend in the RTL
+-------------------
+
+The proposed mend went into ``rtl/site/drain.v`` at commit f9657bd, as the
+patch had it. The group search now takes ``search_limit_group``, the limit's
+group registered on the same edge as ``group_any``, so the flags and the
+bound it compares come from the same cycle. We checked by hand that no word
+can be passed in any order of flag set, limit move and cursor move. The
+cursor moves only to the lowest group that had a flag one cycle earlier and
+lay within the limit of that cycle. Every group that it passes lay below
+that limit, so all its words were complete in that cycle and none of them
+was dirty. In the current bank a flag is only ever set at the word that the
+limit has reached, so such a group never turns dirty later. In the older and
+next sources the bound is not used.
+
+The mend costs no drain cycle in a window. The limit moves by at most one
+word a cycle, so the only group that the registered bound holds back is the
+one that the limit has just entered, and its first word becomes readable
+four vectors later at the earliest. The cursor sees that group one cycle
+later, which is still well before any of its words can be read. When
+END_OF_TEST sets the limit to 256 at once, the search reaches the groups
+above one cycle later than before, once per test. No deadline of the
+specification is that tight.
+
+The proposed patch and the mended copy's make target are removed. The fault
+is kept instead as the bad case of the directed run
+(``tests/cases/drain_live_limit.patch``, ``make bench-drain-skip-bad``), which
+fails with the lines of the RTL of record::
+
+    BENCH FAIL 533986.8 ns: site 0 never drained
+    BENCH FAIL scoreboard: 1 expected records missing (allowed 0)
+    scoreboard: missing site 0 epoch 0 pattern 1 cycle 319 channel 2 (0c89e001)
+
+``+test=drain_skip`` is still not in sign-off's bench list, because both
+design descriptions already hold the twelve runs that the bench check allows.
+It runs as one of the project's own checks.
+
+Figures after the mend
+~~~~~~~~~~~~~~~~~~~~~~
+
+The source checks ran on commit 1ecd208, whose RTL is that of f9657bd:
+``make bench``, ``make bench-drain-skip bench-random-start
+bench-joint-reset-bad bench-drain-skip-bad stop-restart THREADS=4`` and
+``signoff run signoff/NAME.toml --only design,bench,coverage,mutants,rtl,equiv
+-j 4`` at both levels. The layouts were built from an empty build folder with
+``make fal_site-final fal_site-abstract fal_top`` at the default eight threads
+and judged with ``signoff run ... --only
+size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,gatesim,goals
+-j 4`` at both levels. The top's goals need the bench and placement figures,
+so they were judged again with ``--only bench,placement,goals``. The layouts
+of record are those of the whole sign-off at 65ac631.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (records above, both-levels-delivered, fal_site-survivor-16)
+     - After the mend
+   * - ``+test=drain_skip``
+     - fails, 1 of 2 records
+     - passes
+   * - ``+test=site_reset``, random start, seeds 1 to 20
+     - 18 pass
+     - 20 pass
+   * - ``make bench``, stop and restart simulation
+     - 12 of 12 pass; 6.43 cycles, 3.46 periods, 50 %
+     - 12 of 12 pass; 6.43 cycles, 3.46 periods, 50 %
+   * - ``fal_site`` coverage, lines and branches
+     - 99.198 %, 97.746 %
+     - 99.2 % (744 of 750), 97.746 %
+   * - ``fal_site`` mutants
+     - all 29 of 30, control 20 of 20, survivor 16
+     - all 29 of 30, control 20 of 20, survivor 16
+   * - ``fal_top`` coverage, lines and branches
+     - 99.358 %, 98.157 %
+     - 99.359 %, 98.157 %
+   * - ``fal_top`` mutants
+     - all 30 of 30, control 20 of 20
+     - all 30 of 30, control 20 of 20
+   * - ``fal_site`` cells synthesized, registers
+     - 21,417, 3,637
+     - 21,525, 3,642
+   * - ``fal_site`` setup at slow, hold at fast
+     - +0.220 ns, +0.081 ns
+     - +0.324 ns (recovery, ``fab_rst_n`` to ``u_record_fifo.u_joint_site``; register setup +0.379 ns), +0.072 ns
+   * - ``fal_top`` setup at slow, hold at fast
+     - +0.294 ns, +0.071 ns
+     - +0.185 ns (``ahb_haddr[7]`` to ``u_fail_memory.ahead[9]``), +0.055 ns (``scan_in[17]`` in ``shift``)
+   * - Die area, partition and top (goals 1,390,000 and 7,600,000 um2)
+     - 1,385,425 and 7,583,216 um2
+     - 1,385,425 and 7,583,216 um2
+
+The partition passed all 22 checks of its list. The equivalence checker,
+run as the CI step on the placed partition (``tools/README.rst``), found the
+placed netlist equal to the RTL, and ``make fal_top-flat-all dft
+THREADS=4`` passed, with the flat worst setup at +0.138 ns (slow, ``func``)
+and the flat hold at +0.066 ns (fast, ``func``). In ``shift`` at fast the
+flat run prints a port hold of -0.020 ns (``scan_in[17]``), which it does not
+judge, against -0.005 ns on the layouts of record. Sign-off's slack check
+times the same path at +0.055 ns under its port budgets.
+
+The top failed its electrical check at the slow corner in both modes::
+
+    FAIL  electrical   17 of 19 items passed, 108 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fail_memory.u_sram3.u_macro/A_DOUT[22] 68.23 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_fail_memory.u_sram3.u_macro/A_DOUT[22] 68.23 fF (at most 64)
+
+The top's RTL and scripts did not change, but its synthesis and layout read
+the partition's new views, so the top was laid out anew. Repair put the
+buffer ``max_cap4089`` on that output about 260 um west of the SRAM pin. The
+flow's final report, at nominal capacitance, leaves 2.5 fF of slack on its
+worst pin, and sign-off gives this pin 61.29 fF at the typical corner and
+1.12 times that at slow. In the layout of record the buffer sits at the pin.
+We changed no setting. The miss stands in ``signoff/pending`` with its
+figure, and the run of
+``signoff run signoff/fal_top.toml --only electrical`` shows it as open.
+
+Not run here: the drc, lvs and levels checks (levels needs a whole run of
+the partition) and a whole sign-off of either level. Note that the second
+make call after the fresh build redid the top's layout, because the top's
+stamps were first written before the files they hash existed. It ran at
+four threads and gave a DEF identical to the eight-thread one that sign-off
+had judged.
