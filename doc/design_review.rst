@@ -12,8 +12,9 @@ plan's dirty flags, DR-17 in the stop request's delay, and the others in
 fixes of the review: DR-13 in the FIFO reset rule of DR-09, DR-14 in the
 clock control's reset of DR-07, DR-15 in the accept rule of DR-06 and DR-16 in
 the read-ahead of DR-01. DR-18 came from the first placement and routing runs
-of the partition (record *fal_site-band-order*). These were fixed in the same
-way. Bench runs are named by their plusargs.
+of the partition (record *fal_site-band-order*), and DR-19 from a testbench
+run from a random start state (record *bench-random-start*). These were fixed
+in the same way. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,18 @@ way. Bench runs are named by their plusargs.
        one band.
      - records *fal_site-band-order* and *fal_site-routing* (global route
        overflow and detailed route violations)
+   * - DR-19
+     - A window's only fail sits in lane 3 of the last word of a bitmap group
+       while a next-pattern word already waits in the group above. The fail
+       sets the word's dirty flag and moves the drain limit into the next
+       group at the same edge, but the group search still uses the flags
+       registered before that edge with the new limit. The cursor then jumps
+       past the group, never returns to it within the pattern, and the word is
+       never drained. Its fail record is lost and the site never reports
+       drained.
+     - high
+     - The group search takes the limit registered together with the group
+       flags, so it only passes groups that were complete and clean in the
+       cycle that it looked at.
+     - ``+test=drain_skip``, ``+test=site_reset`` at seeds 1 to 20 from a
+       random start (``make bench-drain-skip``, ``make bench-random-start``)
