@@ -23,6 +23,22 @@ module fal_tb;
     int records[2];
   } stop_snapshot_t;
 
+  // Second of two mailbox writes. Its distance counts fabric cycles from the first cycle in which
+  // the mailbox reads free to its address phase, and is -1 when it was refused.
+  typedef struct {
+    int distance;
+    bit taken;
+    int first_busy;
+    int second_busy;
+  } close_write_t;
+
+  typedef struct {
+    int reads;
+    int expected_busy;
+    bit [31:0] stream_cmd;
+    bit [31:0] interleave_cmd;
+  } close_trial_t;
+
   class fal_tests extends fal_harness;
 
     task automatic read_lost_words();
@@ -403,6 +419,153 @@ module fal_tb;
       model[n].command(cmd);
     endtask
 
+    // Last cycle that x[k]'s mailbox reads busy and first that it reads free, from the reads after
+    // the accepted write x[k]. A later write to that mailbox reads busy when refused and free when
+    // accepted. The busy bit falls at the end of one of the cycles from last_busy to first_free - 1.
+    function automatic void find_busy_fall(ahb_xfer_t x[$], int k, output longint last_busy,
+                                           output longint first_free, output int free_index);
+      last_busy = x[k].address_cycle;
+      first_free = -1;
+      free_index = -1;
+      for (int i = k + 1; i < x.size(); i++) begin
+        bit busy = x[i].write ? x[i].resp : x[i].rdata[0];
+        if (!busy) begin
+          first_free = x[i].address_cycle;
+          free_index = i;
+          return;
+        end
+        last_busy = x[i].address_cycle;
+      end
+    endfunction
+
+    // Two commands to MBOX n with `reads` reads between them, so that the second write comes
+    // shortly before or after the first's busy fall, and 16 reads after it. +close_bound=first
+    // holds every second write to the shorter bound, the bad case that must fail.
+    bit close_first_bound = 0;
+
+    task automatic mbox_close_pair(int n, int reads, bit [31:0] first_cmd, bit [31:0] second_cmd,
+                                   output close_write_t result);
+      ahb_xfer_t x[$];
+      int second = reads + 1;
+      real first_limit_ns = 4 * fab_period_ns + 4 * period_ns;
+      real limit_ns;
+      longint last_busy;
+      longint first_free;
+      int free_index;
+      x.push_back(ahb_make(1, addr_mbox(n), first_cmd));
+      for (int i = 0; i < reads; i++)
+        x.push_back(ahb_make(0, addr_mbox(n)));
+      x.push_back(ahb_make(1, addr_mbox(n), second_cmd));
+      for (int i = 0; i < 16; i++)
+        x.push_back(ahb_make(0, addr_mbox(n)));
+      ahb_acquire();
+      ahb_run(x);
+      ahb_release();
+
+      result.distance = -1;
+      result.taken = 0;
+      result.first_busy = -1;
+      result.second_busy = -1;
+      check(!x[0].resp, $sformatf("MBOX %0d write %08h got ERROR", n, first_cmd));
+      find_busy_fall(x, 0, last_busy, first_free, free_index);
+      if (first_free < 0) begin
+        check(0, $sformatf("MBOX %0d busy for all %0d reads after a write", n, x.size() - 2));
+        return;
+      end
+      check(free_index > 1, $sformatf("MBOX %0d free in the transfer after an accepted write", n));
+      result.first_busy = int'(last_busy - x[0].address_cycle) - 1;
+      check(result.first_busy * fab_period_ns <= first_limit_ns,
+            $sformatf("MBOX %0d busy for %0d fabric cycles after a write, limit %0.2f ns", n, result.first_busy,
+                      first_limit_ns));
+      for (int i = free_index + 1; i < (x[second].resp ? x.size() : second); i++)
+        check(x[i].write || !x[i].rdata[0], $sformatf("MBOX %0d busy again after its busy bit fell", n));
+
+      if (x[second].resp) begin
+        check(free_index > second, $sformatf("MBOX %0d refused a write after its busy bit fell", n));
+        return;
+      end
+      result.distance = int'(x[second].address_cycle - first_free);
+      result.taken = 1;
+
+      // its data phase ends distance + 2 cycles after the busy bit fell
+      limit_ns = 4 * fab_period_ns + ((result.distance + 2 >= 4 || close_first_bound) ? 4 : 6) * period_ns;
+      find_busy_fall(x, second, last_busy, first_free, free_index);
+      if (first_free < 0) begin
+        check(0, $sformatf("MBOX %0d busy for all 16 reads after a write at distance %0d from the busy fall",
+                           n, result.distance));
+        return;
+      end
+      result.second_busy = int'(last_busy - x[second].address_cycle) - 1;
+      check(result.second_busy * fab_period_ns <= limit_ns,
+            $sformatf("MBOX %0d busy for %0d fabric cycles after a write at distance %0d from the busy fall, limit %0.2f ns",
+                      n, result.second_busy, result.distance, limit_ns));
+      for (int i = free_index + 1; i < x.size(); i++)
+        check(!x[i].rdata[0], $sformatf("MBOX %0d busy again after its busy bit fell", n));
+    endtask
+
+    // The first command of a pair writes a stream of its own, seen later in the records, and the
+    // second changes the interleave, seen in STAT word 6. Hits are counted by distance, with
+    // refused writes first and 6 or more last.
+    int close_hits[4][8];
+    int close_busy_min[8];
+    int close_busy_max[8];
+    int close_first_min = 1000;
+    int close_first_max = -1;
+
+    task automatic mbox_close_writes(int n);
+      close_write_t result;
+      close_trial_t trial;
+      loop_state_t state;
+      bit [31:0] value;
+      trial.expected_busy = 6;
+      state.count = 0;
+      state.flag = 0;
+      while (state.count < 48 && !state.flag) begin
+        // aim at distances -1 to 5 in turn from the last busy time seen
+        trial.reads = state.count % 7 + trial.expected_busy;
+        if (trial.reads < 1)
+          trial.reads = 1;
+        trial.stream_cmd = cmd_set_stream(state.count, $urandom_range(3, 1), $urandom_range(40, 1));
+        trial.interleave_cmd = cmd_set_interleave(model[n].interleave == 2 ? streams / 16 : 2);
+        site_wait(n, $urandom_range(5, 1));
+        fab_wait($urandom_range(3));
+        mbox_close_pair(n, trial.reads, trial.stream_cmd, trial.interleave_cmd, result);
+        model[n].command(trial.stream_cmd);
+        if (result.taken)
+          model[n].command(trial.interleave_cmd);
+        fab_wait(30);
+        stat_read(n, 6, value);
+        check(value[2:0] == model[n].interleave,
+              $sformatf("site %0d interleave %0d after a write at distance %0d (%0s), model %0d", n, value[2:0],
+                        result.distance, result.taken ? "taken" : "refused", model[n].interleave));
+        if (result.first_busy >= 0) begin
+          trial.expected_busy = result.first_busy;
+          close_first_min = result.first_busy < close_first_min ? result.first_busy : close_first_min;
+          close_first_max = result.first_busy > close_first_max ? result.first_busy : close_first_max;
+        end
+        if (result.distance >= -1) begin
+          int bucket = (result.distance > 6 ? 6 : result.distance) + 1;
+          close_hits[n][bucket]++;
+          if (result.taken) begin
+            if (close_busy_min[bucket] < 0 || result.second_busy < close_busy_min[bucket])
+              close_busy_min[bucket] = result.second_busy;
+            if (result.second_busy > close_busy_max[bucket])
+              close_busy_max[bucket] = result.second_busy;
+          end
+        end
+        state.count++;
+        state.flag = state.count >= 14;
+        for (int d = 0; d < 6; d++)
+          if (close_hits[n][d + 1] < 2)
+            state.flag = 0;
+      end
+      for (int d = 0; d < 6; d++)
+        check(close_hits[n][d + 1] > 0, $sformatf("MBOX %0d: no write at distance %0d from the busy fall", n, d));
+      $display("bench: MBOX %0d, %0d pairs, refused %0d, distances 0 to 5: %0d %0d %0d %0d %0d %0d, more %0d", n,
+               state.count, close_hits[n][0], close_hits[n][1], close_hits[n][2], close_hits[n][3], close_hits[n][4],
+               close_hits[n][5], close_hits[n][6], close_hits[n][7]);
+    endtask
+
     task automatic test_mailbox();
       bit [31:0] value;
       bit [31:0] first_value;
@@ -573,6 +736,33 @@ module fal_tb;
       check(value[1:0] == 0, $sformatf("MBOX 3 reads %08h after the restart", value));
       stat_read(3, 6, value);
       check(value[2:0] == 4, $sformatf("site 3 interleave %0d, the discarded command took effect", value[2:0]));
+
+      // writes right behind the previous busy fall
+      begin
+        string bound = "interface";
+        void'($value$plusargs("close_bound=%s", bound));
+        close_first_bound = (bound == "first");
+        if (close_first_bound)
+          $display("bench: every close write held to 4 fabric plus 4 site cycles");
+      end
+      for (int b = 0; b < 8; b++) begin
+        close_busy_min[b] = -1;
+        close_busy_max[b] = -1;
+      end
+      for (int n = 0; n < 4; n++)
+        mbox_close_writes(n);
+      $display("bench: first writes busy %0d to %0d fabric cycles", close_first_min, close_first_max);
+      for (int b = 1; b < 8; b++)
+        $display("bench: close writes at distance %0d%0s, busy %0d to %0d fabric cycles", b - 1, b == 7 ? " or more" : "",
+                 close_busy_min[b], close_busy_max[b]);
+      // every stream fails at position 0 and at 45, past each length set above
+      for (int n = 0; n < 4; n++) begin
+        if (model[n].interleave != streams / 16)
+          mbox_send(n, cmd_set_interleave(streams / 16));
+        for (int t = 0; t < 400; t++)
+          push_vector(n, t == 0, (t < streams / 16 || (t >= 45 * streams / 16 && t < 46 * streams / 16)) ? 16'hFFFF : 16'h0,
+                      16'h0);
+      end
 
       // some records to read, write-protect and free
       for (int n = 0; n < 4; n++)
