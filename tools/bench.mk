@@ -124,6 +124,22 @@ bench-drain-skip-bad:
 	grep -q '^BENCH FAIL .*: site 0 never drained' $(BENCH_DRAIN_BAD_DIR)/run.log
 	@echo "the directed drain run rejects the search bounded by the live limit, as it must"
 
+# Bad case of the mailbox run's close writes: every write held to 4 fabric plus 4 site cycles,
+# whatever its distance from the previous busy fall. It passes only when the run fails on a write
+# at distance 0 or 1 that keeps busy longer.
+BENCH_CLOSE_BAD_LOG := $(BENCH_DIR)/extra/mailbox_close_bound_first.log
+
+.PHONY: bench-mailbox-close-bad
+bench-mailbox-close-bad: $(BENCH_DIR)/fal_tb/Vfal_tb
+	@mkdir -p $(BENCH_DIR)/extra
+	$(BENCH_DIR)/fal_tb/Vfal_tb +test=mailbox +close_bound=first +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_CLOSE_BAD_LOG) 2>&1 || true
+	grep -m 4 '^BENCH' $(BENCH_CLOSE_BAD_LOG)
+	[ "$$(grep -v '^- \|^joint reset check ' $(BENCH_CLOSE_BAD_LOG) | tail -1)" != "BENCH PASS" ]
+	grep -q '^BENCH FAIL .*: MBOX [0-3] busy for [0-9]* fabric cycles after a write at distance [01] from the busy fall, limit [0-9.]* ns' \
+	    $(BENCH_CLOSE_BAD_LOG)
+	@echo "the mailbox run rejects the shorter bound for writes close behind the busy fall, as it must"
+
 stop-restart:
 	@mkdir -p $(BENCH_DIR)
 	poppy sim $(BENCH_MODELS) $(BENCH_RTL) tb/fal_model.sv tests/stop_restart/gated_clock_probe.sv tests/stop_restart/stop_restart_tb.sv \
