@@ -248,3 +248,13 @@ otherwise. A record of each run stands beside this table.
      - not run
      - unchanged (1,385,425 and 7,583,216 um2)
      - bench-random-start
+   * - mailbox writes at distances 0 to 5 cycles behind the previous busy fall, both levels' source checks
+     - 6d192dc
+     - testbench: 12 of 12 runs; busy at most 80 ns at distance 0 (bound 82.85 ns), 60 ns from distance 2 (68.57 ns)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - bench-mailbox-close-writes
