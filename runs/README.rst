@@ -258,3 +258,13 @@ otherwise. A record of each run stands beside this table.
      - n/a
      - unchanged
      - bench-mailbox-close-writes
+   * - both levels, ``make signoff`` from a clean checkout
+     - 4b866ab
+     - GDS, SIGNOFF PASS at both levels, every own check passed
+     - partition +0.220, top +0.294 (sign-off)
+     - 0
+     - partition +0.081, top +0.071 (sign-off)
+     - routing check passed
+     - 0 DRC markers, LVS clean at both levels
+     - 1,385,425 and 7,583,216 um\ :sup:`2` die
+     - both-levels-clean-checkout
