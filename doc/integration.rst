@@ -391,16 +391,26 @@ writing 0. No other step is needed, and the other sites are not disturbed.
 
    * - Step
      - Limit
-     - Simulated on the RTL
+     - RTL
+     - Routed, slow and fast
    * - last gated pulse after the write that sets the bit
      - 9 site cycles
      - 6.43 cycles
+     - 6.62 and 6.49 cycles
    * - first full gated pulse after the write that clears it
      - 4 site periods
      - 3.46 periods
+     - 3.50 periods
    * - high phase of any gated pulse
      - at least 45% of the period
-     - 50% (48.4% at slow on the routed tree)
+     - 50%
+     - 49.2% and 49.9%
+
+The RTL figures come from the stop and restart simulation of the
+clean-checkout run (record ``both-levels-clean-checkout``), the routed ones
+from the same case on both levels' routed netlists with delays back-annotated
+at each corner (record ``both-levels-timed-stop-restart``, commit ce5a80a).
+The static check of the partition's routed tree gives 48.4% at slow.
 
 The stop can be seen in ``siteN_status[1]`` and in bit 1 of the site's status
 word 0. Accept (``siteN_status[0]``) falls as soon as the request is
