@@ -82,7 +82,9 @@ proc reference {name} {
 
 # Gated clock nets of each partition
 # The tree below each clock gate is followed through its buffers and inverters down to the nets
-# that reach registers and SRAMs. Each net is written as a probe instance for the testbench.
+# that reach registers and SRAMs. Each net is written as a probe instance for the testbench, marked
+# inverted where an odd number of inverters lies between it and the gate, since the tree builder
+# may drive a level through inverters.
 set probes [open $::env(SDF_PROBES) w]
 set count 0
 set all_gates [lmap cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] { get_full_name $cell }]
@@ -92,25 +94,28 @@ foreach site $sites {
         puts "SDF FAIL: $site has [llength $gates] clock gates, not one"
         exit 1
     }
-    set pending [list [get_nets -of_objects [get_pins $gates/GCLK]]]
+    set pending [list [list [get_nets -of_objects [get_pins $gates/GCLK]] 0]]
     set nets {}
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inverted
         set pending [lrange $pending 1 end]
-        lappend nets [get_full_name $net]
+        lappend nets [list [get_full_name $net] $inverted]
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
-            if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
-                lappend pending [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            set type [get_property $cell ref_name]
+            if {[regexp {^sg13g2_(buf|inv)_} $type]} {
+                set output [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                lappend pending [list $output [expr {[string match sg13g2_inv_* $type] ? !$inverted : $inverted}]]
             }
         }
     }
     set index [string range $site end end]
     set request [reference [request_source $site]]
     set root 1
-    foreach net $nets {
+    foreach entry $nets {
+        lassign $entry net inverted
         set local [string range $net [string length $site/] end]
-        puts $probes "gated_clock_probe #(.SITE($index), .ROOT($root), .NET(\"$local\"))\
+        puts $probes "gated_clock_probe #(.SITE($index), .ROOT($root), .INVERTED($inverted), .NET(\"$local\"))\
             probe_$count (.gated_clk(dut.$site.[reference $local]), .stop_req(dut.$request));"
         set root 0
         incr count

@@ -5,6 +5,7 @@
 module gated_clock_probe #(
     parameter int SITE = 0,
     parameter bit ROOT = 0,
+    parameter bit INVERTED = 0,
     parameter string NET = "clk"
 ) (
     input wire gated_clk,
@@ -45,13 +46,16 @@ module gated_clock_probe #(
     stop_raised = 0;
   end
 
+  // A net below an odd number of inverters is measured in the gate output's polarity.
+  wire level = INVERTED ? ~gated_clk : gated_clk;
+
   // Only clean edges count. Every net of one tree must show the root's falls in the same order,
   // so a fall counted here and not at the root is a pulse lost or made in the tree.
-  always @(gated_clk) begin
-    if (gated_clk === 1'b1) begin
+  always @(level) begin
+    if (level === 1'b1) begin
       rise_time = $realtime;
       clean_rise = 1;
-    end else if (gated_clk === 1'b0) begin
+    end else if (level === 1'b0) begin
       if (clean_rise) begin
         falls++;
         fall_time = $realtime;
