@@ -86,11 +86,16 @@ foreach port [lsort [lmap port [concat [all_inputs] [all_outputs]] { get_full_na
 }
 
 # Latest clock arrival at the rising-edge registers of each clock
+# A two-clock SRAM is a register of both clocks, and all_registers returns both of its clock pins,
+# so a pin is taken only where this clock reaches it.
 foreach clock [all_clocks] {
     set name [get_name $clock]
     puts $ends [list period $name [get_property $clock period]]
     set latest ""
     foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+        if {$name ni [lmap reaching [get_property $pin clocks] { get_name $reaching }]} {
+            continue
+        }
         set late [get_property $pin arrival_max_rise]
         if {$late eq "" || $late > 1e20} {
             continue
