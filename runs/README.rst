@@ -248,3 +248,13 @@ otherwise. A record of each run stands beside this table.
      - not run
      - unchanged (1,385,425 and 7,583,216 um2)
      - bench-random-start
+   * - both levels on main's head after the merges: rebuilt from an empty folder, sign-off without drc, lvs and levels, own checks
+     - 6bf336f (fixes on e0e1a45 and 7bfca6c)
+     - final; timed stop and restart and the partition's view comparison failed, both mended in their scripts
+     - partition +0.324, top +0.547 (sign-off)
+     - 0
+     - partition +0.072, top +0.052 (sign-off, fast)
+     - routing check passed
+     - not run
+     - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
+     - both-levels-head-check
