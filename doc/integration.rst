@@ -79,10 +79,12 @@ error at the pin comes out of that margin.
 
 The clocks reach the block's registers up to 5.1 ns after the pin. The Liberty
 views give the insertion delay of each corner. At the slow corner they give
-3.08 to 3.23 ns for the site clocks and 3.04 ns for ``fab_clk`` at the
-smallest pin transition (record ``fal_top-views-against-flat``, commit
-66f9fd1), and flat timing reaches 3.43 ns at the registers inside the
-partitions (record ``both-levels-signed-off``). Port budgets
+3.46 to 3.52 ns for the site clocks and 3.43 ns for ``fab_clk`` at the
+smallest pin transition and without OCV derate, 3.68 ns at most with the late
+derate of 1.05, as the comparison below takes them. Flat timing reaches
+3.73 ns at the registers inside the partitions with the constraints' input
+transition (own checks on the release run's build, record
+``both-levels-release``). Port budgets
 count from the mean clock arrival at the block's port registers, not from the
 pin, so the chip must balance its launch and capture clocks for these ports
 against that insertion delay.
@@ -146,7 +148,9 @@ but their clock-to-output and clock tree delays are nominal. The chip's
 timing must therefore apply the same derates to the block's delay arcs, as
 the view column below does, and leave the block's setup and hold as they are.
 
-Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
+The figures below come from ``make view-against-flat``, which runs after
+``make handoff``, among the own checks on the release run's build of commit
+039a302 (record ``runs/both-levels-release.rst``). Every row passes:
 
 .. list-table::
    :header-rows: 1
@@ -164,27 +168,27 @@ Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
      - setup
      - slow
      - 136
-     - ``site2_vec_mask[9]`` (site2_clk)
-     - -1.848
-     - -1.848
+     - ``site0_vec_mask[10]`` (site0_clk)
+     - -2.104
+     - -2.104
      - 0.000
      - PASS
    * - Site vectors
      - hold
      - slow
      - 136
-     - ``site2_vec_fail[0]`` (site2_clk)
-     - 2.330
-     - 2.330
+     - ``site0_vec_mask[3]`` (site0_clk)
+     - 2.636
+     - 2.636
      - 0.000
      - PASS
    * - Site status
      - clock-to-output late
      - slow
      - 16
-     - ``site3_status[2]`` (site3_clk)
-     - 5.097
-     - 5.092
+     - ``site0_status[0]`` (site0_clk)
+     - 5.969
+     - 5.964
      - +0.005
      - PASS
    * - Site status
@@ -192,44 +196,44 @@ Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
      - slow
      - 16
      - ``site3_status[0]`` (site3_clk)
-     - 4.664
-     - 4.664
+     - 5.537
+     - 5.536
      - 0.000
      - PASS
    * - AHB inputs
      - setup
      - slow
      - 56
-     - ``ahb_hwdata[13]`` (fab_clk)
-     - -1.685
-     - -1.685
+     - ``ahb_hwdata[18]`` (fab_clk)
+     - -1.907
+     - -1.907
      - 0.000
      - PASS
    * - AHB inputs
      - hold
      - slow
      - 56
-     - ``ahb_hwdata[7]`` (fab_clk)
-     - 2.248
-     - 2.248
+     - ``ahb_haddr[0]`` (fab_clk)
+     - 2.469
+     - 2.469
      - 0.000
      - PASS
    * - AHB outputs
      - clock-to-output late
      - slow
      - 34
-     - ``ahb_hrdata[24]`` (fab_clk)
-     - 3.974
-     - 3.971
+     - ``ahb_hrdata[18]`` (fab_clk)
+     - 4.424
+     - 4.421
      - +0.003
      - PASS
    * - AHB outputs
      - clock-to-output early
      - slow
      - 34
-     - ``ahb_hrdata[6]`` (fab_clk)
-     - 3.415
-     - 3.415
+     - ``ahb_hrdata[1]`` (fab_clk)
+     - 3.936
+     - 3.936
      - 0.000
      - PASS
    * - Resets
@@ -237,8 +241,8 @@ Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
      - slow
      - 13
      - ``fab_rst_n`` (site1_clk)
-     - -1.186
-     - -1.186
+     - -0.769
+     - -0.769
      - 0.000
      - PASS
    * - Resets
@@ -246,98 +250,98 @@ Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
      - slow
      - 1
      - ``fab_rst_n`` (fab_clk)
-     - 2.194
-     - 2.194
+     - 2.506
+     - 2.506
      - 0.000
      - PASS
    * - Clock insertion
      - insertion
      - slow
      - 5
-     - ``site0_clk`` (site0_clk)
-     - 3.349
-     - 3.349
+     - ``site3_clk`` (site3_clk)
+     - 3.680
+     - 3.680
      - 0.000
      - PASS
    * - Site vectors
      - setup
      - fast
      - 136
-     - ``site0_vec_valid`` (site0_clk)
-     - -0.747
-     - -0.747
+     - ``site1_vec_fail[6]`` (site1_clk)
+     - -0.879
+     - -0.879
      - 0.000
      - PASS
    * - Site vectors
      - hold
      - fast
      - 136
-     - ``site1_vec_mask[5]`` (site1_clk)
-     - 0.947
-     - 0.947
+     - ``site0_vec_fail[1]`` (site0_clk)
+     - 1.069
+     - 1.069
      - 0.000
      - PASS
    * - Site status
      - clock-to-output late
      - fast
      - 16
-     - ``site3_status[2]`` (site3_clk)
-     - 2.077
-     - 2.076
+     - ``site0_status[2]`` (site0_clk)
+     - 2.451
+     - 2.450
      - +0.001
      - PASS
    * - Site status
      - clock-to-output early
      - fast
      - 16
-     - ``site3_status[1]`` (site3_clk)
-     - 1.839
-     - 1.839
+     - ``site1_status[2]`` (site1_clk)
+     - 2.183
+     - 2.183
      - 0.000
      - PASS
    * - AHB inputs
      - setup
      - fast
      - 56
-     - ``ahb_hwdata[25]`` (fab_clk)
-     - -0.704
-     - -0.704
+     - ``ahb_hwdata[19]`` (fab_clk)
+     - -0.890
+     - -0.890
      - 0.000
      - PASS
    * - AHB inputs
      - hold
      - fast
      - 56
-     - ``ahb_hwdata[30]`` (fab_clk)
-     - 0.942
-     - 0.942
+     - ``ahb_hwdata[17]`` (fab_clk)
+     - 1.010
+     - 1.010
      - 0.000
      - PASS
    * - AHB outputs
      - clock-to-output late
      - fast
      - 34
-     - ``ahb_hrdata[8]`` (fab_clk)
-     - 1.584
-     - 1.584
+     - ``ahb_hrdata[31]`` (fab_clk)
+     - 1.751
+     - 1.750
      - 0.000
      - PASS
    * - AHB outputs
      - clock-to-output early
      - fast
      - 34
-     - ``ahb_hrdata[27]`` (fab_clk)
-     - 1.420
-     - 1.420
+     - ``ahb_hrdata[5]`` (fab_clk)
+     - 1.583
+     - 1.583
      - 0.000
      - PASS
    * - Resets
      - setup
      - fast
      - 13
-     - ``site2_rst_n`` (site2_clk)
-     - -0.317
-     - -0.317
+     - ``site1_rst_n`` (site1_clk)
+     - -0.480
+     - -0.480
      - 0.000
      - PASS
    * - Resets
@@ -345,17 +349,17 @@ Run on commit 66f9fd1 with ``make handoff view-against-flat THREADS=4``:
      - fast
      - 1
      - ``fab_rst_n`` (fab_clk)
-     - 0.884
-     - 0.884
+     - 1.021
+     - 1.021
      - 0.000
      - PASS
    * - Clock insertion
      - insertion
      - fast
      - 5
-     - ``site3_clk`` (site3_clk)
-     - 1.310
-     - 1.310
+     - ``fab_clk`` (fab_clk)
+     - 1.463
+     - 1.463
      - 0.000
      - PASS
 
@@ -396,21 +400,22 @@ writing 0. No other step is needed, and the other sites are not disturbed.
    * - last gated pulse after the write that sets the bit
      - 9 site cycles
      - 6.43 cycles
-     - 6.62 and 6.49 cycles
+     - 6.64 and 6.48 cycles
    * - first full gated pulse after the write that clears it
      - 4 site periods
      - 3.46 periods
-     - 3.50 periods
+     - 3.55 and 3.48 periods
    * - high phase of any gated pulse
      - at least 45% of the period
      - 50%
-     - 49.2% and 49.9%
+     - 48.9% and 49.6%
 
-The RTL figures come from the stop and restart simulation of the
-clean-checkout run (record ``both-levels-clean-checkout``), the routed ones
+The RTL figures come from the stop and restart simulation, the routed ones
 from the same case on both levels' routed netlists with delays back-annotated
-at each corner (record ``both-levels-timed-stop-restart``, commit ce5a80a).
-The static check of the partition's routed tree gives 48.4% at slow.
+at each corner (method in record ``both-levels-timed-stop-restart``), both
+from the own checks on the release run's build of commit 039a302 (record
+``both-levels-release``). The static check of the partition's routed tree
+gives 47.9% at slow and 49.1% at fast in the same run.
 
 The stop can be seen in ``siteN_status[1]`` and in bit 1 of the site's status
 word 0. Accept (``siteN_status[0]``) falls as soon as the request is
@@ -483,17 +488,19 @@ joined to VDD inside the block.
 The static IR-drop limit is 3% per rail for the block. It is shared as 1.5%
 inside each partition, measured from the partition's own supply pins, and 1.5%
 at the top, measured from the block's 32 TopMetal2 supply pins with ideal
-supplies there. Sign-off measured 0.027% in the partition and 0.049% at the
-top (VDD, the worse rail at both levels). The chip's grid up to the block's
+supplies there. Sign-off measured 0.026% in the partition and 0.050% at the
+top (VDD, the worse rail at both levels, release run). The chip's grid up to the block's
 supply pins is outside both shares. A chip that counts it into the block's
 3% must hold it within the top's share of 1.5% per rail, less the top's own
-0.049%, which leaves 1.45% per rail to the chip.
+0.050%, which leaves 1.45% per rail to the chip.
 
-Sign-off's power figure is 138.3 mW for the whole block in mode ``func`` at
+Sign-off's power figure (run on commit 4b866ab, record
+``both-levels-clean-checkout``) is 138.3 mW for the whole block in mode ``func`` at
 the typical corner, on the testbench's sustained workload (``+test=workload``,
 in which every site takes a vector each cycle at 140 MHz until the fail memory
 is full, and the host then reads it out in bursts). A partition alone takes 30.55 mW on its own
-workload run.
+workload run there, and 29.95 mW in the release run's partition sign-off (record
+``both-levels-release``).
 
 The block carries no metal fill, and sign-off checked no layer density. Fill
 and density are left to chip assembly, which must fill the block's area with

@@ -577,9 +577,9 @@ is 1,355,008 um\ :sup:`2`, or 920.3 um by 1,472.5 um, which snaps to 920.64
 um (1,918 sites) by 1,474.20 um (390 rows). The margins of 4.80 um and 7.56
 um bring the outline to 930.24 um by 1,489.32 um, 1.60 to 1 and 1,385,425
 um\ :sup:`2`. The outline goal of the partition is 1,390,000 um\ :sup:`2`.
-Routed, the partition holds 438,479 um\ :sup:`2` of cells, which with the
-SRAMs fills 53.1% of the core (figures of the partition's whole sign-off run,
-record *both-levels-clean-checkout* in ``runs/``).
+Routed, the partition holds 445,633 um\ :sup:`2` of cells, which with the
+SRAMs fills 53.7% of the core (figures of the partition's sign-off in the
+release run, record *both-levels-release* in ``runs/``).
 
 The banks fix the minimum width. A bank is 784.5 um wide, it needs a 10 um
 halo on each side, and the wiring between the south band and the bank band
@@ -718,19 +718,19 @@ queue). The planned sizes are therefore the synthesized ones.
      - Synthesized cells
      - Placed cells
    * - ``fal_site``
-     - 21,417 (``STREAMS`` = 64)
-     - 26,743
+     - 21,525 (``STREAMS`` = 64)
+     - 27,522
    * - ``fal_top`` own logic
-     - 4,415
-     - 8,162
+     - 4,409
+     - 8,163
    * - Whole block, flat
-     - 90,083
-     - 115,134
+     - 90,509
+     - 118,251
 
 Placed cells include scan, the clock tree, repair buffers and tap cells. Of
-the flat block's placed cells, 83,162 are logic cells, with buffers and ties
-aside. The figures are those of the whole sign-off runs of both levels
-(record *both-levels-clean-checkout*).
+the partition's placed cells, 20,116 are logic cells, with buffers and ties
+aside. The figures are those of sign-off in the release run of both levels
+(record *both-levels-release*).
 
 Planned figures and results
 ---------------------------

@@ -3,7 +3,9 @@ Runs
 
 Each row is a run that decided something. Figures are at the slow corner
 (1.08 V, 125 C) with 5% OCV and the setup uncertainty, unless the row says
-otherwise. A record of each run stands beside this table.
+otherwise. A record of each run stands beside this table. Where a row gives
+sign-off's setup figure, that figure is the worst of setup, recovery and output
+setup in ``func`` at slow.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +280,13 @@ otherwise. A record of each run stands beside this table.
      - not run
      - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
      - both-levels-head-check
+   * - both levels, release run: ``make signoff`` from a clean checkout; own checks on a copy of its build
+     - 039a302
+     - partition GDS, SIGNOFF PASS; top every check up to LVS passed, DRC unfinished (8 of 9 parts with no marker)
+     - partition setup +0.379, recovery +0.324; top +0.547 (sign-off)
+     - 0
+     - partition +0.072, top +0.052 (sign-off, fast)
+     - routing check passed at both levels
+     - partition 0 DRC markers, LVS clean; top LVS clean, DRC unfinished
+     - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
+     - both-levels-release

@@ -92,7 +92,7 @@ Sign-off on commit 6bf336f (checks above), flat timing and the timed runs from
      - Limit
      - fal_site
      - fal_top
-   * - Setup, func slow / shift slow (ns)
+   * - Worst of setup, recovery and output setup, func slow / shift slow (ns)
      - 0
      - +0.324 / +15.358
      - +0.547 / +9.151
