@@ -47,8 +47,13 @@ The top's DRC began at 16:14 and had not ended at 20:30: eight of the nine
 parts of the kit's deck had ended with no marker (the longest of them after
 2 h 59 min), and the ninth, a part of the extra rules, was still running
 alone after 4 h 15 min. On 4b866ab the whole DRC of the top took 3 h 7 min.
-The partition's DRC also took longer, 3,160 s against 1,220 s on 4b866ab. We
-did not find out why; both layouts differ from those of 4b866ab. The top's
+The ninth part holds the two latch-up rules LU.c and LU.c1, which the deck
+runs flat on one thread. The partition's DRC also took longer, 3,160 s against
+1,220 s on 4b866ab, and the own checks below took 38 min at eight threads
+against 17 min 35 s at four threads in the head check. The machine of this run
+was therefore about two to two and a half times slower than the one of the
+earlier runs, which would put the top's DRC at 6 to 8 hours; we did not measure
+the machines against each other. At 21:10 the ninth part had run 4 h 55 min. The top's
 verdict, its levels, goals and record checks, and its report's figures are
 therefore not in this record yet, and the top's figures below come from the
 timing, IR and LVS reports that its run had written.
