@@ -494,13 +494,14 @@ supply pins is outside both shares. A chip that counts it into the block's
 3% must hold it within the top's share of 1.5% per rail, less the top's own
 0.050%, which leaves 1.45% per rail to the chip.
 
-Sign-off's power figure (run on commit 4b866ab, record
-``both-levels-clean-checkout``) is 138.3 mW for the whole block in mode ``func`` at
+Sign-off's power figure in the run of release 1.0 (commit 833f738, record
+``both-levels-release-1.0``) is 136.0 mW for the whole block in mode ``func`` at
 the typical corner, on the testbench's sustained workload (``+test=workload``,
-in which every site takes a vector each cycle at 140 MHz until the fail memory
-is full, and the host then reads it out in bursts). A partition alone takes 30.55 mW on its own
-workload run there, and 29.95 mW in the release run's partition sign-off (record
-``both-levels-release``).
+175.0 us, in which every site takes a vector each cycle at 140 MHz until the
+fail memory is full, and the host then reads it out in bursts). Of this, the
+SRAMs and partitions, which sign-off counts as macros, take 127.4 mW; each
+partition counts with the 29.95 mW of its own sign-off on its own workload
+run.
 
 The block carries no metal fill, and sign-off checked no layer density. Fill
 and density are left to chip assembly, which must fill the block's area with

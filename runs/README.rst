@@ -290,3 +290,13 @@ setup in ``func`` at slow.
      - partition 0 DRC markers, LVS clean; top LVS clean, DRC unfinished
      - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
      - both-levels-release
+   * - both levels, release 1.0: ``make signoff`` from a clean checkout, own checks included
+     - 833f738 (tag ``v1.0``)
+     - GDS at both levels, SIGNOFF PASS at both levels, every own check passed
+     - partition +0.324, top +0.547 (sign-off)
+     - 0
+     - partition +0.072, top +0.052 (sign-off, fast)
+     - routing check passed at both levels
+     - 0 DRC markers and LVS clean at both levels
+     - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
+     - both-levels-release-1.0

@@ -55,8 +55,9 @@ was therefore about two to two and a half times slower than the one of the
 earlier runs, which would put the top's DRC at 6 to 8 hours; we did not measure
 the machines against each other. At 21:10 the ninth part had run 4 h 55 min. The top's
 verdict, its levels, goals and record checks, and its report's figures are
-therefore not in this record yet, and the top's figures below come from the
-timing, IR and LVS reports that its run had written.
+therefore not in this record, and the top's figures below come from the
+timing, IR and LVS reports that its run had written. The top's whole sign-off
+of these layouts, DRC included, is in record *both-levels-release-1.0*.
 
 The lock check ran in this clone, because the locked limits stand beside it,
 and passed at both levels. The run was made without sign-off's ``--release``
