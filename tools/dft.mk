@@ -9,6 +9,9 @@ DFT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 # This file is read before fal_site.mk and fal_top.mk, so prerequisites name the stamps
 # directly. Recipes use those files' variables.
 DFT_SITE_PLACED := $(BUILD)/fal_site/stamps/place.done
+# The chains are simulated on the placed netlists; the ECO levels give their routed ones.
+DFT_SITE_ODB ?= $(SITE_RESULTS)/3_place.odb
+DFT_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 DFT_TOP_PLACED := $(BUILD)/fal_top/stamps/place.done
 
 .PHONY: dft fal_site-scan fal_top-scan scan-case fal_top-xcheck xcheck-case
@@ -36,7 +39,7 @@ DFT_SITE := $(DFT)/fal_site
 fal_site-scan: $(DFT_SITE_PLACED) $(DFT_CELLS)
 	rm -rf $(DFT_SITE) && mkdir -p $(DFT_SITE)
 	cp $(SITE_REPORTS)/scan_chains.txt $(DFT_SITE)/scan_chains.txt
-	ODB_FILE=$(SITE_RESULTS)/3_place.odb NETLIST_FILE=$(DFT_SITE)/fal_site_placed.v \
+	ODB_FILE=$(DFT_SITE_ODB) NETLIST_FILE=$(DFT_SITE)/fal_site_placed.v \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_netlist.tcl > $(DFT_SITE)/write_netlist.log 2>&1
 	$(PYTHON) tests/scan/chain_lengths.py --site $(DFT_SITE)/scan_chains.txt \
 	    --site-netlist $(DFT_SITE)/fal_site_placed.v -o $(DFT_SITE)/lengths.f > $(DFT_SITE)/chains.txt; \
@@ -51,7 +54,7 @@ DFT_TOP := $(DFT)/fal_top
 fal_top-scan: fal_site-scan $(DFT_TOP_PLACED)
 	rm -rf $(DFT_TOP) && mkdir -p $(DFT_TOP)
 	cp $(TOP_WORK)/reports/ihp-sg13g2/fal_top/base/scan_chains.txt $(DFT_TOP)/scan_chains.txt
-	ODB_FILE=$(TOP_RESULTS)/3_place.odb NETLIST_FILE=$(DFT_TOP)/fal_top_placed.v \
+	ODB_FILE=$(DFT_TOP_ODB) NETLIST_FILE=$(DFT_TOP)/fal_top_placed.v \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) flow/common/write_netlist.tcl > $(DFT_TOP)/write_netlist.log 2>&1
 	$(PYTHON) tests/scan/chain_lengths.py --site $(DFT_SITE)/scan_chains.txt \
 	    --site-netlist $(DFT_SITE)/fal_site_placed.v --top $(DFT_TOP)/scan_chains.txt \
