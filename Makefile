@@ -24,24 +24,36 @@ FORCE:
 
 include tools/*.mk
 
-# Hand-off views of both levels, each in its views folder under build/
-handoff: fal_site-handoff fal_top-handoff
+# Hand-off views of what ships, the ECO levels of release 1.1, in build/eco/build/*/views; those of
+# release 1.0 in build/*/views
+.PHONY: handoff-1.0
+handoff: eco-handoff
+
+handoff-1.0: fal_site-handoff fal_top-handoff
 
 # Sign-off of the sources at both levels, coverage and mutants included, and of the top's
 # constraints on its synthesized netlist. The partition's own flow adds its checks to ci from
 # its include.
 .PHONY: ci-sources
-ci: ci-sources fal_top-early-synth
+ci: ci-sources fal_top-early-synth ci-eco
 
 ci-sources:
 	signoff run signoff/fal_site.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_site
 	signoff run signoff/fal_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_top
 
-# Whole sign-off: both levels from a clean checkout to GDS, the sign-off command on each level
-# (partition first, since the top's levels check reads its run), and the project's own checks
-# of what the command does not measure. Every step runs; the target fails if any of them did.
-.PHONY: signoff own-checks
-signoff: fal_site-final fal_site-abstract fal_top
+# Whole sign-off of what ships: both levels of release 1.0 from a clean checkout to GDS, the ECO of
+# release 1.1 on them, the sign-off command on each ECO level (partition first, since the top's
+# levels check reads its run), and the project's own checks on the ECO levels. Every step runs; the
+# target fails if any of them did.
+.PHONY: signoff signoff-1.0 own-checks
+signoff: fal_site-final fal_site-abstract fal_top eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+# The same for the layouts of release 1.0, as they were signed off
+signoff-1.0: fal_site-final fal_site-abstract fal_top
 	@status=0; \
 	signoff run signoff/fal_site.toml || status=1; \
 	signoff run signoff/fal_top.toml || status=1; \
