@@ -732,6 +732,75 @@ the partition's placed cells, 20,116 are logic cells, with buffers and ties
 aside. The figures are those of sign-off in the release run of both levels
 (record *both-levels-release*).
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes one rule of the site counters: a CLEAR_COUNTERS loads
+each counter of STAT words 1 to 5 with the event of its own site cycle, and
+sets status bit 3 when a word is lost in that cycle. Release 1.0 cleared them
+to 0 and so lost that cycle's event (*Nowata-FAL interface*, section STAT
+words). The release 1.0 sources and scripts stay as they are, so ``make``
+still builds the release 1.0 databases. The change is a patch in ``eco/``
+that the build applies to a copy of the project in ``build/eco/tree``, and
+the layout change is an ECO on the routed release 1.0 partition. Release 1.0
+has no spare cells, so the ECO places new cells in free sites and routes on
+all layers. It moves no cell of release 1.0.
+
+We find and replace the changed logic in four steps, each a stage of
+``make eco``:
+
+1. The patched RTL is synthesized with the settings of release 1.0.
+2. An equivalence check compares the release 1.0 netlist with the new one,
+   register by register. Every point that differs must be a register's data
+   input. It finds 19 registers: bit 0 of the vector, fail-record,
+   unframed and overrun counters, bits 4:0 of the fail counter, bits 8:0 of
+   the lost-word counter, and the loss bit. The higher counter bits keep
+   their function, because a one-bit event changes only bit 0 of what a
+   clear loads.
+3. The next-state cone of each changed register is taken from the new
+   netlist, back to register outputs and ports. The cones hold 123 cells and
+   123 new nets and reach 47 nets of the release design. The same script
+   reads the routed release netlist and predicts what the ECO removes, which
+   is the 41 cells of the old cones that drive nothing once the 19 registers
+   take their new cones, and the 211 nets whose pins change.
+4. The layout stage loads the routed release database, holds every cell
+   still, copies the cones in with new names, reconnects the 19 data pins,
+   deletes the dead cells, and places the new cells by legalization from the
+   centre of the pins that they connect to. Fillers stand again wherever no
+   new cell went, the gaps are filled, and the changed nets are routed
+   incrementally. The removed cells must equal the prediction, or the stage
+   fails.
+
+The patch's figures are fixed before the layout stage runs, from steps 2 and
+3, and stand as goals in the ECO's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - at most 123
+     - the cells of the 19 cones, with no buffer or repair added
+   * - cells removed
+     - at most 41
+     - the dead cells of the old cones, listed by name as the only
+       exceptions to the frozen placement
+   * - cells resized, cells moved
+     - 0
+     - every release 1.0 cell stays as it was
+   * - nets rerouted
+     - at most 422
+     - the 211 nets whose pins change, and as many neighbouring nets again
+       for the detailed router's repair, which can rip up a neighbour to clear
+       a spacing conflict
+
+The top keeps every cell, wire and via of its own. Its ECO level is the
+release 1.0 top database with the partition's ECO views and GDS, and its
+goals are 0 for each of the five figures. The ECO's results are in record
+*both-levels-release-1.1*.
+
 Planned figures and results
 ---------------------------
 
