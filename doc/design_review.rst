@@ -16,6 +16,16 @@ of the partition (record *fal_site-band-order*), and DR-19 from a testbench
 run from a random start state (record *bench-random-start*). These were fixed
 in the same way. Bench runs are named by their plusargs.
 
+DR-20 to DR-22 come from the review of the release 1.1 change, in which
+CLEAR_COUNTERS loads each counter of STAT words 1 to 5 with the event of its
+own site cycle instead of 0. The review worked the patched RTL cycle by cycle
+for each kind of counter event, a clear with no event, a saturated word 4, a
+clear written during a stop or a site reset, the first cycle after a reset,
+the status snapshot at the clear and the busy bit against the clear's edge. It
+found the RTL without fault, and found the three faults below in the interface
+and the test plan. The clear takes effect at a gated site clock edge that the
+rows call C.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -256,3 +266,83 @@ in the same way. Bench runs are named by their plusargs.
        cycle that it looked at.
      - ``+test=drain_skip``, ``+test=site_reset`` at seeds 1 to 20 from a
        random start (``make bench-drain-skip``, ``make bench-random-start``)
+   * - DR-20
+     - The *Nowata-FAL interface* still gave the release 1.0 rule. Its section
+       STAT words said that a counter event in the same cycle as
+       CLEAR_COUNTERS is lost, and the sections Mailbox and Site status bits
+       said that the command clears the counters and status bit 3. Take status
+       bit 3 set and word 4 at 112 when a window opening drops 4 undrained
+       words in the clear's cycle C. The patched site gives word 4 = 4 after
+       C, and bit 3 stays set, so ``siteN_status[3]`` never falls. The
+       document gave word 4 = 0 and bit 3 falling at edge C+2. A bench
+       written from it fails on 1.1, or keeps the old rule if it is made to
+       pass.
+     - medium
+     - Done in the *Nowata-FAL interface* for release 1.1. Its section STAT
+       words says that CLEAR_COUNTERS restarts words 1 to 5 from the events
+       of its own site cycle, that word 4 restarts from that cycle's lost
+       words even after saturating, and that status bit 3 stays set when a
+       word is lost in that cycle. The mailbox table and the meaning of bit 3
+       follow, and section Ordering where requests meet has a row for a clear
+       and a counter event in one site cycle.
+     - ``+test=clear_directed``, with its expected values taken from the
+       revised section, in the sign-off bench of the ECO partition
+   * - DR-21
+     - The interface placed the clear only through the busy bound of 4
+       fabric plus 4 site cycles, and no port showed the clear's edge C
+       except status bit 3. A vector taken by the top's vector port register
+       at edge V is counted in word 1 at V+2, as unframed or overrun at V+3
+       and in word 2 at V+4, and a record is counted when it is written into
+       the record FIFO, which no port shows. Release 1.0 counts the events
+       after C and 1.1 those from C on, so 1.0 with its clear at C gives
+       exactly the STAT words that 1.1 gives with its clear at C+1. A mailbox
+       write one fabric cycle later moves C by one or two site edges, well
+       within the bound. So ``clear_directed`` could neither place a clear in
+       the same cycle as an event nor tell 1.1 from 1.0, and
+       ``clear_random`` could not tell which records were written from the
+       clear's cycle on. Sign-off's bench also runs on the netlists and reads
+       only the top's ports.
+     - medium
+     - Done in the *Nowata-FAL interface*, section STAT words, which gives C
+       in port terms. Word 1 counts from the vector taken by the top's vector
+       port register at edge C-2, word 5 from C-3, word 2 from C-4, and word
+       4 and bit 3 from the words that the vector taken at C-5 loses.
+       ``siteN_status[3]`` shows the new bit 3 from edge C+2.
+       ``clear_directed`` sets bit 3 with a lost word first and finds C from
+       the fall of ``siteN_status[3]``. The record boundary inside the
+       partition is not visible at the ports, so the record count of
+       ``clear_random`` rests on the port-level rule of section STAT words.
+     - ``+test=clear_directed`` (C from ``siteN_status[3]``) and
+       ``+test=clear_random``, both in the sign-off bench of the ECO
+       partition, which reads only the top's ports. The two runs as first
+       defined do not cover the change on the netlists
+   * - DR-22
+     - While a site streams, the host cannot see where C falls in the record
+       stream. Take a site that writes one fail record every site cycle and
+       holds 13 records in its record FIFO when the host writes
+       CLEAR_COUNTERS. C comes about 7 site cycles after the write, and 6
+       more records are written before it. All 19 reach the fail memory
+       after the write but are counted before the clear, so a host that
+       counts the site's records arriving after its write finds 19 more than
+       word 3 in 1.1, against 20 in 1.0. The change removes only the record
+       of the clear's own cycle from this difference, and the rest still
+       reads as duplicated records. Word 4 against the loss records differs
+       in the same way and more, because a loss record leaves only when its
+       pattern settles and can carry words lost before the clear.
+     - medium
+     - No RTL change within this ECO, since a marker in the record stream
+       would change behaviour. Done in the *Nowata-FAL interface*, section
+       STAT words, which says that word 3 counts fail records in record FIFO
+       order from C on, that records written before C can reach the fail
+       memory after the clear, and that the comparison with the fail memory
+       is exact only for a clear written while the site takes no vectors,
+       reads drained (STAT word 0 bit 4) and has emptied its record FIFO into
+       a fail memory that is not full. The section also gives the margin
+       between the last vector and that read, because the copy can be 24
+       fabric cycles old and drained does not see the 4 site cycles ahead of
+       the bitmaps.
+     - ``+test=clear_random`` in the sign-off bench of the ECO partition,
+       with a case that clears an idle, drained site and compares word 3 with
+       the records read after the write. The run as first defined counts from
+       FIFO writes that only the bench sees, so it does not cover the host's
+       view

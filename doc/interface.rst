@@ -679,7 +679,8 @@ command takes effect. Bits 31:28 give the operation:
    * - 0x5
      - CLEAR_COUNTERS
      - none
-     - clears the site's counters and status bit 3
+     - restarts the counters of STAT words 1 to 5 and status bit 3 from the
+       events of the site cycle in which it takes effect (see `STAT words`_)
 
 A command with another operation, a stream ``s`` not below ``STREAMS`` or an
 interleave outside 2 to ``STREAMS/16`` changes nothing and sets the
@@ -721,8 +722,8 @@ Site status bits
      - the record FIFO is full
    * - 3
      - loss
-     - a bitmap word has been lost since the last site reset or
-       CLEAR_COUNTERS
+     - a bitmap word has been lost since the last site reset, or since the
+       last CLEAR_COUNTERS with its own site cycle included
 
 ``siteN_status`` shows the partition's status one site cycle later, through
 the top's status port register, which the partition's synchronised reset
@@ -778,8 +779,60 @@ From the assertion of a site reset until two copies have arrived after
 that bits 0 to 2 of word 0 stay live. That is 5 to 10 ``fab_clk`` cycles after
 ``site_in_reset`` falls. The pattern number reads 0 until the first window
 opens, and ``n + 1`` after END_OF_TEST has closed the window of pattern ``n``.
-CLEAR_COUNTERS clears words 1 to 5 and status bit 3. A counter event in the
-same cycle as CLEAR_COUNTERS is lost.
+
+CLEAR_COUNTERS restarts words 1 to 5 at one rising edge of the site clock,
+which we call C. At C each counter is loaded with the events of the site cycle
+that ends at C instead of 0, so every event is counted either before the clear
+or after it. Word 4 restarts from the words lost in that cycle even when it
+had saturated. Status bit 3 is set at C when a word is lost in that cycle and
+cleared otherwise. In release 1.0 the clear loaded 0, so an event in the
+clear's site cycle was lost.
+
+C comes after the site takes the command and before the mailbox's busy bit
+falls, so a STAT read whose address phase is 24 fabric cycles or more after
+the busy bit fell returns counts from C. At the ports, an event counts after
+the clear when the vector that causes it enters the top's vector port register
+at the edge below or later, and before the clear otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - First vector counted after the clear
+   * - word 1
+     - C-2
+   * - word 5 (unframed and overrun)
+     - C-3
+   * - word 2
+     - C-4
+   * - word 4 and status bit 3
+     - C-5, with the words that this vector loses
+
+``siteN_status[3]`` shows the value that bit 3 takes at C from edge C+2 on. A
+testbench can therefore find C by letting a lost word set bit 3 and then
+clearing while no word is lost, because ``siteN_status[3]`` falls at edge C+2.
+
+Word 3 counts fail records in the order in which they are written into the
+record FIFO, from C on, and no port shows that write. Records written before C
+can still wait in the FIFO or the merge and reach the fail memory after the
+clear, and word 3 does not count them. Word 3 therefore equals the number of
+the site's fail records (bit 29 = 0) that the fail memory takes after the
+clear, modulo 65,536, only when the clear finds the site idle:
+
+* the last vector before the clear enters the top's vector port register at
+  least 4 site cycles plus 24 fabric cycles before a read of STAT word 0 that
+  shows drained (bit 4), and the next vector enters it after the busy bit of
+  the clear has fallen,
+* every record that the site wrote before has reached the fail memory when
+  the host reads ``FM_WPTR`` ahead of the command, which needs the record
+  FIFO empty and a fail memory that is not full.
+
+The margin covers the age of the copy and the 4 site cycles in which a
+vector's fails have not yet reached a bitmap, where bit 4 does not see them.
+The host compares word 3 with the site's fail records from slot ``FM_WPTR``
+on, once the site is drained again and its FIFO is empty. Word 4 cannot be
+compared with the loss records in this way, because a loss record leaves only
+when its pattern settles and can carry words lost before the clear.
 
 Clock stop and restart
 ----------------------
@@ -958,5 +1011,8 @@ Ordering where requests meet
      - both take effect, and ``FM_COUNT`` counts both
    * - a STAT read while its counter moves
      - either the old or the new value
+   * - CLEAR_COUNTERS and a counter event in one site cycle
+     - the event is counted after the clear, as the first of its counter, and
+       a word lost in that cycle leaves status bit 3 set (see `STAT words`_)
    * - stop request and site reset
      - independent, since neither changes the other
