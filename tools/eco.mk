@@ -171,8 +171,26 @@ eco-handoff: $(ECO_STAMPS)/views.done
 # Every own check of release 1.0 on the ECO levels, by the copy's make, with scan shift on the
 # ECO's routed netlists
 eco-own-checks: $(ECO_STAMPS)/views.done
+	status=0; $(MAKE) --no-print-directory eco-clear-tests-bad || status=1; \
 	$(ECO_SUBMAKE) -k own-checks \
-	    DFT_SITE_ODB=$(SITE_ECO_RESULTS)/6_final.odb DFT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb
+	    DFT_SITE_ODB=$(SITE_ECO_RESULTS)/6_final.odb DFT_TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# Bad case of the two clear runs: the ECO's bench on the release 1.0 RTL, where an event in the
+# clear's cycle is lost. Both runs must fail on a counter read after a clear.
+ECO_BAD_DIR := $(ECO_DIR)/bench_release_rtl
+.PHONY: eco-clear-tests-bad
+eco-clear-tests-bad: $(ECO_STAMPS)/tree.done
+	rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	cd $(ECO_TREE) && $(BENCH_VERILATOR) --top-module fal_tb --Mdir $(ECO_BAD_DIR)/obj \
+	    $(BENCH_MODELS) $(abspath $(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(ECO_BAD_DIR)/build.log 2>&1
+	for test in clear_directed clear_random; do \
+	    $(ECO_BAD_DIR)/obj/Vfal_tb +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(ECO_BAD_DIR)/$$test.log 2>&1; \
+	    grep -m 2 'BENCH FAIL .* after its clear' $(ECO_BAD_DIR)/$$test.log || { echo "$$test: no failure after a clear"; exit 1; }; \
+	    [ "$$(grep -v '^- \|^joint reset check ' $(ECO_BAD_DIR)/$$test.log | tail -1)" != "BENCH PASS" ] || exit 1; \
+	done
+	@echo "both clear runs reject the release 1.0 counters, as they must"
 
 # sign-off of the ECO levels, partition first since the top's levels check reads its run
 signoff-eco: $(ECO_STAMPS)/views.done
