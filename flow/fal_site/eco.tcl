@@ -60,8 +60,9 @@ set release_status {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
-        set origin [$inst getOrigin]
-        lappend fillers [list [$inst getName] [$master getName] {*}$origin [$inst getOrient]]
+        set box [$inst getBBox]
+        lappend fillers [list [$inst getName] [$master getName] [$inst getOrigin] [$inst getOrient] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
         odb::dbInst_destroy $inst
     } else {
         lappend release_status [$inst getName] [$inst getPlacementStatus]
@@ -194,10 +195,11 @@ detailed_placement
 check_placement -verbose
 
 # fillers back wherever no new cell stands, then fill the gaps around the new cells
-proc overlaps_new_cell {x y width height} {
+proc overlaps_new_cell {area} {
+    lassign $area x_min y_min x_max y_max
     foreach inst $::new_cells {
         set box [$inst getBBox]
-        if {$x < [$box xMax] && [$box xMin] < $x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+        if {$x_min < [$box xMax] && [$box xMin] < $x_max && $y_min < [$box yMax] && [$box yMin] < $y_max} {
             return 1
         }
     }
@@ -206,19 +208,19 @@ proc overlaps_new_cell {x y width height} {
 
 set fillers_kept 0
 foreach filler $fillers {
-    lassign $filler name master_name x y orient
-    set master [[ord::get_db] findMaster $master_name]
-    if {[overlaps_new_cell $x $y [$master getWidth] [$master getHeight]]} {
+    lassign $filler name master_name origin orient area
+    if {[overlaps_new_cell $area]} {
         continue
     }
-    set inst [odb::dbInst_create $block $master $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $inst setOrient $orient
-    $inst setOrigin $x $y
+    $inst setOrigin {*}$origin
     $inst setPlacementStatus PLACED
     incr fillers_kept
 }
 filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 
 foreach {name status} $release_status {
     set inst [$block findInst $name]
