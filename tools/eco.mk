@@ -195,8 +195,8 @@ eco-clear-tests-bad: $(ECO_STAMPS)/tree.done
 # sign-off of the ECO levels, partition first since the top's levels check reads its run
 signoff-eco: $(ECO_STAMPS)/views.done
 	@status=0; \
-	signoff run signoff/fal_site_eco.toml || status=1; \
-	signoff run signoff/fal_top_eco.toml || status=1; \
+	signoff run signoff/fal_site_eco.toml --release || status=1; \
+	signoff run signoff/fal_top_eco.toml --release || status=1; \
 	exit $$status
 
 # CI: the patched sources through the ECO partition's lock, design and bench checks
