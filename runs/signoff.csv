@@ -15,6 +15,22 @@ fal_site,setup_slack_ns,0.323801
 fal_site,synth_cells,21417
 fal_site,timed_endpoints,20457
 fal_site,wire_length_um,1.45597e+06
+fal_site-eco,bench_burst_read_rate_pct,100
+fal_site-eco,bench_merge_rate_pct,100
+fal_site-eco,bench_site_vector_rate_pct,100
+fal_site-eco,cell_area_um2,446366
+fal_site-eco,core_area_um2,1.35721e+06
+fal_site-eco,die_area_um2,1.38543e+06
+fal_site-eco,excepted_endpoints,387
+fal_site-eco,exceptions,12
+fal_site-eco,hold_slack_ns,0.072453
+fal_site-eco,max_delays_ns,22.1827
+fal_site-eco,period_ns,7.142
+fal_site-eco,power_mw,29.9542
+fal_site-eco,setup_slack_ns,0.323801
+fal_site-eco,synth_cells,21535
+fal_site-eco,timed_endpoints,20457
+fal_site-eco,wire_length_um,1.46183e+06
 fal_top,bench_burst_read_rate_pct,100
 fal_top,bench_merge_rate_pct,100
 fal_top,bench_site_vector_rate_pct,100
