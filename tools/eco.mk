@@ -105,7 +105,7 @@ SITE_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     WORK_HOME=$(SITE_ECO_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
     FAL_SITE_RTL="$(abspath $(addprefix $(ECO_TREE)/,$(SITE_RTL)))" FAL_SITE_NETLIST=$(SITE_ECO_NETLIST) \
     FAL_SITE_SIZE_MK=$(SITE_SIZE_MK)
-SITE_ECO_HELD := synth floorplan place cts route eco final
+SITE_ECO_STAGES := synth floorplan place cts route eco
 
 $(ECO_STAMPS)/site_layout.done: $(SITE_ECO_PATCH)/patch.tcl flow/fal_site/eco.tcl $(BUILD)/fal_site/stamps/final.done
 	rm -rf $(SITE_ECO_WORK) $(SITE_ECO)/stamps $(SITE_ECO)/views $(SITE_ECO)/fal_site_routed.def
@@ -124,7 +124,8 @@ $(ECO_STAMPS)/site_layout.done: $(SITE_ECO_PATCH)/patch.tcl flow/fal_site/eco.tc
 	cp $(SITE_ECO_RESULTS)/6_final.def $(SITE_ECO)/fal_site_routed.def
 	cp $(SITE_ECO_RESULTS)/6_final.gds $(SITE_ECO)/views/fal_site.gds
 	cp $(SITE_SIZE_MK) $(SITE_ECO)/size.mk
-	touch $(foreach stage,$(SITE_ECO_HELD),$(SITE_ECO)/stamps/$(stage).done)
+	$(ECO_SUBMAKE) $(foreach stage,$(SITE_ECO_STAGES),$(SITE_ECO)/stamps/$(stage).inputs) > $(SITE_ECO)/stamps.log 2>&1
+	touch $(foreach stage,$(SITE_ECO_STAGES) final,$(SITE_ECO)/stamps/$(stage).done)
 	sha256sum $(SITE_ECO)/fal_site_routed.def
 	touch $@
 
@@ -137,12 +138,12 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FAL_SITE_LIB_SLOW=$(abspath $(SITE_ECO)/views/fal_site_slow.lib) FAL_SITE_LIB_FAST=$(abspath $(SITE_ECO)/views/fal_site_fast.lib) \
     FAL_SITE_LIB_TYP=$(abspath $(SITE_ECO)/views/fal_site_typ.lib) FAL_SITE_GDS=$(abspath $(SITE_ECO)/views/fal_site.gds) \
     PRE_CTS_TCL=$(PROJECT_ROOT)/tools/fal_top_trunks.tcl
-TOP_ECO_HELD := synth floorplan place cts route final
+TOP_ECO_STAGES := synth floorplan place cts route
 
-# The copy's own make runs on the ECO levels with every layout stage held as built here.
-ECO_SUBMAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) THREADS=$(THREADS) \
-    $(foreach stage,$(SITE_ECO_HELD),-o $(SITE_ECO)/stamps/$(stage).done) \
-    $(foreach stage,$(TOP_ECO_HELD),-o $(TOP_ECO)/stamps/$(stage).done)
+# The copy's own make runs on the ECO levels. Each level's input stamps are written by that make
+# and its stage stamps set after them, so that no step of it, nested makes included, builds a
+# layout stage again.
+ECO_SUBMAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) BUILD=$(ECO_BUILD) THREADS=$(THREADS)
 
 $(ECO_STAMPS)/site_views.done: $(ECO_STAMPS)/site_layout.done
 	$(ECO_SUBMAKE) fal_site-abstract fal_site-handoff > $(SITE_ECO)/views.log 2>&1 || { tail -30 $(SITE_ECO)/views.log; exit 1; }
@@ -158,7 +159,8 @@ $(ECO_STAMPS)/top_layout.done: $(ECO_STAMPS)/site_views.done $(BUILD)/fal_top/st
 	cp $(TOP_FINAL_DEF) $(TOP_ECO)/fal_top_final.def
 	$(TOP_ECO_ORFS) do-gds > $(TOP_ECO)/gds.log 2>&1 || { tail -30 $(TOP_ECO)/gds.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/fal_top.gds
-	touch $(foreach stage,$(TOP_ECO_HELD),$(TOP_ECO)/stamps/$(stage).done)
+	$(ECO_SUBMAKE) $(foreach stage,$(TOP_ECO_STAGES),$(TOP_ECO)/stamps/$(stage).inputs) > $(TOP_ECO)/stamps.log 2>&1
+	touch $(foreach stage,$(TOP_ECO_STAGES) final,$(TOP_ECO)/stamps/$(stage).done)
 	touch $@
 
 $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/top_layout.done
