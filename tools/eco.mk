@@ -154,7 +154,7 @@ $(ECO_STAMPS)/top_layout.done: $(ECO_STAMPS)/site_views.done $(BUILD)/fal_top/st
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_WORK)/logs/ihp-sg13g2/fal_top/base $(TOP_ECO)/synth $(TOP_ECO)/stamps
 	cp $(TOP_NETLIST) $(TOP_ECO)/synth/
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc \
-	    $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/3_place.odb $(TOP_ECO_RESULTS)/
+	    $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_ECO_RESULTS)/
 	cp $(TOP_WORK)/reports/ihp-sg13g2/fal_top/base/scan_chains.txt $(TOP_ECO_REPORTS)/
 	cp $(TOP_FINAL_DEF) $(TOP_ECO)/fal_top_final.def
 	$(TOP_ECO_ORFS) do-gds > $(TOP_ECO)/gds.log 2>&1 || { tail -30 $(TOP_ECO)/gds.log; exit 1; }
