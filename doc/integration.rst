@@ -12,8 +12,11 @@ their behaviour are in the *Nowata-FAL interface*, and the design in the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into ``build/fal_top/views``
-and those of the partition into ``build/fal_site/views``. Each timing view is
+``make handoff`` writes the views of release 1.1, which ships, into
+``build/eco/build/fal_top/views`` and those of its partition into
+``build/eco/build/fal_site/views``. ``make handoff-1.0`` writes those of
+release 1.0 into ``build/fal_top/views`` and ``build/fal_site/views``. The
+two releases have the same files, pins and constraints. Each timing view is
 written in a session of its own for one corner, so its arcs carry the clock
 insertion delay of that corner. The block's views are timed on the routed
 netlists of both levels with that corner's parasitics (see Timing views
@@ -45,6 +48,29 @@ otherwise be counted into every arc.
    * - ``fal_top_func.sdc``, ``fal_top_shift.sdc``
      - constraints of the modes ``func`` and ``shift``, and the same pair for
        the partition
+
+Release 1.1
+-----------
+
+Release 1.1 changes what the site counters count, and nothing else that the
+chip sees. A CLEAR_COUNTERS now loads each counter of STAT words 1 to 5 with
+the event of its own site cycle, where release 1.0 loaded 0 and lost that
+event (*Nowata-FAL interface*, section STAT words). Software that compares
+word 3 with the records that it reads from the fail memory should follow the
+rule given there for an exact comparison. Ports, pins, outline, constraints,
+clocks, resets and every latency are those of release 1.0.
+
+The change was made as an ECO on the routed release 1.0 partition. Release
+1.0 has no spare cells, so no metal-only change was possible, and the ECO is
+an all-layer change inside the partition: 123 new cells stand in sites that
+were filled before, 41 cells of the old logic are gone, and the nets whose
+pins changed are routed again. Every other cell of the partition keeps its
+place, and its pins, outline and clock tree are those of release 1.0. The
+top's own cells, wires and vias are exactly those of release 1.0. Only the
+four copies of the partition change, so a chip that has placed release 1.0
+takes release 1.1 by replacing the block's GDS and views, without a change to
+its floorplan or routing. The masks of every layer change inside the
+partitions, since the new cells have their own diffusion, poly and contacts.
 
 Clocks
 ------

@@ -300,3 +300,13 @@ setup in ``func`` at slow.
      - 0 DRC markers and LVS clean at both levels
      - 27,522 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
      - both-levels-release-1.0
+   * - fal_site-eco, first layouts of the release 1.1 ECO and the partition's sign-off
+     - 9ef9c71, 3dde30e
+     - ECO partition GDS, SIGNOFF PASS (30 checks, goals met)
+     - partition +0.324 (sign-off)
+     - 0
+     - partition +0.072 (sign-off, fast)
+     - router 0 violations
+     - 0 DRC markers; LVS clean after the filler fix (first layout: 36 shorts)
+     - 27,604 cells placed; 123 added, 41 removed, 0 moved
+     - fal_site-eco
