@@ -68,17 +68,18 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
-# slow. A fast view that took the slow corner's delays must fail it.
+# slow. A fast view that took the slow corner's delays must fail it. They read the views of the
+# levels that this tree builds, so that in the ECO's patched copy they check the ECO levels.
 VIEW_CHECK = scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
     --slow $(2)/$(1)_slow.lib --typ $(2)/$(1)_typ.lib --fast $(3)
 .PHONY: check-views check-views-bad
-check-views: handoff
+check-views: fal_site-handoff fal_top-handoff
 	status=0; \
 	$(call VIEW_CHECK,fal_site,$(BUILD)/fal_site/views,$(BUILD)/fal_site/views/fal_site_fast.lib) || status=1; \
 	$(call VIEW_CHECK,fal_top,$(BUILD)/fal_top/views,$(BUILD)/fal_top/views/fal_top_fast.lib) || status=1; \
 	exit $$status
 
-check-views-bad: handoff
+check-views-bad: fal_site-handoff fal_top-handoff
 	mkdir -p $(BUILD)/views_bad
 	cp $(BUILD)/fal_top/views/fal_top_slow.lib $(BUILD)/views_bad/fal_top_fast.lib
 	! $(call VIEW_CHECK,fal_top,$(BUILD)/fal_top/views,$(BUILD)/views_bad/fal_top_fast.lib) > $(BUILD)/views_bad/check.log
