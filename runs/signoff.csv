@@ -47,3 +47,19 @@ fal_top,setup_slack_ns,0.546912
 fal_top,synth_cells,4415
 fal_top,timed_endpoints,6353
 fal_top,wire_length_um,1.22669e+06
+fal_top-eco,bench_burst_read_rate_pct,100
+fal_top-eco,bench_merge_rate_pct,100
+fal_top-eco,bench_site_vector_rate_pct,100
+fal_top-eco,cell_area_um2,120140
+fal_top-eco,core_area_um2,7.35978e+06
+fal_top-eco,die_area_um2,7.58322e+06
+fal_top-eco,excepted_endpoints,92
+fal_top-eco,exceptions,14
+fal_top-eco,hold_slack_ns,0.052435
+fal_top-eco,max_delays_ns,20.142
+fal_top-eco,period_ns,7.142
+fal_top-eco,power_mw,136.027
+fal_top-eco,setup_slack_ns,0.546912
+fal_top-eco,synth_cells,4409
+fal_top-eco,timed_endpoints,6353
+fal_top-eco,wire_length_um,1.24402e+06
