@@ -12,7 +12,7 @@ their behaviour are in the *Nowata-FAL interface*, and the design in the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1, which ships, into
+``make handoff`` writes the views of release 1.1 into
 ``build/eco/build/fal_top/views`` and those of its partition into
 ``build/eco/build/fal_site/views``. ``make handoff-1.0`` writes those of
 release 1.0 into ``build/fal_top/views`` and ``build/fal_site/views``. The
