@@ -407,10 +407,12 @@ END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
 site then counts pattern ``n + 1`` as complete and leaves no window open.
 Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
 next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
-the older patterns at that moment is lost and counted. The command takes
-effect after every vector accepted before the command reaches the site. When
-the vector just before it opened a window, the close waits for the next
-vector that does not, so it closes the window that vector opened.
+patterns ``n - 1`` and ``n`` at that moment is lost and counted. Pattern
+``n + 1`` drains on to its own deadline. The command takes effect after every
+vector accepted before the command reaches the site. When the vector that the
+site takes with the command opens a window, the close moves to the next site
+cycle, and again while that cycle's vector opens a window. A vector that does
+not open one is taken into the window (``t = 1``) before it closes.
 END_OF_TEST with no window open has no effect and is not an error.
 
 Bitmaps and drain
@@ -509,7 +511,8 @@ not been freed. Otherwise its value is not specified.
 
 Sequential reads (HTRANS SEQ with the address of the previous read plus 4)
 of written slots are served from a read-ahead buffer with no wait state, so
-the host can read one record per fabric cycle. Any other read of the window
+the host can read one record per fabric cycle within a burst; the NONSEQ read
+that starts each burst at a 1 KB boundary takes its two wait states. Any other read of the window
 (NONSEQ, or SEQ that does not follow on) takes two wait states. A sequential
 stream survives IDLE and BUSY transfers and cycles in which the slave is not
 selected, and ends with any other transfer to the slave. A merge write
@@ -693,7 +696,9 @@ has taken the command by then. This bound holds when the data phase ends at
 least 4 ``fab_clk`` cycles after the busy bit fell for the previous command,
 because the site must first signal that it is ready again. A write that comes
 sooner is still accepted, and its busy bit falls within 4 ``fab_clk`` cycles
-plus 6 site clock cycles after its data phase ends. A stopped site takes the
+plus 6 site clock cycles after its data phase ends. A command takes effect at
+the site edge at which the site takes it, and END_OF_TEST's close waits as
+section `Vectors and windows`_ says. A stopped site takes the
 command when it restarts. After a fabric reset the mailbox holds its first
 command for 7 fabric cycles before passing it on, so these bounds hold from
 the eighth cycle after the release.
@@ -716,10 +721,14 @@ Site status bits
        until edge R+5 of the restart (see `Clock stop and restart`_).
    * - 1
      - stopped
-     - the gated site clock is stopped
+     - the gated site clock is stopped. ``siteN_status[1]`` rises at edge
+       S+6 of a stop and falls at edge R+2 of a restart (the partition's
+       status register takes it at S+5 and R+1).
    * - 2
      - backlog
-     - the record FIFO is full
+     - the record FIFO is full. While the site is stopped the bit keeps its
+       value, and ``siteN_status[2]`` follows the FIFO again from edge R+4 of
+       the restart.
    * - 3
      - loss
      - a bitmap word has been lost since the last site reset, or since the
@@ -771,8 +780,10 @@ The fabric side holds a copy of these words that the site refreshes through
 a handshake while its clock runs. A new copy arrives every 4 or 5 ``fab_clk``
 cycles, and a read returns a value that the counter held no more than 24
 fabric cycles before the read. While the site is stopped its counters do not
-move, and the copy keeps their last values. Bits 0 and 1 of word 0 are live
-levels of the status register, and bit 2 is ``site_in_reset``.
+move, and the copy keeps their last values. Bits 0 and 1 of word 0 pass a
+two-flop synchroniser and show the status register as it stood one or two
+``fab_clk`` cycles before the end of the read's address phase, and bit 2 is
+``site_in_reset``.
 
 From the assertion of a site reset until two copies have arrived after
 ``site_in_reset`` fell, the words read the values of the Reset column, except
@@ -857,7 +868,7 @@ the synchroniser, and accept rises four edges later.
    * - high phase of any gated pulse
      - at least 45% of the period
 
-The front end is expected to drive a vector in the cycle after any rising
+The front end may drive a vector in the cycle after any rising
 edge of ``siteN_clk`` at which it samples ``siteN_status[0]`` high, and no
 vector after an edge at which it samples it low. Every vector so driven is
 accepted. The window count stops with the clock and continues after the
@@ -932,9 +943,11 @@ starts leaves the FIFO as the rows above say.
 
 ``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The partition
 releases site N at the third rising edge of ``siteN_clk`` after
-``siteN_rst_n`` rises, which is when ``site_rst_sync_n`` rises. A release
-that would come while the site is stopping or stopped, up to edge R+4 of its
-restart (see `Clock stop and restart`_), waits until edge R+5.
+``siteN_rst_n`` rises, which is when ``site_rst_sync_n`` rises.
+``siteN_status[0]`` rises at the second edge after that, unless the site is
+stopping or stopped. A release
+that would come at edge S+1 of a stop or later, up to edge R+4 of its restart
+(see `Clock stop and restart`_), waits until edge R+5.
 ``site_in_reset`` (bit 1 of ``MBOX`` N and bit 2 of STAT word 0) falls at
 the second rising edge of ``fab_clk`` after that, and the mailbox's busy bit
 one ``fab_clk`` cycle later. The first vector, AHB read and AHB write
