@@ -22,41 +22,31 @@ endef
 
 FORCE:
 
-include tools/*.mk
+# The ECO stage of release 1.1 (tools/eco.mk) is not part of the build: the RTL now holds its
+# counter rule, and the include runs at the commit that the README names.
+include $(filter-out tools/eco.mk,$(wildcard tools/*.mk))
 
-# Hand-off views of what ships, the ECO levels of release 1.1, in build/eco/build/*/views; those of
-# release 1.0 in build/*/views
-.PHONY: handoff-1.0
-handoff: eco-handoff
-
-handoff-1.0: fal_site-handoff fal_top-handoff
+# Hand-off views of both levels, in build/*/views
+handoff: fal_site-handoff fal_top-handoff
 
 # Sign-off of the sources at both levels, coverage and mutants included, and of the top's
 # constraints on its synthesized netlist. The partition's own flow adds its checks to ci from
 # its include.
 .PHONY: ci-sources
-ci: ci-sources fal_top-early-synth ci-eco
+ci: ci-sources fal_top-early-synth
 
 ci-sources:
 	signoff run signoff/fal_site.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_site
 	signoff run signoff/fal_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/fal_top
 
-# Whole sign-off of what ships: both levels of release 1.0 from a clean checkout to GDS, the ECO of
-# release 1.1 on them, the sign-off command on each ECO level (partition first, since the top's
-# levels check reads its run), and the project's own checks on the ECO levels. Every step runs; the
-# target fails if any of them did.
-.PHONY: signoff signoff-1.0 own-checks
-signoff: fal_site-final fal_site-abstract fal_top eco-views
+# Whole sign-off of what ships: both levels from a clean checkout to GDS, the sign-off command on
+# each level with --release (partition first, since the top's levels check reads its run), and the
+# project's own checks. Every step runs; the target fails if any of them did.
+.PHONY: signoff own-checks
+signoff: fal_site-final fal_site-abstract fal_top
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-# The same for the layouts of release 1.0, as they were signed off
-signoff-1.0: fal_site-final fal_site-abstract fal_top
-	@status=0; \
-	signoff run signoff/fal_site.toml || status=1; \
-	signoff run signoff/fal_top.toml || status=1; \
+	signoff run signoff/fal_site.toml --release || status=1; \
+	signoff run signoff/fal_top.toml --release || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
@@ -68,8 +58,7 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
-# slow. A fast view that took the slow corner's delays must fail it. They read the views of the
-# levels that this tree builds, so that in the ECO's patched copy they check the ECO levels.
+# slow. A fast view that took the slow corner's delays must fail it.
 VIEW_CHECK = scripts/check_views.py --top $(1) --lef $(2)/$(1).lef --netlist $(2)/$(1).v \
     --slow $(2)/$(1)_slow.lib --typ $(2)/$(1)_typ.lib --fast $(3)
 .PHONY: check-views check-views-bad

@@ -101,9 +101,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=interleave +interleave=2",
-      "+test=interleave +interleave=4",
-      "+test=interleave +interleave=max",
+      "+test=interleave +interleave=all",
       "+test=directed",
       "+test=mailbox",
       "+test=site_reset",
@@ -111,7 +109,9 @@
       "+test=backlog",
       "+test=stop",
       "+test=loss_merge",
-      "+test=overtake"
+      "+test=overtake",
+      "+test=clear_directed",
+      "+test=clear_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -227,6 +227,10 @@ typedef struct {
 } fe_vector_t;
 
 fe_vector_t fe_queue[4][$];
+// Ungated site edges counted by each front end. A vector driven after edge e is taken by the
+// partition at edge e + 2, and a flop of the partition that changes at edge e shows on the
+// status pins after edge e + 2.
+longint site_edge[4] = '{0, 0, 0, 0};
 int fe_driven[4];
 int fe_accept_lost[4];
 bit fe_watch_accept[4];
@@ -252,6 +256,7 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
     forever begin
       fe_vector_t v;
       @(posedge site_root[n]);
+      site_edge[n]++;
       #(DRIVE_NS);
       v.valid = 0;
       if (allowed && fe_queue[n].size() > 0)
@@ -264,6 +269,7 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
         // a vector sent as the reset asserts is not accepted
         if (site_rst_n[n]) begin
           fe_driven[n]++;
+          model[n].vector_cycle = site_edge[n] + 2;
           model[n].vector(v.first, v.fail, v.mask);
           harness.move_expectations(n);
         end

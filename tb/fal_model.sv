@@ -13,6 +13,35 @@ package fal_model_pkg;
   localparam bit [3:0] OP_END_OF_TEST = 4'h4;
   localparam bit [3:0] OP_CLEAR_COUNTERS = 4'h5;
 
+  // counters of STAT words 1 to 5, one kind per field, fails of overrun vectors apart
+  localparam int COUNT_VECTORS = 0;
+  localparam int COUNT_FAILS = 1;
+  localparam int COUNT_OVERRUN_FAILS = 2;
+  localparam int COUNT_RECORDS = 3;
+  localparam int COUNT_LOST = 4;
+  localparam int COUNT_UNFRAMED = 5;
+  localparam int COUNT_OVERRUN = 6;
+  localparam int COUNT_KINDS = 7;
+
+  // A count of -1 stands for a loss whose size the bench does not know.
+  typedef struct {
+    longint cycle;
+    int kind;
+    int count;
+  } count_event_t;
+
+  typedef struct {
+    int vectors;
+    int fails;
+    int overrun_fails;
+    int records;
+    int lost;
+    int unframed;
+    int overrun;
+    bit loss;
+    bit unknown;
+  } count_state_t;
+
   typedef struct {
     int site;
     int epoch;
@@ -92,12 +121,31 @@ package fal_model_pkg;
     int overrun;
     bit command_error;
 
+    // With timed_counts set, every counter event is also kept with its site cycle, so that a
+    // clear can be placed in its own cycle once the bench knows it. A vector's events carry the
+    // cycle in which the partition takes it (vector_cycle, set by the bench), and count_delay
+    // gives the cycles from there to its count. Records written and words lost come from the
+    // bench, which counts written records in `written`, since `records` counts the fails.
+    bit timed_counts;
+    longint vector_cycle;
+    int count_delay[COUNT_KINDS];
+    count_event_t count_events[$];
+    longint clear_cycle;
+    int written;
+    int lost_words;
+    bit loss;
+
     fail_expect_t expected[$];
 
     function new(int site, int streams);
       this.site = site;
       this.streams = streams;
       epoch = 0;
+      timed_counts = 0;
+      vector_cycle = 0;
+      clear_cycle = 0;
+      for (int k = 0; k < COUNT_KINDS; k++)
+        count_delay[k] = 0;
       reset_state();
     endfunction
 
@@ -124,12 +172,80 @@ package fal_model_pkg;
       records = 0;
       unframed = 0;
       overrun = 0;
+      written = 0;
+      lost_words = 0;
+      loss = 0;
     endfunction
 
     // site reset: a new epoch, everything back to reset values
     function void site_reset();
       epoch++;
+      count_events.delete();
       reset_state();
+    endfunction
+
+    function void count_event(int kind, longint cycle, int count);
+      count_event_t e;
+      if (!timed_counts)
+        return;
+      e.cycle = cycle;
+      e.kind = kind;
+      e.count = count;
+      count_events.push_back(e);
+      if (cycle + count_delay[kind] < clear_cycle)
+        return;
+      if (kind == COUNT_RECORDS && count > 0)
+        written += count;
+      if (kind == COUNT_LOST && count > 0) begin
+        lost_words = (lost_words + count > 65535) ? 65535 : lost_words + count;
+        loss = 1;
+      end
+    endfunction
+
+    // Counters as a clear in the given cycle leaves them: the clear's own cycle counts.
+    function count_state_t counts_from(longint first_cycle);
+      count_state_t state = '{default: 0};
+      foreach (count_events[i]) begin
+        count_event_t e = count_events[i];
+        if (e.cycle + count_delay[e.kind] < first_cycle)
+          continue;
+        if (e.count < 0) begin
+          state.unknown = 1;
+          continue;
+        end
+        case (e.kind)
+          COUNT_VECTORS: state.vectors += e.count;
+          COUNT_FAILS: state.fails += e.count;
+          COUNT_OVERRUN_FAILS: state.overrun_fails += e.count;
+          COUNT_RECORDS: state.records += e.count;
+          COUNT_LOST: begin
+            state.lost = (state.lost + e.count > 65535) ? 65535 : state.lost + e.count;
+            if (e.count > 0)
+              state.loss = 1;
+          end
+          COUNT_UNFRAMED: state.unframed += e.count;
+          COUNT_OVERRUN: state.overrun += e.count;
+          default: ;
+        endcase
+      end
+      return state;
+    endfunction
+
+    // CLEAR_COUNTERS placed in its cycle, after command() has taken it as a clear of no events.
+    // Events far older than the clear are no longer needed.
+    function void clear_counters_at(longint cycle);
+      count_state_t state = counts_from(cycle);
+      vectors = state.vectors;
+      fails_seen = state.fails;
+      overrun_fails = state.overrun_fails;
+      written = state.records;
+      lost_words = state.lost;
+      unframed = state.unframed;
+      overrun = state.overrun;
+      loss = state.loss;
+      clear_cycle = cycle;
+      while (count_events.size() > 0 && count_events[0].cycle < cycle - 4096)
+        void'(count_events.pop_front());
     endfunction
 
     function void command(bit [31:0] cmd);
@@ -170,6 +286,7 @@ package fal_model_pkg;
     function void vector(bit first, bit [15:0] fail, bit [15:0] mask);
       bit [15:0] bits;
       vectors++;
+      count_event(COUNT_VECTORS, vector_cycle, 1);
       if (first) begin
         window_open = 1;
         pattern = next_pattern;
@@ -177,6 +294,7 @@ package fal_model_pkg;
         cycle = 0;
       end else if (!window_open) begin
         unframed++;
+        count_event(COUNT_UNFRAMED, vector_cycle, 1);
         return;
       end else begin
         cycle++;
@@ -185,9 +303,12 @@ package fal_model_pkg;
       if (cycle >= WINDOW_CYCLES) begin
         overrun++;
         overrun_fails += $countones(bits);
+        count_event(COUNT_OVERRUN, vector_cycle, 1);
+        count_event(COUNT_OVERRUN_FAILS, vector_cycle, $countones(bits));
         return;
       end
       fails_seen += $countones(bits);
+      count_event(COUNT_FAILS, vector_cycle, $countones(bits));
       for (int c = 0; c < CHANNELS; c++) begin
         if (bits[c]) begin
           fail_expect_t e;
@@ -218,6 +339,7 @@ package fal_model_pkg;
     int last_key[string];
     int observed_count;
     int site_records[4];
+    bit [31:0] site_log[4][$];
     int loss_pattern[4][$];
     int loss_words[4][$];
     bit epoch_truncated[string];
@@ -274,6 +396,7 @@ package fal_model_pkg;
       int site = r[31:30];
       observed_count++;
       site_records[site]++;
+      site_log[site].push_back(r);
       if (r[29]) begin
         if (r[28:26] != 0 || r[25:18] != 0 || r[17:9] == 0)
           fail($sformatf("malformed event record %08h", r));
