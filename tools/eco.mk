@@ -1,3 +1,5 @@
+# Not read by the Makefile: the RTL holds the counter rule, and this ECO stage runs at the commit
+# that the README names for release 1.1.
 # Release 1.1: the ECO on the release 1.0 layouts. The patches in eco/ go onto a copy of the
 # project in build/eco/tree; the ECO levels are built into build/eco/build, laid out as that copy's
 # build folder, so that the copy's own checks and view steps run on them unchanged. Synthesis of the
