@@ -37,7 +37,11 @@ set_output_delay {*}$outside -max 10.0 $functional_outputs
 set_output_delay {*}$outside -min 0.0 $functional_outputs
 
 # Site resets
-# Taken straight from the pins in this mode. They must reach the partition's
-# flops within the scan port budget (the partition's view counts its own part).
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports site*_rst_n]
-set_false_path -hold -from [get_ports site*_rst_n]
+# In this mode they bypass the partitions' synchronisers and clear every reset
+# flop of their partition, and through site_rst_sync_n the status port
+# registers, straight from the pins. They are therefore timed like fab_rst_n,
+# with the scan port budget. The partition's view holds only its functional
+# arcs, so flat timing judges recovery and removal at each of those flops, and
+# holds the release at the partition pin to the partition's own budget.
+set_input_delay {*}$outside -max 10.0 [get_ports site*_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports site*_rst_n]
