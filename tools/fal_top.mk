@@ -233,8 +233,9 @@ fal_top-gate: $(TOP_STAMPS)/place.done
 # Flat timing over both levels from the routed netlists and parasitics, one mode and corner a run:
 # register slack, hold across the partition boundary, skew per clock from register to register
 # (0.6 ns in func; in shift every register within 1.2 ns of the mean), the spread of the four
-# partition pins, insertion from the top pin and inside the partitions, and the stop request's
-# 4.0 ns into each partition.
+# partition pins, insertion from the top pin and inside the partitions, the stop request's
+# 4.0 ns into each partition, and in shift every path from the site resets, with their release
+# at the partition pin.
 FLAT_MODE ?= func
 FLAT_CORNER ?= slow
 FLAT_DIR := $(TOP)/flat
@@ -269,9 +270,12 @@ $(FLAT_DIR)/fal_top.spef: $(FLAT_TOP_ODB) scripts/flat_inputs.tcl
 	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_inputs.tcl > $(FLAT_DIR)/fal_top_inputs.log 2>&1
 
 FLAT_LIMITS_func = FLAT_SKEW_LIMIT=0.6 FLAT_MEAN_LIMIT= FLAT_PIN_SPREAD_LIMIT=0.3 FLAT_INSERTION_LIMIT=5.1 \
-    FLAT_INSIDE_LIMIT=2.7 FLAT_STOP_LIMIT=4.0
+    FLAT_INSIDE_LIMIT=2.7 FLAT_STOP_LIMIT=4.0 FLAT_RESET_PORTS= FLAT_RESET_PIN= FLAT_RESET_PIN_BUDGET=
+# In shift the site resets act straight from their pins; their release at the partition pin is
+# held to the budget of the partition's shift constraints, earliest and latest.
 FLAT_LIMITS_shift = FLAT_SKEW_LIMIT= FLAT_MEAN_LIMIT=1.2 FLAT_PIN_SPREAD_LIMIT= FLAT_INSERTION_LIMIT=5.1 \
-    FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT=
+    FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT= FLAT_RESET_PORTS='site*_rst_n' FLAT_RESET_PIN=site_rst_n \
+    FLAT_RESET_PIN_BUDGET='-0.2 11.0'
 FLAT_CORNER_LIBS_slow = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 FLAT_CORNER_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -279,13 +283,14 @@ FLAT_CORNER_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 .PHONY: fal_top-flat fal_top-flat-all fal_top-flat-bad
 FLAT_CORNER_SPEFS = $(FLAT_SITE_SPEF:.spef=_$(FLAT_CORNER).spef) $(FLAT_TOP_SPEF:.spef=_$(FLAT_CORNER).spef)
+FLAT_SDC_FILE ?= constraints/fal_top_$(FLAT_MODE).sdc
 fal_top-flat: $(FLAT_CORNER_SPEFS)
 	$(FLAT_LIMITS_$(FLAT_MODE)) FLAT_LIBS="$(FLAT_CORNER_LIBS_$(FLAT_CORNER))" \
-	FLAT_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SDC=constraints/fal_top_$(FLAT_MODE).sdc \
+	FLAT_NETLISTS="$(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_SDC=$(FLAT_SDC_FILE) \
 	FLAT_TOP_SPEF=$(word 2,$(FLAT_CORNER_SPEFS)) FLAT_SITE_SPEF=$(word 1,$(FLAT_CORNER_SPEFS)) \
 	$(LAYPNR) -exit -no_init -threads $(THREADS) scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log 2>&1; status=$$?; \
-	grep -E '^(setup|hold|boundary|skew|insertion|pins?|stop|FLAT)' $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log; exit $$status
+	grep -E '^(setup|hold|boundary|skew|insertion|pins?|stop|reset|FLAT)' $(FLAT_DIR)/$(FLAT_MODE)_$(FLAT_CORNER).log; exit $$status
 
 # Both modes at both corners; every run is made before the result is judged.
 fal_top-flat-all: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
@@ -308,6 +313,22 @@ fal_top-flat-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
 	    TOP_SITE_VIEWS= TOP_SITE_GDS=
 	grep -q '^pins  site_clk .* FAIL' $(FLAT_BAD_DIR)/func_slow.log
 	@echo "flat timing rejects the spoilt top, as it must"
+
+# The reset check must reject site0_rst_n released in shift 39 ns after the scan clock edge and
+# 1 ns before it: recovery and removal fail inside partition 0, and so does its pin budget.
+FLAT_RESET_BAD_DIR := $(FLAT_DIR)/reset_bad
+.PHONY: fal_top-flat-reset-bad
+fal_top-flat-reset-bad: $(FLAT_SITE_SPEF) $(FLAT_TOP_SPEF)
+	mkdir -p $(FLAT_RESET_BAD_DIR)
+	! $(MAKE) --no-print-directory fal_top-flat FLAT_MODE=shift FLAT_CORNER=fast FLAT_DIR=$(FLAT_RESET_BAD_DIR) \
+	    FLAT_SDC_FILE=tests/cases/fal_top_shift_reset_bad.sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SITE_NETLIST=$(FLAT_SITE_NETLIST) \
+	    FLAT_SITE_SPEF=$(FLAT_SITE_SPEF) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    TOP_SITE_VIEWS= TOP_SITE_GDS=
+	grep -Eq '^reset site0_rst_n +recovery +u_site0 .* FAIL' $(FLAT_RESET_BAD_DIR)/shift_fast.log
+	grep -Eq '^reset site0_rst_n +removal +u_site0 .* FAIL' $(FLAT_RESET_BAD_DIR)/shift_fast.log
+	grep -q '^reset u_site0/site_rst_n .* FAIL' $(FLAT_RESET_BAD_DIR)/shift_fast.log
+	@echo "flat timing rejects site0_rst_n released outside its scan budget, as it must"
 
 # Views of the whole block: a LEF abstract of the routed database, and one timing view a corner,
 # each in a laypnr run of its own, written from the partitions' own netlists with the parasitics that
