@@ -7,10 +7,19 @@ set spread_limit $::env(FLAT_PIN_SPREAD_LIMIT)
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set inside_limit $::env(FLAT_INSIDE_LIMIT)
 set stop_limit $::env(FLAT_STOP_LIMIT)
+set pin_budget $::env(FLAT_RESET_PIN_BUDGET)
 set failures 0
 
 proc judge {value limit} {
     if {$limit ne "" && $value > $limit} {
+        incr ::failures
+        return "FAIL"
+    }
+    return "ok"
+}
+
+proc judge_slack {slack} {
+    if {$slack < 0} {
         incr ::failures
         return "FAIL"
     }
@@ -151,6 +160,7 @@ foreach clock [all_clocks] {
         }
         set level [expr {[regexp {^(u_site\d+)/} [get_full_name $pin] -> site] ? $site : "top"}]
         dict lappend arrivals $name $level $mid
+        dict lappend windows $name $level [list $mid [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
         dict lappend lates $name [list $level [get_property $pin arrival_max_rise] [get_full_name $pin]]
     }
 }
@@ -212,6 +222,62 @@ foreach pin_name {site_clk fab_clk} {
     set pin_spread [spread $pin_arrivals]
     puts [format "pins  %-10s %8.3f %s  spread over the four partitions" $pin_name $pin_spread \
         [expr {$pin_name eq "site_clk" ? [judge $pin_spread $spread_limit] : "ok"}]]
+}
+
+# Resets that act straight from their pins
+# Each is judged at every flop that it clears, on each level. Its release at the partition pin is
+# held to the partition's own budget, counted as the partition's constraints count it, from the
+# clock at the partition register nearest the partition's mean arrival.
+set reset_ports [expr {$::env(FLAT_RESET_PORTS) eq "" ? {} : [get_ports $::env(FLAT_RESET_PORTS)]}]
+foreach port $reset_ports {
+    set port_name [get_full_name $port]
+    foreach delay {max min} {
+        set worst [dict create]
+        set counts [dict create]
+        foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set to [get_full_name [get_property $path endpoint]]
+            set level [expr {[regexp {^(u_site\d+)/} $to -> site] ? $site : "top"}]
+            set key [list [$path check_role] $level]
+            set slack [get_property $path slack]
+            dict incr counts $key
+            if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                dict set worst $key [list $slack $to]
+            }
+        }
+        set wanted [expr {$delay eq "max" ? "recovery" : "removal"}]
+        if {![llength [lsearch -all -glob [dict keys $worst] "$wanted *"]]} {
+            puts "reset $port_name has no $wanted check"
+            incr failures
+        }
+        foreach key [lsort [dict keys $worst]] {
+            lassign $key role level
+            lassign [dict get $worst $key] slack to
+            puts [format "reset %-12s %-8s %-8s %8.3f %-4s %5d endpoints, worst %s" $port_name $role $level $slack \
+                [judge_slack $slack] [dict get $counts $key] $to]
+        }
+    }
+}
+foreach site [expr {[llength $reset_ports] ? $sites : {}}] {
+    lassign $pin_budget earliest latest
+    set pin [get_pins $site/$::env(FLAT_RESET_PIN)]
+    set paths [find_timing_paths -through $pin -path_delay max]
+    if {![llength $paths] || [get_property [lindex $paths 0] startpoint_clock] eq ""} {
+        puts "reset $site/$::env(FLAT_RESET_PIN) has no clocked path"
+        incr failures
+        continue
+    }
+    set name [get_property [get_property [lindex $paths 0] startpoint_clock] name]
+    set inside [lmap {level window} [dict get $windows $name] {
+        if {$level ne $site} { continue } else { set window }
+    }]
+    set mids [lmap window $inside { lindex $window 0 }]
+    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+    set nearest [lindex [lsort -real -index 0 [lmap window $inside { list [expr {abs([lindex $window 0] - $mean)}] {*}$window }]] 0]
+    lassign $nearest gap mid early late
+    set last [expr {[get_property $pin arrival_max_rise] - $late}]
+    set first [expr {[get_property $pin arrival_min_rise] - $early}]
+    puts [format "reset %-20s release %.3f to %.3f after %s, budget %.3f to %.3f %s" $site/$::env(FLAT_RESET_PIN) \
+        $first $last $name $earliest $latest [judge_slack [expr {min($latest - $last, $first - $earliest)}]]]
 }
 
 puts [expr {$failures ? "FLAT FAIL ($failures)" : "FLAT PASS"}]
