@@ -61,6 +61,11 @@ name = "clk_stop_req"
 modes = ["func"]
 input_ns = [0.1, 3.0]
 
+[[timing.port]]
+name = "site_rst_n"
+modes = ["shift"]
+input_ns = [-0.2, 11.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
@@ -99,7 +104,7 @@ reason = "the mailbox, FIFO and status handshakes clear their own synchronisers 
 scheme = "other"
 from = ["site_rst_n"]
 modes = ["shift"]
-reason = "in shift the site reset is taken from its pin past the synchroniser, and is timed against scan_clk"
+reason = "in shift the site reset is taken from its pin past the synchroniser, and its release is timed against scan_clk from its budget at the pin, with recovery and removal at every flop that it clears"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -72,6 +72,11 @@ name = "fab_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
+[[timing.port]]
+name = "site*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 [[crossing]]
 scheme = "other"
 from = ["fab_rst_n"]
@@ -86,7 +91,7 @@ scheme = "other"
 from = ["site*_rst_n"]
 to = ["u_site*.site_rst_n"]
 modes = ["shift"]
-reason = "in shift the partition takes its site reset from the pin past its synchroniser, and it is timed against scan_clk"
+reason = "in shift the partition takes its site reset from the pin past its synchroniser; the pin's release is timed against scan_clk with the scan port budget, here at the partition's view and in flat timing at every flop that it clears"
 
 [[crossing]]
 scheme = "other"
