@@ -146,6 +146,10 @@ against that insertion delay.
      - ``scan_clk``
      - ``shift``
      - output needs 10 ns before the next edge
+   * - ``siteN_rst_n``
+     - ``scan_clk``
+     - ``shift``
+     - release at most 10 ns after the edge, and not before it
 
 Hold at these ports is checked with inputs that change no earlier than the
 clock edge at the port registers. Every input is timed with an
@@ -470,7 +474,8 @@ and the record FIFOs' joint reset needs two edges of each clock to leave
 reset cleanly. Until then a site's gated clock may be on or off.
 
 In mode ``shift`` the resets act straight from their pins, without
-synchronisers, so hold every reset deasserted while shifting.
+synchronisers, so hold every reset deasserted while shifting. A release in
+``shift`` must keep to its budget against ``scan_clk`` (see Clocks).
 
 Scan
 ----

@@ -490,9 +490,28 @@ bus master (review finding DR-08). Its release is timed from the pin with the
 AHB-Lite input budget of 5.0 ns, which leaves 4.7 ns for the fabric reset tree.
 
 In mode ``shift`` the site resets, and the joint resets described below, are
-taken from their pins, bypassing the synchronisers, so recovery and removal
-are timed against ``scan_clk`` in both modes. The *Nowata-FAL interface*,
-section Resets, states what each reset does alone.
+taken from their pins, bypassing the synchronisers. A site reset then clears
+every reset flop of its partition, and through ``site_rst_sync_n`` the top's
+port registers of that site, straight from the pin, so its release is timed
+against ``scan_clk`` like that of ``fab_rst_n``. The chip releases it no
+earlier than the scan clock edge at the block's registers and at most 10.0 ns
+after it (*Nowata-FAL integration notes*, section Clocks). At the partition
+pin the budget runs from 0.2 ns before the partition's mean clock edge to
+11.0 ns after it. The 1.0 ns above the chip's budget is for the top's path to
+the pin. The 0.2 ns below it is there because the partition's two clock pins
+hang on separate branches of the top's scan clock, which the partition alone
+takes as one clock.
+
+Recovery and removal of the site resets are therefore timed in both modes at
+every flop that they clear. The partition's own sign-off times them from its
+pin against that budget, the joint reset flops of the record FIFO and the
+status handshake included. The top's sign-off sees a site reset only as far
+as the partition pin, because the partition's timing views are written from
+its functional constraints and hold none of the bypass. Flat timing of both
+levels in mode ``shift`` therefore times each site reset from the top pin to
+every flop that it clears, in the partition and at the top, and holds its
+release at the partition pin to the partition's budget. The *Nowata-FAL
+interface*, section Resets, states what each reset does alone.
 
 Record FIFO across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
