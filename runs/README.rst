@@ -320,3 +320,13 @@ setup in ``func`` at slow.
      - partition 0 DRC markers (main rules), LVS clean; top LVS clean, every DRC part but the latch-up one with no marker
      - 27,604 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
      - both-levels-release-1.1
+   * - both levels, site resets timed in ``shift``: rebuilt at four threads, sign-off's slack, crossings, sdc, constrained, exceptions and clocks checks, flat timing
+     - c557a95 to 136039c
+     - final; the six checks passed at both levels, flat timing passed in both modes at both corners
+     - partition +0.193, top +0.386 (sign-off); site resets in ``shift``, flat: recovery +22.174
+     - 0
+     - partition +0.072, top +0.054 (sign-off, fast); site resets in ``shift``, flat: removal +0.284 at fast
+     - not run
+     - not run
+     - not measured
+     - both-levels-shift-site-resets
