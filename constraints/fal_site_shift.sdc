@@ -26,17 +26,18 @@ source /opt/signoff/sdc.tcl
 
 # every port on the scan clock
 set scan_side [at_mean_arrival scan_clk]
-set timed_inputs [get_ports {fab_rst_n clk_stop_req vec_* rec_ready cfg_valid cfg_data[*] stat_sel[*] scan_in[*]}]
+set timed_inputs [get_ports {clk_stop_req vec_* rec_ready cfg_valid cfg_data[*] stat_sel[*] scan_in[*]}]
 set_input_delay {*}$scan_side -max 10.0 $timed_inputs
 set_input_delay {*}$scan_side -min 0.1 $timed_inputs
 set_output_delay {*}$scan_side -max 10.0 [all_outputs]
 set_output_delay {*}$scan_side -min 0.0 [all_outputs]
 
-# site reset
-# In this mode site_rst_n clears every reset flop here straight from the pin, the joint reset
-# flops of the record FIFO and the status handshake included. Its budget is the top's scan budget
-# of 10.0 ns plus 1.0 ns for the top's path to this pin. Its earliest release is the scan clock
-# edge at the top's registers, less 0.2 ns, because our two clock pins hang on separate branches
-# of the top's scan clock where we take them as one. Flat timing holds the top to both bounds.
-set_input_delay {*}$scan_side -max 11.0 [get_ports site_rst_n]
-set_input_delay {*}$scan_side -min -0.2 [get_ports site_rst_n]
+# resets
+# In this mode site_rst_n and fab_rst_n clear their reset flops here straight from the pins, the
+# joint reset flops of the record FIFO and the status handshake included. Their budget is the
+# top's scan budget of 10.0 ns plus 1.0 ns for the top's path to these pins. Their earliest
+# release is the scan clock edge at the top's registers, less 0.2 ns, because our two clock pins
+# hang on separate branches of the top's scan clock where we take them as one. Flat timing holds
+# the top to both bounds.
+set_input_delay {*}$scan_side -max 11.0 [get_ports {site_rst_n fab_rst_n}]
+set_input_delay {*}$scan_side -min -0.2 [get_ports {site_rst_n fab_rst_n}]

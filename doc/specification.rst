@@ -510,8 +510,10 @@ as the partition pin, because the partition's timing views are written from
 its functional constraints and hold none of the bypass. Flat timing of both
 levels in mode ``shift`` therefore times each site reset from the top pin to
 every flop that it clears, in the partition and at the top, and holds its
-release at the partition pin to the partition's budget. The *Nowata-FAL
-interface*, section Resets, states what each reset does alone.
+release at the partition pin to the partition's budget. ``fab_rst_n`` acts
+from its pin in ``shift`` too, and keeps the same budget at the partition pin
+and the same checks. The *Nowata-FAL interface*, section Resets, states what
+each reset does alone.
 
 Record FIFO across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~

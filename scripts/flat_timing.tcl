@@ -225,7 +225,7 @@ foreach pin_name {site_clk fab_clk} {
 }
 
 # Resets that act straight from their pins
-# Each is judged at every flop that it clears, on each level. Its release at the partition pin is
+# Each is judged at every flop that it clears, on each level. Its release at the partition pins is
 # held to the partition's own budget, counted as the partition's constraints count it, from the
 # clock at the partition register nearest the partition's mean arrival.
 set reset_ports [expr {$::env(FLAT_RESET_PORTS) eq "" ? {} : [get_ports $::env(FLAT_RESET_PORTS)]}]
@@ -258,26 +258,28 @@ foreach port $reset_ports {
     }
 }
 foreach site [expr {[llength $reset_ports] ? $sites : {}}] {
-    lassign $pin_budget earliest latest
-    set pin [get_pins $site/$::env(FLAT_RESET_PIN)]
-    set paths [find_timing_paths -through $pin -path_delay max]
-    if {![llength $paths] || [get_property [lindex $paths 0] startpoint_clock] eq ""} {
-        puts "reset $site/$::env(FLAT_RESET_PIN) has no clocked path"
-        incr failures
-        continue
+    foreach reset_pin $::env(FLAT_RESET_PIN) {
+        lassign $pin_budget earliest latest
+        set pin [get_pins $site/$reset_pin]
+        set paths [find_timing_paths -through $pin -path_delay max]
+        if {![llength $paths] || [get_property [lindex $paths 0] startpoint_clock] eq ""} {
+            puts "reset $site/$reset_pin has no clocked path"
+            incr failures
+            continue
+        }
+        set name [get_property [get_property [lindex $paths 0] startpoint_clock] name]
+        set inside [lmap {level window} [dict get $windows $name] {
+            if {$level ne $site} { continue } else { set window }
+        }]
+        set mids [lmap window $inside { lindex $window 0 }]
+        set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+        set nearest [lindex [lsort -real -index 0 [lmap window $inside { list [expr {abs([lindex $window 0] - $mean)}] {*}$window }]] 0]
+        lassign $nearest gap mid early late
+        set last [expr {[get_property $pin arrival_max_rise] - $late}]
+        set first [expr {[get_property $pin arrival_min_rise] - $early}]
+        puts [format "reset %-20s release %.3f to %.3f after %s, budget %.3f to %.3f %s" $site/$reset_pin \
+            $first $last $name $earliest $latest [judge_slack [expr {min($latest - $last, $first - $earliest)}]]]
     }
-    set name [get_property [get_property [lindex $paths 0] startpoint_clock] name]
-    set inside [lmap {level window} [dict get $windows $name] {
-        if {$level ne $site} { continue } else { set window }
-    }]
-    set mids [lmap window $inside { lindex $window 0 }]
-    set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
-    set nearest [lindex [lsort -real -index 0 [lmap window $inside { list [expr {abs([lindex $window 0] - $mean)}] {*}$window }]] 0]
-    lassign $nearest gap mid early late
-    set last [expr {[get_property $pin arrival_max_rise] - $late}]
-    set first [expr {[get_property $pin arrival_min_rise] - $early}]
-    puts [format "reset %-20s release %.3f to %.3f after %s, budget %.3f to %.3f %s" $site/$::env(FLAT_RESET_PIN) \
-        $first $last $name $earliest $latest [judge_slack [expr {min($latest - $last, $first - $earliest)}]]]
 }
 
 puts [expr {$failures ? "FLAT FAIL ($failures)" : "FLAT PASS"}]
