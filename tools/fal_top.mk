@@ -234,8 +234,8 @@ fal_top-gate: $(TOP_STAMPS)/place.done
 # register slack, hold across the partition boundary, skew per clock from register to register
 # (0.6 ns in func; in shift every register within 1.2 ns of the mean), the spread of the four
 # partition pins, insertion from the top pin and inside the partitions, the stop request's
-# 4.0 ns into each partition, and in shift every path from the site resets, with their release
-# at the partition pin.
+# 4.0 ns into each partition, and in shift every path from the site resets and fab_rst_n, with
+# their release at the partition pins.
 FLAT_MODE ?= func
 FLAT_CORNER ?= slow
 FLAT_DIR := $(TOP)/flat
@@ -271,10 +271,10 @@ $(FLAT_DIR)/fal_top.spef: $(FLAT_TOP_ODB) scripts/flat_inputs.tcl
 
 FLAT_LIMITS_func = FLAT_SKEW_LIMIT=0.6 FLAT_MEAN_LIMIT= FLAT_PIN_SPREAD_LIMIT=0.3 FLAT_INSERTION_LIMIT=5.1 \
     FLAT_INSIDE_LIMIT=2.7 FLAT_STOP_LIMIT=4.0 FLAT_RESET_PORTS= FLAT_RESET_PIN= FLAT_RESET_PIN_BUDGET=
-# In shift the site resets act straight from their pins; their release at the partition pin is
-# held to the budget of the partition's shift constraints, earliest and latest.
+# In shift the site resets and fab_rst_n act straight from their pins; their release at the
+# partition pins is held to the budget of the partition's shift constraints, earliest and latest.
 FLAT_LIMITS_shift = FLAT_SKEW_LIMIT= FLAT_MEAN_LIMIT=1.2 FLAT_PIN_SPREAD_LIMIT= FLAT_INSERTION_LIMIT=5.1 \
-    FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT= FLAT_RESET_PORTS='site*_rst_n' FLAT_RESET_PIN=site_rst_n \
+    FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT= FLAT_RESET_PORTS='site*_rst_n fab_rst_n' FLAT_RESET_PIN='site_rst_n fab_rst_n' \
     FLAT_RESET_PIN_BUDGET='-0.2 11.0'
 FLAT_CORNER_LIBS_slow = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
