@@ -134,7 +134,22 @@ Not checked
 The partition's views still hold only the functional arcs, so the top's
 sign-off sees a site reset in ``shift`` only up to the partition pin, and
 removal there not at all. Flat timing reads one nominal extraction with its
-capacitance scaled for each corner. The partition's ``fab_rst_n`` in
-``shift`` keeps the plain scan budget of 0.1 to 10.0 ns, which the top does
-not hold it to, and flat timing does not judge it. The layouts were built at
-four threads and are not those of a release.
+capacitance scaled for each corner. The layouts were built at four threads
+and are not those of a release.
+
+``fab_rst_n``
+-------------
+
+``fab_rst_n`` acts from its pin in ``shift`` as well, and the partition took
+it with the plain scan budget of 0.1 to 10.0 ns, which the top did not hold it
+to and flat timing did not judge. Commit 41a4f78 gives it the site resets'
+budget at the partition pin and adds it to flat timing's reset checks. Flat
+timing in ``shift`` at fast on the same four-thread build, rebuilt with that
+commit, shows that the old budget was not met: the release reached the
+partition pins up to 10.767 ns after the edge::
+
+    reset fab_rst_n    removal  top         0.169 ok     121 endpoints, worst u_fail_memory.write_pointer[3]$_DFFE_PN0P_/RESET_B
+    reset fab_rst_n    removal  u_site0     0.334 ok     439 endpoints, worst u_site0/u_mailbox.holdoff[0]$_DFFE_PN1P_/RESET_B
+    reset u_site3/fab_rst_n    release 0.694 to 10.767 after scan_clk, budget -0.200 to 11.000 ok
+    FLAT PASS
+
