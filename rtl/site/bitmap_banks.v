@@ -105,11 +105,13 @@ module bitmap_banks (
     wire [255:0] clear_read0;
     wire [255:0] clear_read1;
     wire [255:0] clear_read_next;
+    wire [255:0] next_kept;
 
     wire         increment0;
     wire         increment1;
     wire         decrement0;
     wire         decrement1;
+    wire         next_read;
     wire [8:0]   count0_up;
     wire [8:0]   count0_down;
     wire [8:0]   count1_up;
@@ -171,14 +173,14 @@ module bitmap_banks (
 
     always @(*) begin
         if (window_first && current_bank) begin
-            lookup_dirty0 = (next_flags[lookup_word] | lookup_set_current0) & ~lookup_clear_hit0;
+            lookup_dirty0 = (next_flags[lookup_word] | lookup_set_current0) & ~lookup_clear_hit0 & ~lookup_clear_read_next;
         end else if (open_closed) begin
             lookup_dirty0 = lookup_set_current0;
         end else begin
             lookup_dirty0 = (dirty0[lookup_word] | lookup_set_current0) & ~lookup_clear_hit0 & ~lookup_clear_read0;
         end
         if (window_first && !current_bank) begin
-            lookup_dirty1 = (next_flags[lookup_word] | lookup_set_current1) & ~lookup_clear_hit1;
+            lookup_dirty1 = (next_flags[lookup_word] | lookup_set_current1) & ~lookup_clear_hit1 & ~lookup_clear_read_next;
         end else if (open_closed) begin
             lookup_dirty1 = lookup_set_current1;
         end else begin
@@ -241,12 +243,19 @@ module bitmap_banks (
     assign clear_read1 = read_select & {256{read_flags & read_bank}};
     assign clear_read_next = read_select & {256{read_issue & read_next}};
 
-    // dirty flags
+    // The next pattern is read only while no window is open, or in the cycle
+    // of the open that ends that state, so its read never meets a next-pattern
+    // write to the same word.
+    assign next_kept = next_flags & ~clear_read_next;
+
+    // Dirty flags. The drain may read the next pattern in the cycle of an
+    // open after END_OF_TEST, so that read clears its flag as the next flags
+    // move into the bank.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dirty0 <= {256{1'b0}};
         end else if (window_first && current_bank) begin
-            dirty0 <= (next_flags | set_current0) & ~clear_hit0;
+            dirty0 <= (next_kept | set_current0) & ~clear_hit0;
         end else if (open_closed) begin
             dirty0 <= set_current0;
         end else begin
@@ -258,7 +267,7 @@ module bitmap_banks (
         if (!rst_n) begin
             dirty1 <= {256{1'b0}};
         end else if (window_first && !current_bank) begin
-            dirty1 <= (next_flags | set_current1) & ~clear_hit1;
+            dirty1 <= (next_kept | set_current1) & ~clear_hit1;
         end else if (open_closed) begin
             dirty1 <= set_current1;
         end else begin
@@ -272,7 +281,7 @@ module bitmap_banks (
         end else if (window_first) begin
             next_flags <= set_next_any;
         end else begin
-            next_flags <= (next_flags | set_next_any) & ~clear_read_next;
+            next_flags <= next_kept | set_next_any;
         end
     end
 
@@ -281,6 +290,7 @@ module bitmap_banks (
     assign increment1 = current_fresh & current_target;
     assign decrement0 = (lost_hit & ~next_target) | (read0 & read_flags);
     assign decrement1 = (lost_hit & next_target) | (read1 & read_flags);
+    assign next_read = read_issue & read_next;
 
     // The sums come straight from the registers, so the late flag lookup
     // only selects among them.
@@ -297,7 +307,7 @@ module bitmap_banks (
         end else if (window_first && current_bank) begin
             if (increment0) begin
                 count0 <= next_count_up;
-            end else if (decrement0) begin
+            end else if (decrement0 || next_read) begin
                 count0 <= next_count_down;
             end else begin
                 count0 <= next_count;
@@ -317,7 +327,7 @@ module bitmap_banks (
         end else if (window_first && !current_bank) begin
             if (increment1) begin
                 count1 <= next_count_up;
-            end else if (decrement1) begin
+            end else if (decrement1 || next_read) begin
                 count1 <= next_count_down;
             end else begin
                 count1 <= next_count;
@@ -338,7 +348,7 @@ module bitmap_banks (
             next_count <= {8'd0, next_fresh};
         end else if (next_fresh) begin
             next_count <= next_count_up;
-        end else if (read_issue && read_next) begin
+        end else if (next_read) begin
             next_count <= next_count_down;
         end
     end

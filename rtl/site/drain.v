@@ -1,8 +1,10 @@
 // Drain of completed bitmap words, oldest pattern first and in ascending word
 // order within a pattern. A cursor walks the source flags in groups of 16: the
 // lowest completed dirty word of its group is read and its flag cleared in the
-// same cycle, and a registered search over the groups above moves it on. The
-// word address is divided by the interleave while the read is in flight.
+// same cycle, and a registered search over the groups above moves it on in the
+// cycle that reads a group's last word. The word address is divided by the
+// interleave while the read is in flight, and five words may be between issue
+// and the tagger's word_done, which is the loop's length in cycles.
 
 module drain (
     input  wire         clk,
@@ -39,20 +41,33 @@ module drain (
     localparam [1:0] CURRENT = 2'd0;
     localparam [1:0] OLDER = 2'd1;
     localparam [1:0] NEXT = 2'd2;
+    localparam [2:0] SLOTS = 3'd5;
 
     reg  [1:0]   source;
     reg  [3:0]   group;
-    reg  [15:0]  group_any;
-    reg  [15:0]  group_any_now;
+    reg  [15:0]  group_any0;
+    reg  [15:0]  group_any1;
+    reg  [15:0]  group_any_next;
+    reg  [15:0]  group_any0_now;
+    reg  [15:0]  group_any1_now;
+    reg  [15:0]  group_any_next_now;
+    wire [15:0]  current_any;
+    wire [15:0]  older_any;
+    wire [15:0]  group_any;
     reg  [4:0]   search_limit_group;
     reg          search_ready;
-    reg  [1:0]   credits;
+    reg          written0;
+    reg          written1;
+    reg  [2:0]   credits;
 
     wire         source_bank;
     wire [8:0]   old_count;
     wire [8:0]   current_count;
     wire         source_empty;
     wire         source_kept;
+    wire [8:0]   source_count;
+    wire         source_last;
+    wire         source_switch;
     wire [255:0] source_flags;
     wire [15:0]  group_flags;
     wire [4:0]   limit_group;
@@ -65,6 +80,10 @@ module drain (
     reg  [15:0]  eligible_below;
     reg  [3:0]   index;
     wire         found;
+    wire [15:0]  first_eligible;
+    wire         emptied_by_read;
+    wire         emptied_idle;
+    wire         group_emptied;
     wire         room;
     wire         port_busy;
 
@@ -74,6 +93,18 @@ module drain (
     reg  [15:0]  candidates_below;
     reg  [3:0]   next_group;
     wire         next_found;
+
+    wire [7:0]   limit_less;
+    wire [15:0]  current_written;
+    wire [15:0]  next_written;
+    wire [15:0]  current_fresh;
+    wire [15:0]  next_fresh;
+    wire [15:0]  jump_any;
+    reg  [15:0]  jump_upto;
+    reg  [15:0]  jump_below;
+    reg  [3:0]   jump_group;
+    wire         jump_found;
+    wire         jump_safe;
 
     reg          stage1_valid;
     reg          stage1_bank;
@@ -169,18 +200,28 @@ module drain (
 
     assign found = |eligible;
 
-    // issue
-    assign room = (credits != 2'd2);
+    // group left without a flag after this cycle's read
+    assign first_eligible = eligible & ~eligible_below;
+    assign emptied_by_read = ~|(group_flags & ~first_eligible);
+    assign emptied_idle = ~|group_flags;
+    assign group_emptied = read_issue ? emptied_by_read : emptied_idle;
+
+    // Issue. A window-opening cycle may read the source that survives the
+    // shift; the older pattern meets its deadline in that cycle.
+    assign source_kept = closed ? (source == NEXT) : (source == CURRENT);
+    assign room = (credits != SLOTS);
     assign port_busy = source_bank ? busy1 : busy0;
-    assign read_issue = found & room & ~shift & ~port_busy;
+    assign read_issue = found & room & ~port_busy & (~shift | source_kept);
     assign read_bank = source_bank;
     assign read_next = (source == NEXT);
     assign read_word = {group, index};
 
-    // search of the groups above the cursor, from last cycle's flags and limit
+    // group flags of each flag set, registered
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
-            group_any_now[j] = |source_flags[j * 16 +: 16];
+            group_any0_now[j] = |dirty0[j * 16 +: 16];
+            group_any1_now[j] = |dirty1[j * 16 +: 16];
+            group_any_next_now[j] = |next_flags[j * 16 +: 16];
         end
     end
 
@@ -189,14 +230,28 @@ module drain (
     // above it, instead of being skipped with the live limit.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            group_any <= 16'd0;
+            group_any0 <= 16'd0;
+            group_any1 <= 16'd0;
+            group_any_next <= 16'd0;
             search_limit_group <= 5'd0;
+            written0 <= 1'b0;
+            written1 <= 1'b0;
         end else begin
-            group_any <= group_any_now;
+            group_any0 <= group_any0_now;
+            group_any1 <= group_any1_now;
+            group_any_next <= group_any_next_now;
             search_limit_group <= limit_group;
+            written0 <= busy0;
+            written1 <= busy1;
         end
     end
 
+    assign current_any = current_bank ? group_any1 : group_any0;
+    assign older_any = current_bank ? group_any0 : group_any1;
+    assign group_any = (source == NEXT) ? group_any_next
+                     : (source == CURRENT) ? current_any : older_any;
+
+    // search of the groups above the cursor, from last cycle's flags and limit
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
             search_mask[j] = (j > group) && ((source != CURRENT) || (j <= search_limit_group));
@@ -224,12 +279,57 @@ module drain (
         end
     end
 
+    // Jump target for an open or a change of source: the lowest flagged group
+    // of the pattern that the cursor turns to, within the limit for the
+    // current pattern. The registered flags miss the word that the previous
+    // cycle wrote, so its group is added when that bank was written. In the
+    // current bank that word is the live limit or the one below it, and a
+    // next-pattern word written as END_OF_TEST closed is at the limit
+    // registered with the search.
+    assign limit_less = limit[7:0] - 8'd1;
+    assign current_written = (current_bank ? written1 : written0)
+                           ? ((16'd1 << limit[7:4]) | (16'd1 << limit_less[7:4])) : 16'd0;
+    assign next_written = (current_bank ? written0 : written1)
+                        ? (16'd1 << search_limit_group[3:0]) : 16'd0;
+    assign current_fresh = current_any | current_written;
+    assign next_fresh = group_any_next | next_written;
+
+    assign jump_any = shift ? ((closed ? next_fresh : current_fresh)
+                               & (source_kept ? ~((16'd2 << group) - 16'd1) : 16'hFFFF))
+                    : (source == OLDER) ? (current_fresh & ~(16'hFFFE << search_limit_group))
+                    : next_fresh;
+    assign jump_found = |jump_any;
+
+    // After an open the registered flags of the new current bank are those of
+    // the pattern it dropped, so a change to it in the next cycle starts at
+    // group 0, where its limit still is.
+    assign jump_safe = shift | (source != OLDER) | search_ready;
+
+    always @(*) begin
+        jump_upto = jump_any;
+        jump_upto = jump_upto | {jump_upto[14:0], 1'b0};
+        jump_upto = jump_upto | {jump_upto[13:0], 2'b0};
+        jump_upto = jump_upto | {jump_upto[11:0], 4'b0};
+        jump_upto = jump_upto | {jump_upto[7:0], 8'b0};
+        jump_below = {jump_upto[14:0], 1'b0};
+    end
+
+    always @(*) begin
+        jump_group = 4'd0;
+        for (j = 0; j < 16; j = j + 1) begin
+            if (jump_any[j] && !jump_below[j]) begin
+                jump_group = jump_group | j[3:0];
+            end
+        end
+    end
+
     // Cursor. An open turns the current pattern (the next one after
     // END_OF_TEST) into the older one, and the cursor keeps its place if that
-    // was the source. After a shift or a change of source the registered
-    // search still shows the previous flags, so the cursor waits a cycle
-    // before it may skip groups.
-    assign source_kept = closed ? (source == NEXT) : (source == CURRENT);
+    // was the source. The source changes in the cycle that reads its last word,
+    // or once it is found empty.
+    assign source_count = (source == OLDER) ? old_count : current_count;
+    assign source_last = read_issue & (source != NEXT) & (source_count == 9'd1);
+    assign source_switch = source_empty | (source_last & ((source == OLDER) | closed));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -238,17 +338,27 @@ module drain (
             search_ready <= 1'b0;
         end else if (shift) begin
             source <= OLDER;
-            if (!source_kept) begin
+            if (source_kept) begin
+                if (group_emptied && jump_found) begin
+                    group <= jump_group;
+                end
+            end else if (jump_safe && jump_found) begin
+                group <= jump_group;
+            end else begin
                 group <= 4'd0;
             end
             search_ready <= 1'b0;
-        end else if (source_empty) begin
+        end else if (source_switch) begin
             source <= (source == OLDER) ? CURRENT : NEXT;
-            group <= 4'd0;
-            search_ready <= 1'b0;
+            if (jump_safe && jump_found) begin
+                group <= jump_group;
+            end else begin
+                group <= 4'd0;
+            end
+            search_ready <= 1'b1;
         end else begin
             search_ready <= 1'b1;
-            if (search_ready && !found && group_complete && next_found) begin
+            if (group_complete && group_emptied && next_found) begin
                 group <= next_group;
             end
         end
@@ -257,15 +367,15 @@ module drain (
     // word slots held by reads in flight and by the tagger
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            credits <= 2'd0;
+            credits <= 3'd0;
         end else if (read_issue && !word_done) begin
-            credits <= credits + 2'd1;
+            credits <= credits + 3'd1;
         end else if (!read_issue && word_done) begin
-            credits <= credits - 2'd1;
+            credits <= credits - 3'd1;
         end
     end
 
-    assign idle = (credits == 2'd0);
+    assign idle = (credits == 3'd0);
 
     // Read in flight: the word address is divided by the interleave, two
     // base-4 digits per stage, and the tagger adds the lane as the last digit.

@@ -1,7 +1,8 @@
-// Record builder. Drained words wait in two slots and their set bits leave
-// lowest first, one per cycle, as 32-bit fail records with stream, position,
-// domain and pulse. Loss records go ahead of fail records, and a loss that is
-// due while another still waits is merged into it.
+// Record builder. Drained words wait in five slots, the active word and a
+// queue of four, and their set bits leave lowest first, one per cycle, as
+// 32-bit fail records with stream, position, domain and pulse. Loss records go
+// ahead of fail records, and a loss that is due while another still waits is
+// merged into it.
 
 module tagger (
     input  wire        clk,
@@ -46,11 +47,16 @@ module tagger (
     reg  [8:0]  active_pattern;
     reg  [6:0]  active_quotient;
     reg  [2:0]  active_remainder;
-    reg         spare_valid;
-    reg  [63:0] spare_word;
-    reg  [8:0]  spare_pattern;
-    reg  [6:0]  spare_quotient;
-    reg  [2:0]  spare_remainder;
+    reg  [63:0] spare_word [0:3];
+    reg  [8:0]  spare_pattern [0:3];
+    reg  [6:0]  spare_quotient [0:3];
+    reg  [2:0]  spare_remainder [0:3];
+    reg  [1:0]  spare_head;
+    reg  [1:0]  spare_tail;
+    reg  [2:0]  spare_count;
+    wire        spare_valid;
+    wire        spare_take;
+    wire        spare_put;
     wire [63:0] land_word;
 
     reg  [63:0] bits_upto;
@@ -137,31 +143,43 @@ module tagger (
     assign word_done = take_bit & last_bit;
     assign active_free = ~active_valid | word_done;
 
-    // word slots
+    // Word slots. The drain's credits keep at most five words between its read
+    // and word_done, so the queue never overflows.
     assign land_word = land_bank ? read_data1 : read_data0;
+    assign spare_valid = (spare_count != 3'd0);
+    assign spare_take = active_free & spare_valid;
+    assign spare_put = land_valid & (spare_valid | ~active_free);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_valid <= 1'b0;
-            spare_valid <= 1'b0;
+            spare_head <= 2'd0;
+            spare_tail <= 2'd0;
+            spare_count <= 3'd0;
         end else begin
             if (active_free) begin
                 active_valid <= spare_valid | land_valid;
             end
-            if (active_free) begin
-                spare_valid <= spare_valid & land_valid;
-            end else begin
-                spare_valid <= spare_valid | land_valid;
+            if (spare_take) begin
+                spare_head <= spare_head + 2'd1;
+            end
+            if (spare_put) begin
+                spare_tail <= spare_tail + 2'd1;
+            end
+            if (spare_put && !spare_take) begin
+                spare_count <= spare_count + 3'd1;
+            end else if (spare_take && !spare_put) begin
+                spare_count <= spare_count - 3'd1;
             end
         end
     end
 
     always @(posedge clk) begin
-        if (active_free && spare_valid) begin
-            active_word <= spare_word;
-            active_pattern <= spare_pattern;
-            active_quotient <= spare_quotient;
-            active_remainder <= spare_remainder;
+        if (spare_take) begin
+            active_word <= spare_word[spare_head];
+            active_pattern <= spare_pattern[spare_head];
+            active_quotient <= spare_quotient[spare_head];
+            active_remainder <= spare_remainder[spare_head];
         end else if (active_free) begin
             active_word <= land_word;
             active_pattern <= land_pattern;
@@ -171,11 +189,11 @@ module tagger (
             active_word <= remaining;
         end
 
-        if (land_valid && (spare_valid || !active_free)) begin
-            spare_word <= land_word;
-            spare_pattern <= land_pattern;
-            spare_quotient <= land_quotient;
-            spare_remainder <= land_remainder;
+        if (spare_put) begin
+            spare_word[spare_tail] <= land_word;
+            spare_pattern[spare_tail] <= land_pattern;
+            spare_quotient[spare_tail] <= land_quotient;
+            spare_remainder[spare_tail] <= land_remainder;
         end
     end
 
