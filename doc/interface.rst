@@ -531,11 +531,52 @@ their own pattern or any other, and the site adds one to its lost-word counter
 record gives the pattern and the number of words. If a loss record is still
 waiting to leave when another is due, the two are sent as one record that
 names the later pattern and holds the sum of the counts, saturated at 511.
-Words are lost only when records back up (record FIFO full, fail memory
-full) or when fails are denser than one record per site cycle over a window.
 A loss record waiting in front of a full record FIFO still counts as waiting.
 The words lost at one window opening after END_OF_TEST can reach 512 and are
 counted as 511.
+
+The drain reads the completed words of the older pattern before those of the
+newer one, and within a pattern in ascending word order. It can read one word
+in every site cycle, except in a cycle in which a vector writes fails into the
+word's bank, because the write goes first. The site writes up to one record
+into the record FIFO in each site cycle. Words are therefore lost only when
+records back up (record FIFO full, fail memory full), or when the records
+still to be written ahead of a word, its own included, outnumber the site
+cycles from its completion to its deadline in which no fail is written into
+its bank. The terms are counted in cycles of the running site clock, with the
+vectors as they enter the site:
+
+* A word of pattern ``n`` completes in the site cycle after the vector at
+  ``t = 4w + 3`` of its window, or in the cycle after its window closes (with
+  the vector that opens the next window, or with END_OF_TEST).
+* Its deadline is the cycle of the vector that drops it as described above,
+  which writes a fail of pattern ``n + 2`` into it or opens the window that
+  ends its time. The word can no longer be read in that cycle.
+* The records ahead of it are those that the site still has to write when
+  the word completes (of words read earlier, and loss records), and those of
+  the words before it in the drain's order.
+
+The rule is exact for words of one record each when nothing waits in the site
+as they complete. Otherwise a word can leave the drain sooner than the rule
+counts, because the tagger holds up to five words while it writes their
+records. Three events can cost the drain cycles that the rule does not count,
+so the rule holds for the words after them with those cycles added: an open
+that drops undrained words (that cycle), a word lost to a fail of pattern
+``n + 2`` (the cycle after it), and END_OF_TEST (up to two cycles after its
+close).
+
+As an example, take ``I = 4`` and a fail at ``t = 7`` of pattern 0, in lane 3
+of word 1. The word completes in the cycle after that vector. When the next
+vector opens pattern 1 and the one after it opens pattern 2, the word has one
+site cycle for its one record, and it is read in the cycle that opens
+pattern 1.
+
+In a second example, window ``n`` leaves 26 next-pattern fails of one stream,
+each in its own word and beyond the end of window ``n + 1``. The 26 words of
+pattern ``n + 1`` complete when window ``n + 1`` closes and are due when
+window ``n + 3`` opens. With a window ``n + 2`` of 27 vectors that write no
+fail into their bank, they have 26 site cycles and none is lost. With 26
+vectors one word is lost.
 
 AHB-Lite slave
 --------------

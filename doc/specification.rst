@@ -94,13 +94,15 @@ Drain (``drain``)
    read is issued. Writes have priority on the SRAM port. A word that misses
    its deadline (see `Dirty flags and the drain deadline`_) is counted as
    lost and reported in a loss record and a counter. It is never merged with
-   a later pattern.
+   a later pattern. The drain reads up to one word per site cycle, the
+   window-opening cycles included (see `Drain rate`_).
 
 Tagger (``tagger``)
    Turns each set bit back into stream and position with the interleave in
    force, adds the stream's domain from the chain map and the
    launch-on-capture pulse from the capture table, and builds the 32-bit
-   record. Bits 31:30 are left for the site number.
+   record, one per site cycle. Bits 31:30 are left for the site number. The
+   drained words wait in five word slots.
 
 Record FIFO (``record_fifo``)
    An asynchronous FIFO in the 256x32 two-port SRAM, written on the gated site
@@ -240,6 +242,43 @@ whole window of 1,024 cycles. If the record FIFO and the fail memory stay full
 for all that time, the word is counted lost when window ``n+2`` opens, and a
 fail of pattern ``n+2`` in word 200 is then written as a first write, with no
 bits of pattern ``n`` left in it.
+
+Drain rate
+~~~~~~~~~~
+
+A word read in cycle ``N`` has its address in the bank's port register in
+``N + 1``, its data at the SRAM output in ``N + 2`` and in the read register
+in ``N + 3``, and it is the tagger's active word in ``N + 4``. A word of one
+record leaves the tagger in that cycle (``word_done``), and the drain sees it
+gone in ``N + 5``. To read one word per cycle the drain must therefore allow
+five words between the read and ``word_done``. It counts them, and the tagger
+holds five words, the active one and four waiting, because words in flight
+cannot stop when the record FIFO is full or a word holds several records.
+
+The cursor keeps that pace as follows:
+
+* It moves to the next group that holds a flag in the cycle that reads the
+  last word of its group, using the search over the groups registered a
+  cycle earlier.
+* A window-opening cycle reads the pattern that the open keeps (the current
+  one, or the next one after END_OF_TEST). The older pattern is not read in
+  that cycle, because the cycle is its deadline.
+* When the older pattern runs out, in the cycle of its last read, the cursor
+  starts the current pattern at its lowest flagged group within the limit,
+  and at an open it goes to the lowest flagged group of the pattern that
+  becomes the older one.
+* The registered search misses the word that the previous cycle wrote. At
+  an open the group of that word is added, which the limit gives, because a
+  vector writes the word at the limit.
+
+The drain therefore waits only for the bank's writes and for a full tagger,
+with three exceptions. It cannot read in an open that drops words of the
+older pattern, and in the cycle after a word is lost to a next-pattern write
+the registered search can still show that word's flag. At END_OF_TEST's
+close the search still has the limit of the open window, and the current
+pattern may be empty, which costs up to two cycles. The *Nowata-FAL
+interface*, section Drain deadline, gives the rule for lost words that
+follows.
 
 Clocks
 ------
