@@ -96,9 +96,11 @@ module drain (
 
     wire [7:0]   limit_less;
     wire [15:0]  current_written;
+    wire [15:0]  current_now;
     wire [15:0]  next_written;
     wire [15:0]  current_fresh;
     wire [15:0]  next_fresh;
+    wire [15:0]  above;
     wire [15:0]  jump_any;
     reg  [15:0]  jump_upto;
     reg  [15:0]  jump_below;
@@ -251,14 +253,32 @@ module drain (
     assign group_any = (source == NEXT) ? group_any_next
                      : (source == CURRENT) ? current_any : older_any;
 
-    // search of the groups above the cursor, from last cycle's flags and limit
+    // Flags that the registered search misses: the words written in the
+    // previous cycle and in this one. A vector writes the word at the limit,
+    // so in the current bank these are the live limit or the word below it,
+    // and a next-pattern word written as END_OF_TEST closed is at the limit
+    // registered with the search.
+    assign limit_less = limit[7:0] - 8'd1;
+    assign current_written = (current_bank ? written1 : written0)
+                           ? ((16'd1 << limit[7:4]) | (16'd1 << limit_less[7:4])) : 16'd0;
+    assign current_now = (current_bank ? busy1 : busy0) ? (16'd1 << limit[7:4]) : 16'd0;
+    assign next_written = (current_bank ? written0 : written1)
+                        ? (16'd1 << search_limit_group[3:0]) : 16'd0;
+    assign current_fresh = current_any | current_written;
+    assign next_fresh = group_any_next | next_written;
+    assign above = ~((16'd2 << group) - 16'd1);
+
+    // Search of the groups above the cursor, from last cycle's flags and
+    // limit. The current pattern's latest writes are added, so the cursor
+    // reaches a word's group by the cycle the word completes.
     always @(*) begin
         for (j = 0; j < 16; j = j + 1) begin
             search_mask[j] = (j > group) && ((source != CURRENT) || (j <= search_limit_group));
         end
     end
 
-    assign candidates = group_any & search_mask;
+    assign candidates = (group_any & search_mask)
+                      | ((source == CURRENT) ? ((current_written | current_now) & above) : 16'd0);
     assign next_found = |candidates;
 
     always @(*) begin
@@ -281,22 +301,10 @@ module drain (
 
     // Jump target for an open or a change of source: the lowest flagged group
     // of the pattern that the cursor turns to, within the limit for the
-    // current pattern. The registered flags miss the word that the previous
-    // cycle wrote, so its group is added when that bank was written. In the
-    // current bank that word is the live limit or the one below it, and a
-    // next-pattern word written as END_OF_TEST closed is at the limit
-    // registered with the search.
-    assign limit_less = limit[7:0] - 8'd1;
-    assign current_written = (current_bank ? written1 : written0)
-                           ? ((16'd1 << limit[7:4]) | (16'd1 << limit_less[7:4])) : 16'd0;
-    assign next_written = (current_bank ? written0 : written1)
-                        ? (16'd1 << search_limit_group[3:0]) : 16'd0;
-    assign current_fresh = current_any | current_written;
-    assign next_fresh = group_any_next | next_written;
-
-    assign jump_any = shift ? ((closed ? next_fresh : current_fresh)
-                               & (source_kept ? ~((16'd2 << group) - 16'd1) : 16'hFFFF))
-                    : (source == OLDER) ? (current_fresh & ~(16'hFFFE << search_limit_group))
+    // current pattern. An open writes no current-pattern word into the bank
+    // that it keeps.
+    assign jump_any = shift ? ((closed ? next_fresh : current_fresh) & (source_kept ? above : 16'hFFFF))
+                    : (source == OLDER) ? ((current_fresh | current_now) & ~(16'hFFFE << limit_group))
                     : next_fresh;
     assign jump_found = |jump_any;
 
