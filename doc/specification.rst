@@ -267,9 +267,10 @@ The cursor keeps that pace as follows:
   starts the current pattern at its lowest flagged group within the limit,
   and at an open it goes to the lowest flagged group of the pattern that
   becomes the older one.
-* The registered search misses the word that the previous cycle wrote. At
-  an open the group of that word is added, which the limit gives, because a
-  vector writes the word at the limit.
+* The registered search misses the words that the previous cycle and the
+  present one write. Their groups are added, which the limit gives, because
+  a vector writes the word at the limit. The cursor therefore reaches a
+  word's group by the cycle in which the word completes.
 
 The drain therefore waits only for the bank's writes and for a full tagger,
 with three exceptions. It cannot read in an open that drops words of the
