@@ -105,7 +105,8 @@ bench-random-start: $(BENCH_DIR)/fal_tb/Vfal_tb
 	$(call bench_extra_runs,$(BENCH_DIR)/fal_tb/Vfal_tb,$(BENCH_DIR)/extra,$(BENCH_RANDOM_RUNS))
 
 # Bad case of the directed drain run: a copy of the RTL whose group search takes the live limit
-# again. It passes only when the run fails with site 0 never drained.
+# and leaves out the current bank's latest writes. It passes only when the run fails with site 0
+# never drained.
 BENCH_DRAIN_BAD_DIR := $(BUILD)/bench_drain_skip_bad
 BENCH_DRAIN_BAD_FAULT := tests/cases/drain_live_limit.patch
 
