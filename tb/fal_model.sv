@@ -330,6 +330,224 @@ package fal_model_pkg;
     endfunction
   endclass
 
+  // Draws of its own from a seed. The simulator serves $urandom to every process from one
+  // generator, so traffic drawn from it would change with the timing of the runs before it.
+  class fal_random;
+    bit [31:0] state;
+
+    function new(int seed);
+      state = 32'(seed) ^ 32'h9E37_79B9;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function int range(int high, int low = 0);
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return low + int'(state % 32'(high - low + 1));
+    endfunction
+  endclass
+
+  // Completion and deadline of every bitmap word in a stream of vectors on one site, counted in
+  // vectors from the first of the stream, which the front end sends one per site cycle. A word of
+  // pattern n completes at the vector t = 4w + 3 of window n, or at the opening that closes
+  // window n when that is shorter. It is due at the first next-pattern fail of window n + 1 in
+  // the same word, or else at the opening of window n + 2. Words of the last two patterns are
+  // never due, because the stream ends in END_OF_TEST.
+  class fal_drain_plan;
+    int interleave;
+    int length[MAX_STREAMS];
+    bit first[$];
+    bit [15:0] fail[$];
+
+    // every word, with -1 where it never completes or is never due
+    int word_pattern[$];
+    int word_index[$];
+    int word_records[$];
+    int word_complete[$];
+    int word_due[$];
+
+    // every fail bit, by vector and channel, with its word
+    int bit_vector[$];
+    int bit_channel[$];
+    int bit_word[$];
+
+    // vectors with a fail ahead of each vector
+    int written_before[$];
+
+    // the span of the largest excess
+    int worst_complete;
+    int worst_due;
+    int worst_records;
+
+    function new(fal_site_model site);
+      interleave = site.interleave;
+      for (int s = 0; s < MAX_STREAMS; s++)
+        length[s] = site.length[s];
+    endfunction
+
+    function void add(bit opening, bit [15:0] bits);
+      first.push_back(opening);
+      fail.push_back(bits);
+    endfunction
+
+    function void analyse();
+      int start[$];
+      int words[string];
+      int early[string];
+      int windows;
+      int window;
+      int t;
+      word_pattern.delete();
+      word_index.delete();
+      word_records.delete();
+      word_complete.delete();
+      word_due.delete();
+      bit_vector.delete();
+      bit_channel.delete();
+      bit_word.delete();
+
+      window = -1;
+      t = 0;
+      foreach (fail[i]) begin
+        if (first[i]) begin
+          window++;
+          start.push_back(i);
+          t = 0;
+        end else begin
+          t++;
+        end
+        if (window < 0)
+          continue;
+        for (int c = 0; c < CHANNELS; c++) begin
+          int stream;
+          int pattern;
+          string key;
+          if (!fail[i][c])
+            continue;
+          stream = 16 * (t % interleave) + c;
+          pattern = (t / interleave < length[stream]) ? window : window + 1;
+          key = $sformatf("%0d/%0d", pattern, t / 4);
+          if (pattern == window + 1) begin
+            string older = $sformatf("%0d/%0d", window - 1, t / 4);
+            if (!early.exists(older))
+              early[older] = i;
+          end
+          if (!words.exists(key)) begin
+            words[key] = word_pattern.size();
+            word_pattern.push_back(pattern);
+            word_index.push_back(t / 4);
+            word_records.push_back(0);
+          end
+          word_records[words[key]]++;
+          bit_vector.push_back(i);
+          bit_channel.push_back(c);
+          bit_word.push_back(words[key]);
+        end
+      end
+      windows = start.size();
+      written_before.delete();
+      written_before.push_back(0);
+      foreach (fail[i])
+        written_before.push_back(written_before[i] + ((fail[i] != 0) ? 1 : 0));
+
+      foreach (word_pattern[k]) begin
+        int n = word_pattern[k];
+        int w = word_index[k];
+        string key = $sformatf("%0d/%0d", n, w);
+        int complete = -1;
+        int due = -1;
+        if (n < windows) begin
+          int cycles = ((n + 1 < windows) ? start[n + 1] : fail.size()) - start[n];
+          if (cycles > 4 * w + 3)
+            complete = start[n] + 4 * w + 3;
+          else if (n + 1 < windows)
+            complete = start[n + 1];
+        end
+        if (n + 2 < windows)
+          due = start[n + 2];
+        if (early.exists(key) && (due < 0 || early[key] < due))
+          due = early[key];
+        word_complete.push_back(complete);
+        word_due.push_back(due);
+      end
+    endfunction
+
+    // vectors with a fail from vector `from` up to, not including, vector `to`
+    function int writes_between(int from, int to);
+      return written_before[to] - written_before[from];
+    endfunction
+
+    // Largest excess, over every span from a completion T to a deadline D, of
+    // share * (records completing at T or later and due at D or earlier) over the site cycles from
+    // T to D, less the cycles in which a bank is written when free_only is set. The span is kept
+    // in worst_*. A share of 1 without free_only is the rule, under which nothing may be lost
+    // while the result is 0 or below.
+    function int excess(int share, bit free_only);
+      int order[$];
+      int best;
+      bit found;
+      analyse();
+      foreach (word_due[k])
+        if (word_due[k] >= 0 && word_complete[k] >= 0) begin
+          int place = 0;
+          while (place < order.size() && word_due[order[place]] <= word_due[k])
+            place++;
+          order.insert(place, k);
+        end
+      best = 0;
+      found = 0;
+      foreach (order[a]) begin
+        int from = word_complete[order[a]];
+        int records = 0;
+        foreach (order[b]) begin
+          int k = order[b];
+          int span;
+          int value;
+          if (word_complete[k] < from)
+            continue;
+          records += word_records[k];
+          span = word_due[k] - from;
+          if (free_only)
+            span -= writes_between(from, word_due[k]);
+          value = share * records - span;
+          if (!found || value > best) begin
+            best = value;
+            found = 1;
+            worst_complete = from;
+            worst_due = word_due[k];
+            worst_records = records;
+          end
+        end
+      end
+      return best;
+    endfunction
+
+    // Clears one fail bit of a word in the worst span of the last excess().
+    function void remove_one(fal_random random);
+      int candidates[$];
+      int pick;
+      foreach (bit_word[i]) begin
+        int k = bit_word[i];
+        if (word_complete[k] >= worst_complete && word_due[k] >= 0 && word_due[k] <= worst_due)
+          candidates.push_back(i);
+      end
+      if (candidates.size() == 0)
+        return;
+      pick = candidates[random.range(candidates.size() - 1)];
+      fail[bit_vector[pick]][bit_channel[pick]] = 1'b0;
+    endfunction
+
+    function int due_words();
+      int count = 0;
+      foreach (word_due[k])
+        if (word_due[k] >= 0)
+          count++;
+      return count;
+    endfunction
+  endclass
+
   // Matches fail memory records against the models' expectations
   class fal_scoreboard;
     fail_expect_t expected[$];

@@ -53,6 +53,25 @@ module fal_tb;
     end
   end
 
+  // status bits 2 and 3 at the pins while a drain case runs, counted in site edges
+  bit drain_watch = 0;
+  int backlog_edges[4] = '{0, 0, 0, 0};
+  int loss_edges[4] = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_drain_watch
+    initial begin
+      wait (clocks_ready);
+      forever begin
+        @(posedge site_root[n]);
+        #(`BENCH_SITE_SAMPLE_NS);
+        if (drain_watch && site_status[n][2])
+          backlog_edges[n]++;
+        if (drain_watch && site_status[n][3])
+          loss_edges[n]++;
+      end
+    end
+  end
+
   // STAT word 3 read after a clear, checked once the records are known
   typedef struct {
     int site;
@@ -1703,6 +1722,225 @@ module fal_tb;
       finish_exact();
     endtask
 
+    // Drain deadline cases on site 0. Each starts from a site reset, so the configuration is
+    // the reset one and the first window is pattern 0, and the host reads the fail memory all
+    // the time. The plan holds every word's completion and deadline, and each case keeps to
+    // traffic in which the rule lets no word be lost.
+
+    int drain_loss_records;
+
+    function automatic string count_text(int count, string noun);
+      if (count == 1)
+        return {"1 ", noun};
+      return $sformatf("%0d %ss", count, noun);
+    endfunction
+
+    task automatic drain_case_start();
+      loop_state_t state;
+      @(posedge site_root[0]);
+      #(DRIVE_NS);
+      set_site_reset(4'h1, 1'b0);
+      fe_queue[0].delete();
+      model[0].site_reset();
+      site_wait(0, 8);
+      set_site_reset(4'h1, 1'b1);
+      state.count = 0;
+      while (!fe_status[0][0] && state.count < 50) begin
+        site_wait(0, 1);
+        state.count++;
+      end
+      check(fe_status[0][0], "site 0 never accepts after its reset in a drain case");
+
+      // every record of the earlier epochs has been read out by now
+      scoreboard.min_epoch[0] = model[0].epoch;
+      drain_loss_records = scoreboard.loss_pattern[0].size();
+      backlog_edges[0] = 0;
+      loss_edges[0] = 0;
+      drain_watch = 1;
+      fm_reader_on = 1;
+    endtask
+
+    // The premise of a case: under the rule its traffic may lose no word.
+    task automatic drain_plan_push(string name, fal_drain_plan plan);
+      int over = plan.excess(1, 0);
+      $display("bench: %s: %0d vectors, %s due, nearest the rule %s in %s",
+               name, plan.fail.size(), count_text(plan.due_words(), "word"), count_text(plan.worst_records, "record"),
+               count_text(plan.worst_due - plan.worst_complete, "site cycle"));
+      check(over <= 0, $sformatf("%s: the traffic lets the rule lose words (%s in %s)", name,
+                                 count_text(plan.worst_records, "record"),
+                                 count_text(plan.worst_due - plan.worst_complete, "site cycle")));
+      foreach (plan.fail[i])
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+    endtask
+
+    // Every record of the case arrives, STAT word 4 stays 0, status bit 3 stays 0, no loss record
+    // arrives, and the record FIFO never fills.
+    task automatic drain_case_finish(string name);
+      bit [31:0] value;
+      int expected;
+      int arrived;
+      int lost;
+      int loss_count;
+      string losses;
+      wait_queues_empty(4'h1);
+      end_of_test(0);
+      fm_reader_stop();
+      fm_read_until_quiet();
+      check_stats(0, 1);
+      drain_watch = 0;
+      stat_read(0, 4, value);
+
+      lost = value[15:0];
+      expected = 0;
+      arrived = 0;
+      foreach (scoreboard.expected[i])
+        if (scoreboard.expected[i].site == 0 && scoreboard.expected[i].epoch == model[0].epoch) begin
+          expected++;
+          arrived += scoreboard.seen[i];
+        end
+      loss_count = scoreboard.loss_pattern[0].size() - drain_loss_records;
+      losses = "";
+      for (int i = drain_loss_records; i < scoreboard.loss_pattern[0].size(); i++) begin
+        if (losses != "")
+          losses = {losses, ", "};
+        losses = {losses, $sformatf("pattern %0d with %s", scoreboard.loss_pattern[0][i],
+                                    count_text(scoreboard.loss_words[0][i], "word"))};
+      end
+      if (losses == "")
+        losses = "none";
+      $display("bench: %s: %0d of %0d records arrived, STAT word 4 %0d, status bit 3 at %s, loss records %s",
+               name, arrived, expected, lost, count_text(loss_edges[0], "site edge"), losses);
+      check(arrived == expected && lost == 0 && loss_edges[0] == 0 && loss_count == 0,
+            $sformatf("%s: %0d of %0d records arrived, STAT word 4 counts %s, status bit 3 set at %s, loss records: %s",
+                      name, arrived, expected, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"), losses));
+      check(backlog_edges[0] == 0, $sformatf("%s: record FIFO full at %s, so the case does not hold", name,
+                                             count_text(backlog_edges[0], "site edge")));
+    endtask
+
+    // Case A: a fail in lane 3 of word 1 at t = 7 of pattern 0 (stream 49, position 1), then a
+    // pattern 1 window of `cycles` vectors and the opening of pattern 2, which is the word's
+    // deadline.
+    task automatic drain_deadline_edge_case(int cycles);
+      string name = $sformatf("drain deadline edge, pattern 1 window of %s", count_text(cycles, "vector"));
+      fal_drain_plan plan;
+      drain_case_start();
+      plan = new(model[0]);
+      for (int t = 0; t < 8; t++)
+        plan.add(t == 0, (t == 7) ? 16'h0002 : 16'h0);
+      for (int t = 0; t < cycles; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < 3; t++)
+        plan.add(t == 0, 16'h0);
+      drain_plan_push(name, plan);
+      drain_case_finish(name);
+    endtask
+
+    // Case B: odd streams of length 0, so window A's fails on channel 1 at t = 600, 608, ... 800
+    // are 26 words of pattern A + 1 (stream 1, positions 150 to 200). Window B is too short to
+    // reach them, so they complete when it closes, and window C of `cycles` vectors is all the
+    // time they have before window D opens.
+    task automatic drain_next_pattern_case(int cycles);
+      string name = $sformatf("drain next pattern, window C of %0d vectors", cycles);
+      fal_drain_plan plan;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+      for (int t = 0; t < 1024; t++)
+        plan.add(t == 0, (t >= 600 && t <= 800 && t % 8 == 0) ? 16'h0002 : 16'h0);
+      for (int t = 0; t < 100; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < cycles; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < 4; t++)
+        plan.add(t == 0, 16'h0);
+      drain_plan_push(name, plan);
+      drain_case_finish(name);
+    endtask
+
+    // Random windows of mixed lengths, a quarter of them one to three vectors long. Odd streams
+    // are 0 to 6 long, so fails on odd channels mostly belong to the next pattern, and even
+    // channels carry the current one. Fails are then dropped from the tightest spans until every
+    // span has two free site cycles per record, half the rule's rate. +seed=N picks the traffic.
+    task automatic drain_random_case();
+      string name;
+      fal_drain_plan plan;
+      fal_random random;
+      int seed = 1;
+      int windows = 40;
+      int passes = 0;
+      int over;
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("drain_windows=%d", windows));
+      name = $sformatf("drain random, seed %0d", seed);
+      random = new(seed);
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, random.range(3), random.range(6)));
+      plan = new(model[0]);
+
+      for (int w = 0; w < windows; w++) begin
+        int kind = random.range(99);
+        int cycles = (kind < 25) ? random.range(3, 1) : (kind < 55) ? random.range(40, 4) : random.range(600, 41);
+        bit [15:0] bits[$];
+        for (int t = 0; t < cycles; t++)
+          bits.push_back(16'h0);
+        for (int i = random.range(cycles / 6); i > 0; i--)
+          bits[random.range(cycles - 1)][2 * random.range(7) + 1] = 1'b1;
+        for (int i = random.range(cycles / 24); i > 0; i--)
+          bits[random.range(cycles - 1)][2 * random.range(7)] = 1'b1;
+        // a fail in the window's last vector, whose word completes at or just before the close
+        if (random.range(2) == 0)
+          bits[cycles - 1][2 * random.range(7)] = 1'b1;
+        foreach (bits[t])
+          plan.add(t == 0, bits[t]);
+      end
+
+      over = plan.excess(2, 1);
+      while (over > 0) begin
+        repeat ((over + 1) / 2)
+          plan.remove_one(random);
+        passes++;
+        over = plan.excess(2, 1);
+      end
+      $display("bench: %s: %0d windows, fails dropped in %0d passes", name, windows, passes);
+      drain_plan_push(name, plan);
+      drain_case_finish(name);
+    endtask
+
+    task automatic test_drain_deadline_edge();
+      drain_deadline_edge_case(1);
+      drain_deadline_edge_case(2);
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    task automatic test_drain_next_pattern();
+      drain_next_pattern_case(30);
+      drain_next_pattern_case(40);
+      drain_next_pattern_case(60);
+      drain_next_pattern_case(80);
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    task automatic test_drain_random();
+      drain_random_case();
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    // Sign-off's bench list allows twelve runs, so one run takes the overtake case and then the
+    // deadline cases.
+    task automatic test_drain();
+      test_overtake();
+      drain_deadline_edge_case(1);
+      drain_deadline_edge_case(2);
+      drain_next_pattern_case(30);
+      drain_next_pattern_case(40);
+      drain_next_pattern_case(60);
+      drain_next_pattern_case(80);
+      drain_random_case();
+      scoreboard.final_check(stat_lost);
+    endtask
+
     // Clear runs
 
     // Records reach a site's FIFO only while the fail memory is full, one for each slot that
@@ -2441,6 +2679,10 @@ module fal_tb;
         "loss_merge": test_loss_merge();
         "overtake": test_overtake();
         "drain_skip": test_drain_skip();
+        "drain": test_drain();
+        "drain_deadline_edge": test_drain_deadline_edge();
+        "drain_next_pattern": test_drain_next_pattern();
+        "drain_random": test_drain_random();
         "clear_directed": test_clear_directed();
         "clear_random": test_clear_random();
         default: check(0, $sformatf("unknown test %s", test_name));
