@@ -74,7 +74,7 @@
       "+test=backlog",
       "+test=stop",
       "+test=loss_merge",
-      "+test=overtake",
+      "+test=drain",
       "+test=clear_directed",
       "+test=clear_random"
     ],
