@@ -351,10 +351,11 @@ package fal_model_pkg;
 
   // Completion and deadline of every bitmap word in a stream of vectors on one site, counted in
   // vectors from the first of the stream, which the front end sends one per site cycle. A word of
-  // pattern n completes at the vector t = 4w + 3 of window n, or at the opening that closes
-  // window n when that is shorter. It is due at the first next-pattern fail of window n + 1 in
-  // the same word, or else at the opening of window n + 2. Words of the last two patterns are
-  // never due, because the stream ends in END_OF_TEST.
+  // pattern n completes in the cycle after the vector t = 4w + 3 of window n, or after the
+  // opening that closes window n when that is shorter. It is due at the first next-pattern fail
+  // of window n + 1 in the same word, or else at the opening of window n + 2, and can no longer
+  // be read in that cycle. Words of the last two patterns are never due, because the stream ends
+  // in END_OF_TEST.
   class fal_drain_plan;
     int interleave;
     int length[MAX_STREAMS];
@@ -373,13 +374,13 @@ package fal_model_pkg;
     int bit_channel[$];
     int bit_word[$];
 
-    // vectors with a fail ahead of each vector
-    int written_before[$];
+    // the banks that each vector writes, bit 0 for bank 0
+    bit [1:0] bank_written[$];
 
-    // the span of the largest excess
-    int worst_complete;
-    int worst_due;
-    int worst_records;
+    // from the last drain(): words lost, and the word read closest to its deadline
+    int lost_words[$];
+    int tightest_word;
+    int tightest_slack;
 
     function new(fal_site_model site);
       interleave = site.interleave;
@@ -407,6 +408,7 @@ package fal_model_pkg;
       bit_vector.delete();
       bit_channel.delete();
       bit_word.delete();
+      bank_written.delete();
 
       window = -1;
       t = 0;
@@ -418,6 +420,7 @@ package fal_model_pkg;
         end else begin
           t++;
         end
+        bank_written.push_back(2'b00);
         if (window < 0)
           continue;
         for (int c = 0; c < CHANNELS; c++) begin
@@ -428,6 +431,7 @@ package fal_model_pkg;
             continue;
           stream = 16 * (t % interleave) + c;
           pattern = (t / interleave < length[stream]) ? window : window + 1;
+          bank_written[i][pattern % 2] = 1'b1;
           key = $sformatf("%0d/%0d", pattern, t / 4);
           if (pattern == window + 1) begin
             string older = $sformatf("%0d/%0d", window - 1, t / 4);
@@ -447,10 +451,6 @@ package fal_model_pkg;
         end
       end
       windows = start.size();
-      written_before.delete();
-      written_before.push_back(0);
-      foreach (fail[i])
-        written_before.push_back(written_before[i] + ((fail[i] != 0) ? 1 : 0));
 
       foreach (word_pattern[k]) begin
         int n = word_pattern[k];
@@ -461,9 +461,9 @@ package fal_model_pkg;
         if (n < windows) begin
           int cycles = ((n + 1 < windows) ? start[n + 1] : fail.size()) - start[n];
           if (cycles > 4 * w + 3)
-            complete = start[n] + 4 * w + 3;
+            complete = start[n] + 4 * w + 4;
           else if (n + 1 < windows)
-            complete = start[n + 1];
+            complete = start[n + 1] + 1;
         end
         if (n + 2 < windows)
           due = start[n + 2];
@@ -474,69 +474,85 @@ package fal_model_pkg;
       end
     endfunction
 
-    // vectors with a fail from vector `from` up to, not including, vector `to`
-    function int writes_between(int from, int to);
-      return written_before[to] - written_before[from];
-    endfunction
-
-    // Largest excess, over every span from a completion T to a deadline D, of
-    // share * (records completing at T or later and due at D or earlier) over the site cycles from
-    // T to D, less the cycles in which a bank is written when free_only is set. The span is kept
-    // in worst_*. A share of 1 without free_only is the rule, under which nothing may be lost
-    // while the result is 0 or below.
-    function int excess(int share, bit free_only);
+    // A drain as the interface's section Drain deadline gives it, slowed by `cycles_per_record`:
+    // completed words of the older pattern first and within a pattern in ascending word order,
+    // a read only in a cycle in which no vector writes the word's bank, and after each read the
+    // drain waits `cycles_per_record` cycles for every record of the word. At 1 this is the rule,
+    // under which the stream may lose no word when lost_words stays empty. Returns the words lost.
+    function int drain(int cycles_per_record);
       int order[$];
-      int best;
-      bit found;
+      bit read[$];
+      int earliest[$];
+      int due_at[int][$];
+      int head = 0;
+      int next_free = 0;
       analyse();
-      foreach (word_due[k])
-        if (word_due[k] >= 0 && word_complete[k] >= 0) begin
+      lost_words.delete();
+      tightest_word = -1;
+      tightest_slack = 0;
+      foreach (word_complete[k])
+        if (word_complete[k] >= 0) begin
           int place = 0;
-          while (place < order.size() && word_due[order[place]] <= word_due[k])
+          while (place < order.size() &&
+                 (word_pattern[order[place]] < word_pattern[k] ||
+                  word_pattern[order[place]] == word_pattern[k] && word_index[order[place]] < word_index[k]))
             place++;
           order.insert(place, k);
         end
-      best = 0;
-      found = 0;
-      foreach (order[a]) begin
-        int from = word_complete[order[a]];
-        int records = 0;
-        foreach (order[b]) begin
-          int k = order[b];
-          int span;
-          int value;
-          if (word_complete[k] < from)
-            continue;
-          records += word_records[k];
-          span = word_due[k] - from;
-          if (free_only)
-            span -= writes_between(from, word_due[k]);
-          value = share * records - span;
-          if (!found || value > best) begin
-            best = value;
-            found = 1;
-            worst_complete = from;
-            worst_due = word_due[k];
-            worst_records = records;
-          end
+      foreach (order[i]) begin
+        read.push_back(0);
+        earliest.push_back(0);
+        if (word_due[order[i]] >= 0)
+          due_at[word_due[order[i]]].push_back(i);
+      end
+
+      // earliest completion from each place in the order on, to skip cycles with nothing to read
+      for (int i = order.size() - 1; i >= 0; i--)
+        earliest[i] = (i + 1 < order.size() && earliest[i + 1] < word_complete[order[i]]) ? earliest[i + 1] :
+                      word_complete[order[i]];
+
+      for (int c = 0; c < fail.size(); c++) begin
+        int pick = -1;
+        if (due_at.exists(c))
+          foreach (due_at[c][j])
+            if (!read[due_at[c][j]]) begin
+              read[due_at[c][j]] = 1;
+              lost_words.push_back(order[due_at[c][j]]);
+            end
+        if (c < next_free)
+          continue;
+        while (head < order.size() && read[head])
+          head++;
+        if (head >= order.size() || earliest[head] > c)
+          continue;
+        for (int i = head; i < order.size() && pick < 0; i++)
+          if (!read[i] && word_complete[order[i]] <= c)
+            pick = i;
+        if (pick < 0 || bank_written[c][word_pattern[order[pick]] % 2])
+          continue;
+        read[pick] = 1;
+        next_free = c + cycles_per_record * word_records[order[pick]];
+        if (word_due[order[pick]] >= 0 && (tightest_word < 0 || word_due[order[pick]] - c < tightest_slack)) begin
+          tightest_word = order[pick];
+          tightest_slack = word_due[order[pick]] - c;
         end
       end
-      return best;
+      return lost_words.size();
     endfunction
 
-    // Clears one fail bit of a word in the worst span of the last excess().
-    function void remove_one(fal_random random);
-      int candidates[$];
-      int pick;
-      foreach (bit_word[i]) begin
-        int k = bit_word[i];
-        if (word_complete[k] >= worst_complete && word_due[k] >= 0 && word_due[k] <= worst_due)
-          candidates.push_back(i);
+    // Clears one fail bit of each word that the last drain() lost.
+    function void remove_lost(fal_random random);
+      foreach (lost_words[j]) begin
+        int candidates[$];
+        int pick;
+        foreach (bit_word[i])
+          if (bit_word[i] == lost_words[j] && fail[bit_vector[i]][bit_channel[i]])
+            candidates.push_back(i);
+        if (candidates.size() == 0)
+          continue;
+        pick = candidates[random.range(candidates.size() - 1)];
+        fail[bit_vector[pick]][bit_channel[pick]] = 1'b0;
       end
-      if (candidates.size() == 0)
-        return;
-      pick = candidates[random.range(candidates.size() - 1)];
-      fail[bit_vector[pick]][bit_channel[pick]] = 1'b0;
     endfunction
 
     function int due_words();

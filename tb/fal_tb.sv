@@ -1762,13 +1762,10 @@ module fal_tb;
 
     // The premise of a case: under the rule its traffic may lose no word.
     task automatic drain_plan_push(string name, fal_drain_plan plan);
-      int over = plan.excess(1, 0);
-      $display("bench: %s: %0d vectors, %s due, nearest the rule %s in %s",
-               name, plan.fail.size(), count_text(plan.due_words(), "word"), count_text(plan.worst_records, "record"),
-               count_text(plan.worst_due - plan.worst_complete, "site cycle"));
-      check(over <= 0, $sformatf("%s: the traffic lets the rule lose words (%s in %s)", name,
-                                 count_text(plan.worst_records, "record"),
-                                 count_text(plan.worst_due - plan.worst_complete, "site cycle")));
+      int lost = plan.drain(1);
+      $display("bench: %s: %0d vectors, %s due, the rule's drain reads the closest %s before its deadline",
+               name, plan.fail.size(), count_text(plan.due_words(), "word"), count_text(plan.tightest_slack, "site cycle"));
+      check(lost == 0, $sformatf("%s: the rule lets the traffic lose %s", name, count_text(lost, "word")));
       foreach (plan.fail[i])
         push_vector(0, plan.first[i], plan.fail[i], 16'h0);
     endtask
@@ -1817,16 +1814,17 @@ module fal_tb;
                                              count_text(backlog_edges[0], "site edge")));
     endtask
 
-    // Case A: a fail in lane 3 of word 1 at t = 7 of pattern 0 (stream 49, position 1), then a
-    // pattern 1 window of `cycles` vectors and the opening of pattern 2, which is the word's
-    // deadline.
-    task automatic drain_deadline_edge_case(int cycles);
-      string name = $sformatf("drain deadline edge, pattern 1 window of %s", count_text(cycles, "vector"));
+    // Case A: a fail in lane 3 of word w at t = 4w + 3, the last vector of pattern 0 (stream 49,
+    // position w), then a pattern 1 window of `cycles` vectors and the opening of pattern 2, which
+    // is the word's deadline. The fault report gives word 1, and word 255 ends a full window.
+    task automatic drain_deadline_edge_case(int word, int cycles);
+      string name = $sformatf("drain deadline edge, word %0d, pattern 1 window of %s", word,
+                              count_text(cycles, "vector"));
       fal_drain_plan plan;
       drain_case_start();
       plan = new(model[0]);
-      for (int t = 0; t < 8; t++)
-        plan.add(t == 0, (t == 7) ? 16'h0002 : 16'h0);
+      for (int t = 0; t <= 4 * word + 3; t++)
+        plan.add(t == 0, (t == 4 * word + 3) ? 16'h0002 : 16'h0);
       for (int t = 0; t < cycles; t++)
         plan.add(t == 0, 16'h0);
       for (int t = 0; t < 3; t++)
@@ -1860,16 +1858,15 @@ module fal_tb;
 
     // Random windows of mixed lengths, a quarter of them one to three vectors long. Odd streams
     // are 0 to 6 long, so fails on odd channels mostly belong to the next pattern, and even
-    // channels carry the current one. Fails are then dropped from the tightest spans until every
-    // span has two free site cycles per record, half the rule's rate. +seed=N picks the traffic.
+    // channels carry the current one. Fails are then dropped from the words that the rule's drain
+    // at half its rate would lose, until it loses none. +seed=N picks the traffic.
     task automatic drain_random_case();
       string name;
       fal_drain_plan plan;
       fal_random random;
       int seed = 1;
-      int windows = 40;
+      int windows = 60;
       int passes = 0;
-      int over;
       void'($value$plusargs("seed=%d", seed));
       void'($value$plusargs("drain_windows=%d", windows));
       name = $sformatf("drain random, seed %0d", seed);
@@ -1896,12 +1893,9 @@ module fal_tb;
           plan.add(t == 0, bits[t]);
       end
 
-      over = plan.excess(2, 1);
-      while (over > 0) begin
-        repeat ((over + 1) / 2)
-          plan.remove_one(random);
+      while (plan.drain(2) > 0) begin
+        plan.remove_lost(random);
         passes++;
-        over = plan.excess(2, 1);
       end
       $display("bench: %s: %0d windows, fails dropped in %0d passes", name, windows, passes);
       drain_plan_push(name, plan);
@@ -1909,8 +1903,9 @@ module fal_tb;
     endtask
 
     task automatic test_drain_deadline_edge();
-      drain_deadline_edge_case(1);
-      drain_deadline_edge_case(2);
+      drain_deadline_edge_case(1, 1);
+      drain_deadline_edge_case(1, 2);
+      drain_deadline_edge_case(255, 1);
       scoreboard.final_check(stat_lost);
     endtask
 
@@ -1931,8 +1926,9 @@ module fal_tb;
     // deadline cases.
     task automatic test_drain();
       test_overtake();
-      drain_deadline_edge_case(1);
-      drain_deadline_edge_case(2);
+      drain_deadline_edge_case(1, 1);
+      drain_deadline_edge_case(1, 2);
+      drain_deadline_edge_case(255, 1);
       drain_next_pattern_case(30);
       drain_next_pattern_case(40);
       drain_next_pattern_case(60);
