@@ -9,6 +9,12 @@
 // side waits before it raises a new request, because a request that was in the
 // site's synchroniser when the reset came can still be taken, and the ready pulse
 // it makes must have passed before the next request is judged by it.
+//
+// The fabric sees a site reset only through synchronisers, up to three fabric
+// edges late, and can still launch a request on the ready that the site had
+// before it. The site therefore waits six site edges after its release before it
+// judges the request, so that such a request is seen high and dropped, never
+// taken.
 
 module cfg_mailbox (
     input  wire        fab_clk,
@@ -19,7 +25,6 @@ module cfg_mailbox (
     output wire        site_in_reset,
     input  wire        site_clk,
     input  wire        rst_n,
-    input  wire        site_rst_n,
     input  wire        clk_running,
     output reg         cmd_valid,
     output reg  [31:0] cmd_data
@@ -38,26 +43,25 @@ module cfg_mailbox (
     wire        launch;
     wire        pending_next;
     wire        request_sync;
+    reg  [2:0]  release_wait;
     reg         site_ready;
     wire        take;
 
-    // site reset seen from the fabric
-    sync_2ff_rst u_release_sync (
-        .clk     (fab_clk),
-        .reset_n (site_rst_n),
-        .d       (rst_n),
-        .q       (site_released)
+    // Site reset seen from the fabric. Neither synchroniser has a reset: a site
+    // reset reaches the fabric only as data at its edges, and after a fabric
+    // reset both must still show what the site is doing.
+    sync_2ff u_release_sync (
+        .clk (fab_clk),
+        .d   (rst_n),
+        .q   (site_released)
     );
 
     assign site_in_reset = ~site_released;
 
-    // The ready synchroniser is cleared only by the site reset, because after a
-    // fabric reset it must still show what the site is doing.
-    sync_2ff_rst u_ready_sync (
-        .clk     (fab_clk),
-        .reset_n (site_rst_n),
-        .d       (site_ready),
-        .q       (ready_sync)
+    sync_2ff u_ready_sync (
+        .clk (fab_clk),
+        .d   (site_ready),
+        .q   (ready_sync)
     );
 
     assign accept_command = cfg_valid & ~pending & ~site_in_reset;
@@ -113,6 +117,15 @@ module cfg_mailbox (
 
     assign take = request_sync & site_ready & clk_running;
 
+    // wait after a site release
+    always @(posedge site_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_wait <= 3'd5;
+        end else if (release_wait != 3'd0) begin
+            release_wait <= release_wait - 3'd1;
+        end
+    end
+
     always @(posedge site_clk or negedge rst_n) begin
         if (!rst_n) begin
             site_ready <= 1'b0;
@@ -123,7 +136,7 @@ module cfg_mailbox (
             if (take) begin
                 site_ready <= 1'b0;
                 cmd_data   <= command;
-            end else if (!request_sync) begin
+            end else if (!request_sync && release_wait == 3'd0) begin
                 site_ready <= 1'b1;
             end
         end

@@ -145,7 +145,6 @@ module fal_site #(
         .site_in_reset (site_in_reset),
         .site_clk      (site_clk),
         .rst_n         (rst_n),
-        .site_rst_n    (site_rst_n),
         .clk_running   (clk_running),
         .cmd_valid     (cmd_valid),
         .cmd_data      (cmd_data)

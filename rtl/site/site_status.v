@@ -8,7 +8,9 @@
 // A site reset clears the counters at an arbitrary moment and can tear the
 // snapshot taken in that cycle. The fabric therefore shows reset values while
 // the site is in reset and until two copies have arrived after it; the second
-// of them was taken after the release.
+// of them was taken after the release. site_in_reset comes from the mailbox's
+// two-flop synchroniser, and a torn snapshot's request passes one of the same
+// length, so the torn copy lands at the edge that sets site_in_reset or later.
 
 module site_status #(
     parameter STREAMS = 64
