@@ -8,6 +8,7 @@ rtl/site/site_clock_ctrl.v
 rtl/site/site_reset.v
 rtl/site/cfg_mailbox.v
 rtl/site/site_status.v
+rtl/site/joint_reset.v
 rtl/site/record_fifo.v
 rtl/site/site_input.v
 rtl/site/chain_map.v

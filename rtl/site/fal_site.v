@@ -38,6 +38,9 @@ module fal_site #(
     wire         accept;
     wire         stopped;
     wire         clk_running;
+    wire         joint_site_rst_n;
+    wire         joint_fab_rst_n;
+    wire         joint_hold;
 
     // mailbox and status
     wire         cmd_valid;
@@ -135,6 +138,17 @@ module fal_site #(
     );
 
     assign site_rst_sync_n = rst_n;
+
+    joint_reset u_joint_reset (
+        .site_clk        (site_clk),
+        .fab_clk         (fab_clk),
+        .site_rst_n      (site_rst_n),
+        .fab_rst_n       (fab_rst_n),
+        .scan_mode       (scan_mode),
+        .site_side_rst_n (joint_site_rst_n),
+        .fab_side_rst_n  (joint_fab_rst_n),
+        .site_hold       (joint_hold)
+    );
 
     cfg_mailbox u_mailbox (
         .fab_clk       (fab_clk),
@@ -302,19 +316,20 @@ module fal_site #(
     );
 
     record_fifo u_record_fifo (
-        .site_clk   (site_clk),
-        .wr_clk     (clk),
-        .wr_valid   (wr_valid),
-        .wr_data    (wr_data),
-        .wr_ready   (wr_ready),
-        .full       (fifo_full),
-        .rd_clk     (fab_clk),
-        .rd_rst_n   (fab_rst_n),
-        .rec_valid  (rec_valid),
-        .rec_data   (rec_data),
-        .rec_ready  (rec_ready),
-        .site_rst_n (site_rst_n),
-        .scan_mode  (scan_mode)
+        .site_clk       (site_clk),
+        .wr_clk         (clk),
+        .wr_valid       (wr_valid),
+        .wr_data        (wr_data),
+        .wr_ready       (wr_ready),
+        .full           (fifo_full),
+        .rd_clk         (fab_clk),
+        .rd_rst_n       (fab_rst_n),
+        .rec_valid      (rec_valid),
+        .rec_data       (rec_data),
+        .rec_ready      (rec_ready),
+        .joint_wr_rst_n (joint_site_rst_n),
+        .joint_rd_rst_n (joint_fab_rst_n),
+        .joint_hold     (joint_hold)
     );
 
     assign drained = banks_empty & drain_idle & tagger_idle;
@@ -325,8 +340,8 @@ module fal_site #(
         .site_clk          (site_clk),
         .gated_clk         (clk),
         .rst_n             (rst_n),
-        .site_rst_n        (site_rst_n),
-        .scan_mode         (scan_mode),
+        .joint_site_rst_n  (joint_site_rst_n),
+        .joint_fab_rst_n   (joint_fab_rst_n),
         .vector_accepted   (vector_accepted),
         .fail_count        (fail_count),
         .record_written    (record_written),

@@ -9,7 +9,10 @@
 // has come through the two flops. The queue head gives up its SRAM slot at once,
 // the other entries keep theirs, so the FIFO holds 256 records plus the one on
 // offer. A fabric reset clears rec_valid and reloads the offer from the queue,
-// because a pop that met the reset can have left rec_data half loaded.
+// because a pop that met the reset can have left rec_data half loaded. The
+// reload waits for the fifth edge after the release, so that a joint reset
+// decided from an overlap that ended with that release has cleared the read
+// side before a record is offered.
 
 module record_fifo (
     input  wire        site_clk,
@@ -23,8 +26,9 @@ module record_fifo (
     output reg         rec_valid,
     output reg  [31:0] rec_data,
     input  wire        rec_ready,
-    input  wire        site_rst_n,
-    input  wire        scan_mode
+    input  wire        joint_wr_rst_n,
+    input  wire        joint_rd_rst_n,
+    input  wire        joint_hold
 );
 
     function [8:0] gray_to_binary;
@@ -37,12 +41,6 @@ module record_fifo (
             end
         end
     endfunction
-
-    wire joint_rst_n;
-    wire joint_site_sync_n;
-    wire joint_fab_sync_n;
-    wire joint_wr_rst_n;
-    wire joint_rd_rst_n;
 
     reg         push_stage1;
     reg         push_stage2;
@@ -71,7 +69,8 @@ module record_fifo (
     reg         pop_stage1;
     reg         pop_stage2;
     reg  [8:0]  freed_gray;
-    reg  [2:0]  repair;
+    reg  [4:0]  repair;
+    wire        offer_rst_n;
     wire        repairing;
     wire        pop;
     wire [3:0]  occupancy;
@@ -83,28 +82,11 @@ module record_fifo (
     wire [8:0]  freed_next;
     wire        load;
 
-    // Joint reset of both sides
-
-    assign joint_rst_n = site_rst_n | rd_rst_n;
-
-    reset_sync u_joint_site (
-        .clk         (site_clk),
-        .reset_n_in  (joint_rst_n),
-        .reset_n_out (joint_site_sync_n)
-    );
-
-    reset_sync u_joint_fab (
-        .clk         (rd_clk),
-        .reset_n_in  (joint_rst_n),
-        .reset_n_out (joint_fab_sync_n)
-    );
-
-    assign joint_wr_rst_n = scan_mode ? joint_rst_n : joint_site_sync_n;
-    assign joint_rd_rst_n = scan_mode ? joint_rst_n : joint_fab_sync_n;
-
     // Write side
 
-    assign push = wr_valid & ready;
+    // Writes wait while a joint reset is under way, since it would drop them.
+    assign wr_ready = ready & ~joint_hold;
+    assign push     = wr_valid & wr_ready;
 
     // The records move every cycle, whatever the push bit does, so a push that
     // resolves late still finds its record beside it.
@@ -144,8 +126,8 @@ module record_fifo (
         end
     end
 
-    assign wr_ready = ready;
-    assign full     = ~ready;
+    // A FIFO that the joint reset is emptying does not count as full.
+    assign full = ~ready & ~joint_hold;
 
     // Record memory
 
@@ -219,17 +201,18 @@ module record_fifo (
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            repair <= 3'b111;
+            repair <= 5'b11111;
         end else begin
-            repair <= {repair[1:0], 1'b0};
+            repair <= {repair[3:0], 1'b0};
         end
     end
 
-    assign repairing = repair[2];
-    assign load      = (~rec_valid | pop) & (view != tail) & ~repairing;
+    assign repairing   = repair[4];
+    assign load        = (~rec_valid | pop) & (view != tail) & ~repairing;
+    assign offer_rst_n = rd_rst_n & joint_rd_rst_n;
 
-    always @(posedge rd_clk or negedge rd_rst_n) begin
-        if (!rd_rst_n) begin
+    always @(posedge rd_clk or negedge offer_rst_n) begin
+        if (!offer_rst_n) begin
             rec_valid <= 1'b0;
         end else if (repairing) begin
             rec_valid <= 1'b0;

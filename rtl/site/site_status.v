@@ -2,8 +2,8 @@
 // gated clock, and a clear loads the event of its own cycle, so that no event is
 // lost to it. A snapshot register on the ungated clock takes all of them at once
 // and passes them to the fabric over a toggle handshake, so the fabric copies
-// only held data. Handshake, snapshot and copy are cleared only when both sides
-// are in reset, which lets the copy run on through a reset of either side alone.
+// only held data. Handshake, snapshot and copy are cleared only by the joint
+// reset, which lets the copy run on through a reset of either side alone.
 //
 // A site reset clears the counters at an arbitrary moment and can tear the
 // snapshot taken in that cycle. The fabric therefore shows reset values while
@@ -18,8 +18,8 @@ module site_status #(
     input  wire        site_clk,
     input  wire        gated_clk,
     input  wire        rst_n,
-    input  wire        site_rst_n,
-    input  wire        scan_mode,
+    input  wire        joint_site_rst_n,
+    input  wire        joint_fab_rst_n,
     input  wire        vector_accepted,
     input  wire [4:0]  fail_count,
     input  wire        record_written,
@@ -53,11 +53,6 @@ module site_status #(
     reg         command_error;
     wire [16:0] lost_sum;
 
-    wire                 joint_rst_n;
-    wire                 joint_site_sync_n;
-    wire                 joint_fab_sync_n;
-    wire                 joint_site_rst_n;
-    wire                 joint_fab_rst_n;
     wire [SNAP_BITS-1:0] live;
     reg  [SNAP_BITS-1:0] snapshot;
     reg                  request;
@@ -127,25 +122,6 @@ module site_status #(
             command_error <= 1'b1;
         end
     end
-
-    // Joint reset of both sides
-
-    assign joint_rst_n = site_rst_n | fab_rst_n;
-
-    reset_sync u_joint_site (
-        .clk         (site_clk),
-        .reset_n_in  (joint_rst_n),
-        .reset_n_out (joint_site_sync_n)
-    );
-
-    reset_sync u_joint_fab (
-        .clk         (fab_clk),
-        .reset_n_in  (joint_rst_n),
-        .reset_n_out (joint_fab_sync_n)
-    );
-
-    assign joint_site_rst_n = scan_mode ? joint_rst_n : joint_site_sync_n;
-    assign joint_fab_rst_n  = scan_mode ? joint_rst_n : joint_fab_sync_n;
 
     // Snapshot on the ungated site clock
 
