@@ -37,7 +37,8 @@ set_output_delay {*}$site_side -max 1.5 $site_outputs
 set_output_delay {*}$site_side -min 0.0 $site_outputs
 
 # site reset
-# site_rst_n asserts asynchronously and only reaches the reset synchroniser in this mode.
+# site_rst_n asserts asynchronously. In this mode it clears only the reset synchroniser and its
+# release flop, and the joint reset's synchroniser takes it as data.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports site_rst_n]
 # Its release is resynchronised, so no removal check applies at the pin.
 set_false_path -hold -from [get_ports site_rst_n]
@@ -87,9 +88,8 @@ if {[catch {mean_clock_arrival fab_clk} fab_edge]} {
 # first synchroniser flop, 3.0 ns are the top's and 1.0 ns ours, which keeps the first full gated
 # pulse within four site periods of the stop bit's change.
 set_max_delay [expr {$fab_edge + 4.0}] -ignore_clock_latency -from [get_ports clk_stop_req] -to [get_clocks site_clk]
-# fab_rst_n reaches the site side only at the joint reset synchronisers, which it clears
-# asynchronously and whose release they resynchronise. It gets the same 1.0 ns here, after its
-# 6.0 ns at the top.
+# fab_rst_n reaches the site side only as data, at the joint reset's two-flop synchroniser. It
+# gets the same 1.0 ns here, after its 6.0 ns at the top.
 set_max_delay [expr {$fab_edge + 7.0}] -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_clocks site_clk]
 # Same crossings as above: hold between unrelated clocks has no meaning.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks site_clk]

@@ -102,8 +102,16 @@ reason = "third release flop after the two-flop synchroniser u_reset.u_release_s
 [[crossing]]
 scheme = "reset"
 from = ["site_rst_n"]
+to = ["u_reset.u_release_sync.stage1", "u_reset.u_release_sync.stage2"]
 modes = ["func"]
-reason = "the mailbox, FIFO and status handshakes clear their own synchronisers with the raw site reset"
+reason = "the raw site reset clears only the site's own reset synchroniser, which releases it after two edges of the ungated site clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["site_rst_n", "fab_rst_n"]
+to = ["u_joint_reset.u_site_sync.stage1", "u_joint_reset.u_fab_sync.stage1"]
+modes = ["func"]
+reason = "the joint reset takes both reset pins as data, each through a two-flop synchroniser on the ungated site clock, and decides there whether they overlapped"
 
 [[crossing]]
 scheme = "other"
@@ -118,13 +126,6 @@ modes = ["func"]
 reason = "the stop request is a level from a fabric register, synchronised by two flops on the ungated site clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["fab_rst_n"]
-to = ["u_record_fifo.u_joint_site.stage1", "u_record_fifo.u_joint_site.stage2", "u_status.u_joint_site.stage1", "u_status.u_joint_site.stage2"]
-modes = ["func"]
-reason = "the FIFO and the status handshake clear only while both sides are in reset; the fabric reset reaches their site side through reset synchronisers on the ungated site clock"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_record_fifo.write_gray", "u_record_fifo.freed_gray"]
 reason = "Gray-coded write and read pointers of the record FIFO"
@@ -133,6 +134,11 @@ reason = "Gray-coded write and read pointers of the record FIFO"
 scheme = "synchroniser"
 from = ["u_mailbox.request", "u_mailbox.site_ready"]
 reason = "four-phase request and ready handshake of the configuration mailbox"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_joint_reset.request", "u_joint_reset.u_request_sync.stage2"]
+reason = "four-phase handshake of the joint reset: the request from the site clock, and the fabric side's clear sent back as its acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
