@@ -470,8 +470,10 @@ every clock runs, for at least 8 ``fab_clk`` cycles and 8 cycles of each site
 clock (*Nowata-FAL interface*, section Resets). The stop
 synchroniser and the clock gate control of each site have no reset of their
 own. They take the stop bit's reset value over six edges of the site clock,
-and the record FIFOs' joint reset needs two edges of each clock to leave
-reset cleanly. Until then a site's gated clock may be on or off.
+and until then a site's gated clock may be on or off. The joint resets of the
+record FIFOs and status handshakes have no reset either, and the power-up
+reset gives them the time they need (*Nowata-FAL interface*, section
+Resets).
 
 In mode ``shift`` the resets act straight from their pins, without
 synchronisers, so hold every reset deasserted while shifting. A release in

@@ -342,15 +342,20 @@ top never overrides it.
      - ``fab_clk``
      - north
      - the mailbox holds a command the site has not taken, or the site is
-       in reset
+       in reset. It is set at the first rising edge of ``fab_clk`` after
+       ``site_in_reset`` is set, and cleared at the first rising edge after
+       ``site_in_reset`` is cleared unless a command has been written by
+       then
    * - ``site_in_reset``
      - out
      - 1
      - ``fab_clk``
      - north
-     - the site is in reset as the site logic sees it. It is set at once by
-       ``site_rst_n`` and cleared at the second rising edge of ``fab_clk``
-       after the synchronised release (``site_rst_sync_n`` rising)
+     - the site is in reset as the site logic sees it, from a two-flop
+       synchroniser on ``fab_clk``. It is set at the second or third rising
+       edge of ``fab_clk`` after ``site_rst_n`` falls, and cleared at the
+       second rising edge after the synchronised release
+       (``site_rst_sync_n`` rising)
    * - ``stat_sel``
      - in
      - 3
@@ -742,7 +747,13 @@ the site edge at which the site takes it, and END_OF_TEST's close waits as
 section `Vectors and windows`_ says. A stopped site takes the
 command when it restarts. After a fabric reset the mailbox holds its first
 command for 7 fabric cycles before passing it on, so these bounds hold from
-the eighth cycle after the release.
+the eighth cycle after the release. After a site reset the site signals that
+it is ready only six site clock cycles after ``site_rst_sync_n`` rises. The
+first bound then holds when the data phase ends at least 5 ``fab_clk`` cycles
+after the busy bit fell at the release. A write that comes sooner is still
+accepted, and its busy bit falls within that bound or within 10 site clock
+cycles plus 8 ``fab_clk`` cycles after ``site_rst_sync_n`` rises, whichever is
+later.
 
 Chain map reset values are length 0x3FF and domain 0 for every stream. The
 capture table resets to pulse 0 for every domain.
@@ -826,11 +837,13 @@ two-flop synchroniser and show the status register as it stood one or two
 ``fab_clk`` cycles before the end of the read's address phase, and bit 2 is
 ``site_in_reset``.
 
-From the assertion of a site reset until two copies have arrived after
-``site_in_reset`` fell, the words read the values of the Reset column, except
-that bits 0 to 2 of word 0 stay live. That is 5 to 10 ``fab_clk`` cycles after
-``site_in_reset`` falls. The pattern number reads 0 until the first window
-opens, and ``n + 1`` after END_OF_TEST has closed the window of pattern ``n``.
+From the edge that sets ``site_in_reset`` until two copies have arrived
+after it fell, which is 5 to 10 ``fab_clk`` cycles after it falls, the words
+read the values of the Reset column, except that bits 0 to 2 of word 0 stay
+live. A STAT read whose address phase ends at the third rising edge of
+``fab_clk`` after ``siteN_rst_n`` falls, or later, returns them. The pattern
+number reads 0 until the first window opens, and ``n + 1`` after END_OF_TEST
+has closed the window of pattern ``n``.
 
 CLEAR_COUNTERS restarts words 1 to 5 at one rising edge of the site clock,
 which we call C. At C each counter is loaded with the events of the site cycle
@@ -960,8 +973,9 @@ Resets
        Records already in the record FIFO survive and are merged exactly once,
        and a record being written into the FIFO is either written whole or
        not at all. ``MBOX`` N reads busy and in reset, and writes to it get
-       ERROR. A command not yet taken is discarded. The clock stop state does
-       not change. A release while the site is stopped waits for the restart.
+       ERROR, a few ``fab_clk`` cycles after the assertion (see below). A
+       command not yet taken is discarded. The clock stop state does not
+       change. A release while the site is stopped waits for the restart.
        After the release the site takes vectors as soon as accept rises, and
        the first ``vec_first`` opens pattern 0.
    * - ``fab_rst_n``
@@ -970,20 +984,44 @@ Resets
        read 0) and at most two records of each site that the merge had taken
        from the partition are discarded with it. Records in the record FIFOs,
        the prefetch registers included, survive and are merged after the
-       release. A mailbox command not yet taken by its site is discarded. The
-       sites go on taking vectors throughout.
+       release, from the sixth rising edge of ``fab_clk`` after it at the
+       earliest. A mailbox command not yet taken by its site is discarded.
+       The sites go on taking vectors throughout.
    * - ``siteN_rst_n`` and ``fab_rst_n`` overlapping
-     - Both rows above, and record FIFO N is emptied, with every record in
-       it lost. The STAT copy of site N returns to its reset values.
+     - Both rows above, and record FIFO N may be emptied, with every record in
+       it lost (see below). The STAT copy of site N then returns to its reset
+       values.
 
 Record FIFO N and the status handshake of site N are cleared by a joint
-reset, which asserts whenever ``siteN_rst_n`` and ``fab_rst_n`` are low at the
-same time. Any overlap of the two, however short, therefore empties FIFO N,
-whichever reset came first. A reset of one of them that ends before the other
-starts leaves the FIFO as the rows above say.
+reset. The partition decides it on ``siteN_clk`` from synchronised copies of
+both reset pins. It then clears the fabric side, and the site side once the
+fabric side is cleared, through a handshake between the two clocks. Neither
+side leaves the joint reset before both have been cleared, so the two sides of
+FIFO N are always emptied together or not at all.
 
-``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The partition
-releases site N at the third rising edge of ``siteN_clk`` after
+An overlap of ``siteN_rst_n`` and ``fab_rst_n`` of 20 ns or more empties FIFO
+N, whichever reset came first. That is one site period, in which the
+synchronisers sample both pins low, plus 10 ns for the largest difference
+between the pins' delays to them. A shorter overlap either empties FIFO N or
+leaves it whole as the rows above say. The fabric side is cleared within 65 ns
+of the start of the overlap and the site side within 95 ns.
+
+The joint reset loses nothing written or offered after a release. The site
+holds its fail records from the decision until its own side has been cleared,
+and the decision comes before the site's first record after its release can
+reach the FIFO. After ``fab_rst_n`` is released, FIFO N waits before it offers
+a record (see the row above), and a joint reset decided from an overlap that
+ended with that release has cleared the fabric side by then. No record of an
+emptied FIFO therefore reaches the merge after either release.
+
+``siteN_rst_n`` and ``fab_rst_n`` may assert at any time. The fabric side
+sees a site reset only through the mailbox's synchroniser on ``fab_clk``, so
+``site_in_reset`` is set at the second or third rising edge of ``fab_clk``
+after ``siteN_rst_n`` falls. A transfer to ``MBOX`` N whose address phase ends
+at the fourth edge after the fall, or later, finds it busy and in reset, so a
+read returns 0x3 and a write gets ERROR. A write whose address phase ends
+earlier can still get OKAY, and the site then discards its command. The
+partition releases site N at the third rising edge of ``siteN_clk`` after
 ``siteN_rst_n`` rises, which is when ``site_rst_sync_n`` rises.
 ``siteN_status[0]`` rises at the second edge after that, unless the site is
 stopping or stopped. A release
@@ -998,7 +1036,10 @@ At power-up all five resets must be asserted together while every clock runs
 for at least 8 ``fab_clk`` cycles and 8 cycles of each site clock, with every
 ``CTRL`` stop bit at its reset value. The clock gate control has no reset of
 its own (so that no reset can cut a gated pulse short), and it takes its state
-from the stop bits through the synchroniser within those cycles.
+from the stop bits through the synchroniser within those cycles. The joint
+resets have no reset of their own either. They clear the fabric side of every
+record FIFO and status handshake within those cycles, and the site side, which
+holds its records until then, within the time given above.
 
 Scan chains
 -----------

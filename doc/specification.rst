@@ -114,8 +114,10 @@ Record FIFO (``record_fifo``)
 Clock control, reset, mailbox and status
    ``site_clock_ctrl`` drives the site clock gate and the accept status (see
    `Clock stop and restart`_). ``site_reset`` holds the reset synchroniser
-   (see `Resets`_). ``cfg_mailbox`` carries configuration commands from the
-   fabric side, and ``site_status`` returns counters and state to it.
+   (see `Resets`_), and ``joint_reset`` decides the joint reset of the record
+   FIFO and the status handshake (see `Record FIFO across resets`_).
+   ``cfg_mailbox`` carries configuration commands from the fabric side, and
+   ``site_status`` returns counters and state to it.
 
 End of test is the mailbox command END_OF_TEST, which treats the partial
 next-pattern bitmap as complete and drains it.
@@ -529,6 +531,25 @@ the slave and the partitions' fabric side leave reset on the same edge as the
 bus master (review finding DR-08). Its release is timed from the pin with the
 AHB-Lite input budget of 5.0 ns, which leaves 4.7 ns for the fabric reset tree.
 
+A site reset reaches no flop on ``fab_clk`` directly. The raw pin clears
+only the site's own reset synchroniser and release flop, and the joint reset
+(below) takes it as data. The fabric side learns of a site reset through a
+two-flop synchroniser of the synchronised site reset, whose output is
+``site_in_reset``. Every fabric decision that depends on it therefore changes
+only at ``fab_clk`` edges: the mailbox's busy bit and handshake, the AHB
+slave's ERROR for a mailbox write, and whether the STAT copy is shown. The
+mailbox's ready synchroniser has no reset either. Until the fabric has seen
+the reset, two or three edges late, it can still launch a request on the
+ready that the site had before. The site therefore waits six site cycles after
+its release before it raises ready again. By then such a request has reached
+its synchroniser, so the site sees it high and waits for it to fall instead of
+taking a command that was written before the reset. The first command after
+a site reset can therefore wait a little longer than others (the interface
+gives the bounds). A snapshot of the status
+counters that the reset tore reaches the fabric's copy through a synchroniser
+of the same length as ``site_in_reset``, and never earlier than the edge that
+hides the copy.
+
 In mode ``shift`` the site resets, and the joint resets described below, are
 taken from their pins, bypassing the synchronisers. A site reset then clears
 every reset flop of its partition, and through ``site_rst_sync_n`` the top's
@@ -559,14 +580,60 @@ Record FIFO across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Records already in the FIFO must survive a reset of either domain alone. The
-pointers and the read queue are cleared only by a joint reset, which asserts
-whenever both domains are in reset at the same time, however briefly, and is
-released through a reset synchroniser on each side. A reset of one domain
-alone resets only its own producer or consumer (review findings DR-09 and
-DR-13). A fabric reset alone clears ``rec_valid`` and then offers the head of
-the queue again, because a pop that met the reset may have left ``rec_data``
-half loaded. The status handshake that carries the STAT words to the fabric
-side has a joint reset of the same kind.
+pointers and the read queue are cleared only by a joint reset, and a reset of
+one domain alone resets only its own producer or consumer (review findings
+DR-09 and DR-13). A fabric reset alone clears ``rec_valid`` and then offers
+the head of the queue again, because a pop that met the reset may have left
+``rec_data`` half loaded. The status handshake that carries the STAT words to
+the fabric side shares the joint reset.
+
+Both sides must agree on the joint reset for an overlap of the two resets of
+any length. A reset made by combining the two pins and synchronising it on
+each side does not do that. A short overlap gives a runt pulse that can clear
+one side's synchroniser and not the other's, and a write side cleared alone
+lets the read side fetch stale slots all the way round the pointer space. We
+therefore decide it in one place, ``joint_reset``, on the ungated site clock,
+which runs during every reset:
+
+#. Two-flop synchronisers sample both pins, and a request flop rises at the
+   first edge at which both read low.
+#. The request passes a synchroniser to ``fab_clk``, whose output clears the
+   fabric side and goes back through another synchroniser as the acknowledge.
+#. The site side is cleared once the acknowledge is high and the request has
+   stood for six site cycles. The request stands until then, however short the
+   overlap was, and falls once the pins no longer both read low.
+#. The site side is released one site cycle after the request falls, and the
+   fabric side when it sees the request fall.
+
+A new request can rise as soon as the previous one has fallen, while the
+acknowledge of the previous round may still be high. The six cycles cover that
+case, because by then the fabric side has taken the new request, two fabric
+edges and at most 7.0 ns of wire after it rose. No flop of the decision has a
+reset, because a reset of one side alone must not move them. With both pins
+low each of them takes a known value within a few cycles, whatever its start,
+so the power-up reset settles them, and so does a four-state simulation.
+
+The fabric side is cleared first because each side reads the other's pointer.
+A read pointer cleared first only makes the write side overstate the FIFO's
+fill, and the write side holds its records from the request on anyway. A
+write pointer cleared first would show the read side fewer records than it
+has already fetched, and it would fetch stale slots. Neither side leaves the
+joint reset before both have been cleared, so each then sees the other's
+pointer at 0 or counting up from it.
+
+The decision needs both pins low at one site clock edge with their setup and
+hold. One site period plus the largest difference of the two pins' delays to
+the synchronisers, which the constraints bound at 10 ns, always gives that,
+and the interface states 20 ns. The fabric side is cleared at most three site
+edges and three fabric edges after the overlap begins, and the site side six
+site edges after the decision or once the acknowledge is back, whichever is
+later. Since the decision can come up to three site edges
+after the fabric reset's release, the read side waits until the fifth fabric
+edge after that release before it offers a record, so nothing of a FIFO that
+is about to be emptied reaches the merge. The decision falls at most one site
+edge after the site's own release, long before the site's first record after
+it can reach the FIFO, and that record waits until the site side has been
+cleared, so no record written after the release is lost.
 
 Pushes and pops reach the pointers only through two flops that are reset with
 the pointers alone. The records travel beside the push bits in flops without
