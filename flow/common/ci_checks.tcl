@@ -21,8 +21,10 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set text [string trim [read [set channel [open $report]]][close $channel]]
 
 # Endpoints reached only from an asynchronous input that set_max_delay bounds (a
-# partition's reset pin seen through its timing model) may be listed; each one
-# listed is taken off its header's count.
+# partition's reset pin seen through its timing model, or the synchroniser that
+# takes a reset pin as data) may be listed, as glob patterns since synthesis
+# adds the flop's type to its name; each one listed is taken off its header's
+# count.
 set untimed_endpoints {}
 if {[info exists ::env(CHECK_UNTIMED_ENDPOINTS)]} {
     set untimed_endpoints $::env(CHECK_UNTIMED_ENDPOINTS)
@@ -33,7 +35,10 @@ set counted 0
 foreach line [split $text \n] {
     set item [string trim $line]
     if {$item eq ""} continue
-    if {$item in $untimed_endpoints} {
+    set matches [lmap pattern $untimed_endpoints {
+        if {[string match $pattern $item]} { set pattern } else { continue }
+    }]
+    if {[llength $matches]} {
         incr listed
         continue
     }
