@@ -272,11 +272,13 @@ fal_site-check-ir-bad: $(SITE_STAMPS)/final.done
 # CI gate on the placed partition: unconstrained endpoints, constraints that match nothing, illegal
 # SRAMs, open supplies
 SITE_ASYNC_INPUTS = site_rst_n
+# The joint reset takes site_rst_n as data at its first synchroniser flop, bounded by set_max_delay alone.
+SITE_UNTIMED_ENDPOINTS = u_joint_reset.u_site_sync.stage1*/D
 fal_site-gate: $(SITE_STAMPS)/place.done
 	mkdir -p $(SITE)/gate
 	$(SITE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=3_gate \
 	    CHECK_ODB=$(SITE_RESULTS)/3_place.odb CHECK_DIR=$(SITE)/gate CHECK_ASYNC_INPUTS="$(SITE_ASYNC_INPUTS)" \
-	    > $(SITE)/gate/gate.log 2>&1 || true
+	    CHECK_UNTIMED_ENDPOINTS="$(SITE_UNTIMED_ENDPOINTS)" > $(SITE)/gate/gate.log 2>&1 || true
 	grep -E '^(FAULT|[0-9]+ faults)|STA-03[0-9][0-9]|STA-04[0-9][0-9]' $(SITE)/gate/gate.log || true
 	! grep -qE '\[WARNING STA-0(36[0-9]|47[0-9])\]' $(SITE)/gate/gate.log
 	grep -q '^0 faults$$' $(SITE)/gate/gate.log
