@@ -7,7 +7,6 @@ set spread_limit $::env(FLAT_PIN_SPREAD_LIMIT)
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set inside_limit $::env(FLAT_INSIDE_LIMIT)
 set stop_limit $::env(FLAT_STOP_LIMIT)
-set pin_budget $::env(FLAT_RESET_PIN_BUDGET)
 set failures 0
 
 proc judge {value limit} {
@@ -258,8 +257,7 @@ foreach port $reset_ports {
     }
 }
 foreach site [expr {[llength $reset_ports] ? $sites : {}}] {
-    foreach reset_pin $::env(FLAT_RESET_PIN) {
-        lassign $pin_budget earliest latest
+    foreach {reset_pin earliest latest} $::env(FLAT_RESET_PINS) {
         set pin [get_pins $site/$reset_pin]
         set paths [find_timing_paths -through $pin -path_delay max]
         if {![llength $paths] || [get_property [lindex $paths 0] startpoint_clock] eq ""} {
