@@ -1014,8 +1014,222 @@ module fal_tb;
       fm_read_until_quiet();
       finish_exact();
 
+      test_reset_edges();
       joint_reset();
       test_mode_resets();
+    endtask
+
+    // Site reset assertion seen at the AHB-Lite ports. Edge k is the k-th rising edge of fab_clk
+    // after siteN_rst_n falls, and a transfer is placed by the edge that ends its address phase.
+    // site_in_reset sets at edge 2 or 3, so MBOX reads 0 up to edge 2 and 0x3 from edge 4, and a
+    // STAT read shows the old copy up to edge 1 and reset values from edge 3. A write gets OKAY
+    // up to edge 0, OKAY or a two-cycle ERROR at edges 1 to 3, and ERROR from edge 4. A command
+    // written then must never act after the release. Kinds: 0 a train of MBOX reads, 1 a write at
+    // edge `at` among MBOX reads, 2 a train of STAT reads after `at` MBOX reads.
+    int edge_writes[2][8];
+    int edge_trials = 0;
+    int edge3_in_reset = 0;
+    int edge3_clear = 0;
+
+    function automatic bit [31:0] stat_old_value(int n, int k);
+      case (k)
+        0: return {16'(model[n].stat_pattern()), 10'h0, model[n].command_error, 1'b1, model[n].window_open, 3'b000};
+        1: return 32'(16'(model[n].vectors));
+        2: return 32'(16'(model[n].fails_seen));
+        3: return 32'(16'(model[n].records));
+        5: return {16'(model[n].overrun), 16'(model[n].unframed)};
+        6: return 32'(streams) << 8 | 32'(model[n].interleave);
+        default: return 0;
+      endcase
+    endfunction
+
+    function automatic bit [31:0] stat_reset_value(int k);
+      case (k)
+        0: return 32'h0000_0010;
+        6: return 32'(streams) << 8 | 32'h4;
+        default: return 0;
+      endcase
+    endfunction
+
+    // the site drained with counts of its own, an interleave other than 4 and pattern 1 shown
+    task automatic reset_edge_prepare(int n, int interleave);
+      mbox_send(n, cmd_set_interleave(interleave));
+      push_vector(n, 0, 16'h0, 16'h0);
+      for (int t = 0; t < 8; t++)
+        push_vector(n, t == 0, (t == 0) ? 16'h0020 : (t == 5) ? 16'h0101 : 16'h0, 16'h0);
+      end_of_test(n);
+      wait_drained(n);
+      fab_wait(30);
+    endtask
+
+    task automatic reset_edge_trial(int n, int kind, int at, real offset);
+      ahb_xfer_t x[$];
+      bit [31:0] old_stat[8];
+      bit [31:0] cmd;
+      bit [31:0] value;
+      bit pending;
+      bit seen_in_reset;
+      int interleave = (edge_trials % 2) ? 2 : 3;
+      int stat_words[6] = '{0, 1, 6, 2, 3, 5};
+      int first_edge = -2;
+      int settle = 3;
+      longint base;
+      loop_state_t state;
+      string where;
+
+      reset_edge_prepare(n, interleave);
+      for (int k = 0; k < 8; k++)
+        old_stat[k] = stat_old_value(n, k);
+      cmd = (edge_trials % 3 == 1) ? cmd_set_stream(5, 3, 0) : cmd_set_interleave(interleave == 2 ? 3 : 2);
+
+      if (kind == 0) begin
+        for (int i = 0; i < 12; i++)
+          x.push_back(ahb_make(0, addr_mbox(n)));
+      end else if (kind == 1) begin
+        for (int i = first_edge; i < at; i++)
+          x.push_back(ahb_make(0, addr_mbox(n)));
+        x.push_back(ahb_make(1, addr_mbox(n), cmd));
+        for (int i = 0; i < 6; i++)
+          x.push_back(ahb_make(0, addr_mbox(n)));
+      end else begin
+        for (int i = 0; i < at; i++)
+          x.push_back(ahb_make(0, addr_mbox(n)));
+        for (int i = 0; i < 4; i++)
+          x.push_back(ahb_make(0, addr_stat(n, stat_words[(i + edge_trials) % 6])));
+        x.push_back(ahb_make(0, addr_mbox(n)));
+        x.push_back(ahb_make(0, addr_mbox(n)));
+      end
+
+      // The first address phase ends at edge -2, so the reset falls `offset` after the edge
+      // three cycles on.
+      ahb_acquire();
+      @(posedge fab_root);
+      #(DRIVE_NS);
+      base = fab_cycle;
+      fork
+        begin
+          #((1 - first_edge) * fab_period_ns + offset - DRIVE_NS);
+          set_site_reset(4'(1 << n), 1'b0);
+        end
+      join_none
+      ahb_run(x, 1);
+      ahb_release();
+      model[n].site_reset();
+      where = $sformatf("site %0d reset falling %0.2f ns after a fab_clk edge", n, offset);
+
+      pending = 0;
+      seen_in_reset = 0;
+      foreach (x[i]) begin
+        int k = int'(x[i].address_cycle - base) + first_edge;
+        if (x[i].write) begin
+          bit okay = !x[i].resp && x[i].waits == 0;
+          bit error = x[i].resp && x[i].waits == 1;
+          check(okay || error, $sformatf("%s: MBOX %0d write at edge %0d: %s with %0d wait states", where, n, k,
+                                         x[i].resp ? "ERROR" : "OKAY", x[i].waits));
+          if (k <= 0)
+            check(okay, $sformatf("%s: MBOX %0d write at edge %0d refused, before the reset reached it", where, n, k));
+          else if (k >= 4)
+            check(error, $sformatf("%s: MBOX %0d write at edge %0d got OKAY, site in reset from edge 4", where, n, k));
+          edge_writes[x[i].resp][k + 2]++;
+          pending |= !x[i].resp;
+        end else if (x[i].addr == addr_mbox(n)) begin
+          value = x[i].rdata;
+          check(!x[i].resp && x[i].waits == 0,
+                $sformatf("%s: MBOX %0d read at edge %0d: resp %0d, %0d wait states", where, n, k, x[i].resp, x[i].waits));
+          if (k <= 2)
+            check(value == 32'(pending),
+                  $sformatf("%s: MBOX %0d reads %08h at edge %0d, in reset not before edge 3", where, n, value, k));
+          else if (k == 3)
+            check(value[31:2] == 0 && (value[1] || value[0] == pending),
+                  $sformatf("%s: MBOX %0d reads %08h at edge 3", where, n, value));
+          else
+            check(value == 32'h3, $sformatf("%s: MBOX %0d reads %08h at edge %0d, busy and in reset from edge 4",
+                                            where, n, value, k));
+          if (k == 3) begin
+            edge3_in_reset += value[1];
+            edge3_clear += !value[1];
+          end
+          check(!seen_in_reset || value[1], $sformatf("%s: MBOX %0d in reset bit fell at edge %0d", where, n, k));
+          seen_in_reset |= value[1];
+        end else begin
+          int word = (x[i].addr - addr_stat(n, 0)) / 4;
+          bit [31:0] live = (word == 0) ? 32'h7 : 32'h0;
+          value = x[i].rdata;
+          check(!x[i].resp && x[i].waits == 2,
+                $sformatf("%s: STAT %0d %0d read at edge %0d: resp %0d, %0d wait states", where, n, word, k, x[i].resp,
+                          x[i].waits));
+          if (k <= 1)
+            check((value & ~live) == old_stat[word] || word >= 1 && word <= 4 && value[15:0] == old_stat[word][15:0],
+                  $sformatf("%s: STAT %0d %0d reads %08h at edge %0d, the copy %08h until site_in_reset sets",
+                            where, n, word, value, k, old_stat[word]));
+          else if (k == 2)
+            check((value & ~live) == old_stat[word] || (value & ~live) == stat_reset_value(word) ||
+                  word >= 1 && word <= 4 && value[15:0] == old_stat[word][15:0],
+                  $sformatf("%s: STAT %0d %0d reads %08h at edge 2", where, n, word, value));
+          else
+            check((value & ~live) == stat_reset_value(word),
+                  $sformatf("%s: STAT %0d %0d reads %08h at edge %0d, reset value %08h from edge 3",
+                            where, n, word, value, k, stat_reset_value(word)));
+          if (word == 0 && k >= 3)
+            check(value[1:0] == 2'b00, $sformatf("%s: STAT %0d 0 reads %08h at edge %0d, accept shown after the reset",
+                                                 where, n, value, k));
+          if (word == 0 && k >= 4)
+            check(value[2], $sformatf("%s: STAT %0d 0 reads %08h at edge %0d, not in reset", where, n, value, k));
+        end
+      end
+
+      // release, and no trace of the command
+      fab_wait($urandom_range(12, 2));
+      @(posedge site_root[n]);
+      #($urandom_range(700) / 100.0);
+      set_site_reset(4'(1 << n), 1'b1);
+      state.count = 0;
+      while (!fe_status[n][0] && state.count < 50) begin
+        site_wait(n, 1);
+        state.count++;
+      end
+      check(fe_status[n][0], $sformatf("%s: site %0d never accepts after the release", where, n));
+      begin
+        bit ok;
+        mbox_wait_free(n, 40, ok);
+        check(ok, $sformatf("%s: MBOX %0d still busy after the release", where, n));
+      end
+      fab_wait(30);
+      stat_read(n, 6, value);
+      check(value == stat_reset_value(6),
+            $sformatf("%s: STAT %0d 6 reads %08h after the release, a command written at the reset took effect",
+                      where, n, value));
+      edge_trials++;
+    endtask
+
+    task automatic test_reset_edges();
+      real offsets[4] = '{0.01, fab_period_ns - 0.01, fab_period_ns / 2.0, 0.0};
+      int trial = 0;
+      fm_reader_on = 1;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int kind = 0; kind < 11; kind++) begin
+          int n = (kind + phase) % 4;
+          real offset = (phase == 3) ? $urandom_range(950, 50) / 100.0 : offsets[phase];
+          if (kind == 0)
+            reset_edge_trial(n, 0, 0, offset);
+          else if (kind <= 7)
+            reset_edge_trial(n, 1, kind - 2, offset);
+          else
+            reset_edge_trial(n, 2, kind - 8, offset);
+          trial++;
+        end
+      end
+
+      // the records of the last traffic show whether a SET_STREAM acted after its release
+      for (int n = 0; n < 4; n++)
+        reset_edge_prepare(n, 2);
+      $display("bench: %0d site reset assertions against fab_clk; MBOX in reset at edge 3 in %0d, not in %0d", trial,
+               edge3_in_reset, edge3_clear);
+      for (int k = -1; k <= 5; k++)
+        $display("bench: MBOX write at edge %0d after the reset fell: OKAY %0d, ERROR %0d", k, edge_writes[0][k + 2],
+                 edge_writes[1][k + 2]);
+      fm_read_until_quiet();
+      finish_exact();
     endtask
 
     // Every domain together in func while vectors arrive and the STAT copies move. The fabric
@@ -2669,6 +2883,7 @@ module fal_tb;
         "directed": test_directed();
         "mailbox": test_mailbox();
         "site_reset": test_site_reset();
+        "reset_edges": test_reset_edges();
         "fab_reset": test_fab_reset();
         "backlog": test_backlog();
         "stop": test_stop();
