@@ -224,6 +224,7 @@ typedef struct {
   bit first;
   bit [15:0] fail;
   bit [15:0] mask;
+  bit end_of_test;
 } fe_vector_t;
 
 fe_vector_t fe_queue[4][$];
@@ -271,6 +272,9 @@ for (genvar n = 0; n < 4; n++) begin : g_front_end
           fe_driven[n]++;
           model[n].vector_cycle = site_edge[n] + 2;
           model[n].vector(v.first, v.fail, v.mask);
+          // a case that knows the vector which the site takes END_OF_TEST with
+          if (v.end_of_test)
+            model[n].command(cmd_op(OP_END_OF_TEST));
           harness.move_expectations(n);
         end
       end else begin
@@ -579,6 +583,7 @@ class fal_harness;
     v.first = first;
     v.fail = fail;
     v.mask = mask;
+    v.end_of_test = 0;
     fe_queue[n].push_back(v);
   endtask
 

@@ -353,14 +353,20 @@ package fal_model_pkg;
   // vectors from the first of the stream, which the front end sends one per site cycle. A word of
   // pattern n completes in the cycle after the vector t = 4w + 3 of window n, or after the
   // opening that closes window n when that is shorter. It is due at the first next-pattern fail
-  // of window n + 1 in the same word, or else at the opening of window n + 2, and can no longer
-  // be read in that cycle. Words of the last two patterns are never due, because the stream ends
-  // in END_OF_TEST.
+  // of window n + 1 in the same word, or else at the opening of pattern n + 2 or a later one, and
+  // can no longer be read in that cycle. END_OF_TEST closes its window with the vector that the
+  // site takes with it, the words of that pattern and the next complete in the cycle after, and
+  // the next opening is pattern n + 2. Words of the last two patterns are never due, because the
+  // stream ends in END_OF_TEST.
   class fal_drain_plan;
     int interleave;
     int length[MAX_STREAMS];
     bit first[$];
     bit [15:0] fail[$];
+    int close_at[$];
+
+    // site cycles after each END_OF_TEST close in which the drain may not read
+    int end_of_test_cycles = 2;
 
     // every word, with -1 where it never completes or is never due
     int word_pattern[$];
@@ -393,12 +399,25 @@ package fal_model_pkg;
       fail.push_back(bits);
     endfunction
 
+    // END_OF_TEST taken with the last vector added
+    function void add_end_of_test();
+      close_at.push_back(fail.size() - 1);
+    endfunction
+
     function void analyse();
       int start[$];
+      int window_pattern[$];
+      int window_end[$];
+      int window_complete[$];
+      int window_of[int];
+      int closed_complete[int];
+      bit closing[int];
       int words[string];
       int early[string];
-      int windows;
       int window;
+      int pattern;
+      int next_pattern;
+      bit open;
       int t;
       word_pattern.delete();
       word_index.delete();
@@ -409,38 +428,54 @@ package fal_model_pkg;
       bit_channel.delete();
       bit_word.delete();
       bank_written.delete();
+      foreach (close_at[j])
+        closing[close_at[j]] = 1;
 
       window = -1;
+      pattern = 0;
+      next_pattern = 0;
+      open = 0;
       t = 0;
       foreach (fail[i]) begin
         if (first[i]) begin
+          if (open) begin
+            window_end[window] = i;
+            window_complete[window] = i + 1;
+          end
           window++;
+          pattern = next_pattern;
+          next_pattern = pattern + 1;
           start.push_back(i);
+          window_pattern.push_back(pattern);
+          window_end.push_back(-1);
+          window_complete.push_back(-1);
+          window_of[pattern] = window;
+          open = 1;
           t = 0;
-        end else begin
+        end else if (open) begin
           t++;
         end
         bank_written.push_back(2'b00);
-        if (window < 0)
+        if (!open)
           continue;
-        for (int c = 0; c < CHANNELS; c++) begin
+        for (int c = 0; c < CHANNELS && t < WINDOW_CYCLES; c++) begin
           int stream;
-          int pattern;
+          int owner;
           string key;
           if (!fail[i][c])
             continue;
           stream = 16 * (t % interleave) + c;
-          pattern = (t / interleave < length[stream]) ? window : window + 1;
-          bank_written[i][pattern % 2] = 1'b1;
-          key = $sformatf("%0d/%0d", pattern, t / 4);
-          if (pattern == window + 1) begin
-            string older = $sformatf("%0d/%0d", window - 1, t / 4);
+          owner = (t / interleave < length[stream]) ? pattern : pattern + 1;
+          bank_written[i][owner % 2] = 1'b1;
+          key = $sformatf("%0d/%0d", owner, t / 4);
+          if (owner == pattern + 1) begin
+            string older = $sformatf("%0d/%0d", pattern - 1, t / 4);
             if (!early.exists(older))
               early[older] = i;
           end
           if (!words.exists(key)) begin
             words[key] = word_pattern.size();
-            word_pattern.push_back(pattern);
+            word_pattern.push_back(owner);
             word_index.push_back(t / 4);
             word_records.push_back(0);
           end
@@ -449,8 +484,14 @@ package fal_model_pkg;
           bit_channel.push_back(c);
           bit_word.push_back(words[key]);
         end
+        if (closing.exists(i)) begin
+          window_end[window] = i + 1;
+          window_complete[window] = i + 1;
+          closed_complete[pattern + 1] = i + 1;
+          next_pattern = pattern + 2;
+          open = 0;
+        end
       end
-      windows = start.size();
 
       foreach (word_pattern[k]) begin
         int n = word_pattern[k];
@@ -458,15 +499,19 @@ package fal_model_pkg;
         string key = $sformatf("%0d/%0d", n, w);
         int complete = -1;
         int due = -1;
-        if (n < windows) begin
-          int cycles = ((n + 1 < windows) ? start[n + 1] : fail.size()) - start[n];
+        if (window_of.exists(n)) begin
+          int v = window_of[n];
+          int cycles = ((window_end[v] >= 0) ? window_end[v] : fail.size()) - start[v];
           if (cycles > 4 * w + 3)
-            complete = start[n] + 4 * w + 4;
-          else if (n + 1 < windows)
-            complete = start[n + 1] + 1;
+            complete = start[v] + 4 * w + 4;
+          else
+            complete = window_complete[v];
+        end else if (closed_complete.exists(n)) begin
+          complete = closed_complete[n];
         end
-        if (n + 2 < windows)
-          due = start[n + 2];
+        foreach (start[v])
+          if (due < 0 && window_pattern[v] >= n + 2)
+            due = start[v];
         if (early.exists(key) && (due < 0 || early[key] < due))
           due = early[key];
         word_complete.push_back(complete);
@@ -484,9 +529,13 @@ package fal_model_pkg;
       bit read[$];
       int earliest[$];
       int due_at[int][$];
+      bit blocked[int];
       int head = 0;
       int next_free = 0;
       analyse();
+      foreach (close_at[j])
+        for (int c = close_at[j] + 1; c <= close_at[j] + end_of_test_cycles; c++)
+          blocked[c] = 1;
       lost_words.delete();
       tightest_word = -1;
       tightest_slack = 0;
@@ -519,7 +568,7 @@ package fal_model_pkg;
               read[due_at[c][j]] = 1;
               lost_words.push_back(order[due_at[c][j]]);
             end
-        if (c < next_free)
+        if (c < next_free || blocked.exists(c))
           continue;
         while (head < order.size() && read[head])
           head++;

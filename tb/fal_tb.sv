@@ -1974,56 +1974,89 @@ module fal_tb;
       fm_reader_on = 1;
     endtask
 
-    // The premise of a case: under the rule its traffic may lose no word.
-    task automatic drain_plan_push(string name, fal_drain_plan plan);
+    // The premise of a case: under the rule its traffic loses exactly `lost_expected` words,
+    // which is none but where a case sits one cycle short of its bound.
+    task automatic drain_plan_push(string name, fal_drain_plan plan, int lost_expected = 0, bit push = 1);
       int lost = plan.drain(1);
-      $display("bench: %s: %0d vectors, %s due, the rule's drain reads the closest %s before its deadline",
-               name, plan.fail.size(), count_text(plan.due_words(), "word"), count_text(plan.tightest_slack, "site cycle"));
-      check(lost == 0, $sformatf("%s: the rule lets the traffic lose %s", name, count_text(lost, "word")));
-      foreach (plan.fail[i])
-        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+      $display("bench: %s: %0d vectors, %s due, the rule's drain reads the closest %s before its deadline%s",
+               name, plan.fail.size(), count_text(plan.due_words(), "word"), count_text(plan.tightest_slack, "site cycle"),
+               lost > 0 ? $sformatf(" and loses %s", count_text(lost, "word")) : "");
+      check(lost == lost_expected, $sformatf("%s: the rule lets the traffic lose %s, the case is made for %0d", name,
+                                             count_text(lost, "word"), lost_expected));
+      if (push)
+        foreach (plan.fail[i])
+          push_vector(0, plan.first[i], plan.fail[i], 16'h0);
     endtask
 
-    // Every record of the case arrives, STAT word 4 stays 0, status bit 3 stays 0, no loss record
-    // arrives, and the record FIFO never fills.
-    task automatic drain_case_finish(string name);
+    // Every record of the case arrives but those of the words that the plan's last drain lost,
+    // STAT word 4 counts those words, status bit 3 and the loss records follow them, and the
+    // record FIFO never fills.
+    task automatic drain_case_finish(string name, fal_drain_plan plan);
       bit [31:0] value;
       int expected;
       int arrived;
       int lost;
       int loss_count;
+      int loss_words;
+      int lost_records;
+      int wrong;
+      bit lost_word[string];
       string losses;
+      string plan_losses;
       wait_queues_empty(4'h1);
       end_of_test(0);
       fm_reader_stop();
       fm_read_until_quiet();
-      check_stats(0, 1);
+      check_stats(0, plan.lost_words.size() == 0);
       drain_watch = 0;
       stat_read(0, 4, value);
 
+      plan_losses = "";
+      lost_records = 0;
+      foreach (plan.lost_words[j]) begin
+        int k = plan.lost_words[j];
+        lost_word[$sformatf("%0d/%0d", plan.word_pattern[k], plan.word_index[k])] = 1;
+        lost_records += plan.word_records[k];
+        plan_losses = {plan_losses, plan_losses == "" ? "" : ", ",
+                       $sformatf("pattern %0d word %0d", plan.word_pattern[k], plan.word_index[k])};
+      end
       lost = value[15:0];
       expected = 0;
       arrived = 0;
+      wrong = 0;
       foreach (scoreboard.expected[i])
         if (scoreboard.expected[i].site == 0 && scoreboard.expected[i].epoch == model[0].epoch) begin
+          bit gone = lost_word.exists($sformatf("%0d/%0d", scoreboard.expected[i].pattern, scoreboard.expected[i].word));
           expected++;
           arrived += scoreboard.seen[i];
+          wrong += (scoreboard.seen[i] == gone);
         end
       loss_count = scoreboard.loss_pattern[0].size() - drain_loss_records;
+      loss_words = 0;
       losses = "";
       for (int i = drain_loss_records; i < scoreboard.loss_pattern[0].size(); i++) begin
         if (losses != "")
           losses = {losses, ", "};
         losses = {losses, $sformatf("pattern %0d with %s", scoreboard.loss_pattern[0][i],
                                     count_text(scoreboard.loss_words[0][i], "word"))};
+        loss_words += scoreboard.loss_words[0][i];
       end
       if (losses == "")
         losses = "none";
       $display("bench: %s: %0d of %0d records arrived, STAT word 4 %0d, status bit 3 at %s, loss records %s",
                name, arrived, expected, lost, count_text(loss_edges[0], "site edge"), losses);
-      check(arrived == expected && lost == 0 && loss_edges[0] == 0 && loss_count == 0,
-            $sformatf("%s: %0d of %0d records arrived, STAT word 4 counts %s, status bit 3 set at %s, loss records: %s",
-                      name, arrived, expected, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"), losses));
+      if (plan.lost_words.size() == 0) begin
+        check(arrived == expected && lost == 0 && loss_edges[0] == 0 && loss_count == 0,
+              $sformatf("%s: %0d of %0d records arrived, STAT word 4 counts %s, status bit 3 set at %s, loss records: %s",
+                        name, arrived, expected, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"), losses));
+      end else begin
+        check(wrong == 0 && arrived == expected - lost_records && lost == plan.lost_words.size() && loss_edges[0] > 0 &&
+              loss_words == lost,
+              $sformatf("%s: %0d of %0d records arrived (%0d wrong), STAT word 4 counts %s, status bit 3 set at %s, loss records: %s; the rule loses %s",
+                        name, arrived, expected, wrong, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"),
+                        losses, plan_losses));
+        scoreboard.truncate_epoch(0, model[0].epoch);
+      end
       check(backlog_edges[0] == 0, $sformatf("%s: record FIFO full at %s, so the case does not hold", name,
                                              count_text(backlog_edges[0], "site edge")));
     endtask
@@ -2044,14 +2077,15 @@ module fal_tb;
       for (int t = 0; t < 3; t++)
         plan.add(t == 0, 16'h0);
       drain_plan_push(name, plan);
-      drain_case_finish(name);
+      drain_case_finish(name, plan);
     endtask
 
     // Case B: odd streams of length 0, so window A's fails on channel 1 at t = 600, 608, ... 800
     // are 26 words of pattern A + 1 (stream 1, positions 150 to 200). Window B is too short to
     // reach them, so they complete when it closes, and window C of `cycles` vectors is all the
-    // time they have before window D opens.
-    task automatic drain_next_pattern_case(int cycles);
+    // time they have before window D opens. At 27 vectors that is exactly the bound, and at 26
+    // the last word is lost.
+    task automatic drain_next_pattern_case(int cycles, int lost_expected = 0);
       string name = $sformatf("drain next pattern, window C of %0d vectors", cycles);
       fal_drain_plan plan;
       drain_case_start();
@@ -2066,8 +2100,144 @@ module fal_tb;
         plan.add(t == 0, 16'h0);
       for (int t = 0; t < 4; t++)
         plan.add(t == 0, 16'h0);
-      drain_plan_push(name, plan);
-      drain_case_finish(name);
+      scoreboard.loss_allowed = lost_expected > 0;
+      drain_plan_push(name, plan, lost_expected);
+      drain_case_finish(name, plan);
+      scoreboard.loss_allowed = 0;
+    endtask
+
+    // The shortest window, followed by the opening of the next, with which the rule's drain
+    // loses none of the plan's words, or -1.
+    function automatic int bound_window(fal_drain_plan plan);
+      for (int cycles = 1; cycles < 40; cycles++) begin
+        fal_drain_plan trial = new(model[0]);
+        trial.first = plan.first;
+        trial.fail = plan.fail;
+        trial.close_at = plan.close_at;
+        for (int t = 0; t < cycles; t++)
+          trial.add(t == 0, 16'h0);
+        for (int t = 0; t < 4; t++)
+          trial.add(t == 0, 16'h0);
+        if (trial.drain(1) == 0)
+          return cycles;
+      end
+      return -1;
+    endfunction
+
+    // Next-pattern words drained across END_OF_TEST. Window 0 fails on stream 1 (length 0) at
+    // every t = 4w, so all 256 words of pattern 1 hold one record each and complete at the close.
+    // The close comes with a vector of a train that runs on through it, and STAT word 5 shows
+    // afterwards how many of the train were taken into window 0 (overrun) before it. The train
+    // then runs for 250 cycles after the close, so that the drain passes group 15 while it still
+    // reads the next-pattern flags, and window 2 lasts until the rule's bound for pattern 1, which
+    // is due when window 3 opens.
+    task automatic drain_end_of_test_case();
+      string name = "drain after END_OF_TEST, 256 next-pattern words";
+      fal_drain_plan plan;
+      int train = 150;
+      int after_close = 250;
+      int overrun_before;
+      int overrun;
+      int moved;
+      int window;
+      bit [31:0] value;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+      for (int t = 0; t < 1024; t++)
+        plan.add(t == 0, (t % 4 == 0) ? 16'h0002 : 16'h0);
+      foreach (plan.fail[i])
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+      for (int i = 0; i < train; i++)
+        push_vector(0, 0, 16'h0, 16'h0);
+
+      // END_OF_TEST once window 0 is in, then the close found from the overrun count
+      overrun_before = model[0].overrun;
+      while (fe_queue[0].size() > train - 10)
+        @(posedge site_root[0]);
+      mbox_send(0, cmd_op(OP_END_OF_TEST));
+      fab_wait(30);
+      stat_read(0, 5, value);
+      overrun = value[31:16];
+      check(fe_queue[0].size() > 0 && overrun > 0 && overrun < train,
+            $sformatf("%s: %0d train vectors overrun before the close, %0d still queued", name, overrun, fe_queue[0].size()));
+      // the model took the train as overrun until the command, the site only until the close
+      moved = model[0].overrun - overrun_before - overrun;
+      model[0].overrun -= moved;
+      model[0].unframed += moved;
+
+      for (int i = 0; i < overrun; i++)
+        plan.add(0, 16'h0);
+      plan.add_end_of_test();
+      for (int i = 0; i < after_close; i++)
+        plan.add(0, 16'h0);
+      for (int i = 0; i < overrun + after_close - train; i++)
+        push_vector(0, 0, 16'h0, 16'h0);
+
+      window = bound_window(plan);
+      check(window > 1, $sformatf("%s: no window 2 found at the bound", name));
+      for (int t = 0; t < window; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < 4; t++)
+        plan.add(t == 0, 16'h0);
+      $display("bench: %s: close with train vector %0d, window 2 of %s", name, overrun, count_text(window, "vector"));
+      drain_plan_push(name, plan, 0, 0);
+      for (int i = plan.fail.size() - window - 4; i < plan.fail.size(); i++)
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+      drain_case_finish(name, plan);
+    endtask
+
+    // One next-pattern word written by the vector that END_OF_TEST closes its window with. A
+    // train of one-vector windows holds the close off until the train ends, so the close comes
+    // with the vector after it, at t = 1 of the last window, which fails on stream 17 (length 0)
+    // in word 0 of the next pattern. Nothing else is left to drain, and the window after the close
+    // lasts until the rule's bound for that word.
+    task automatic drain_end_of_test_last_vector_case();
+      string name = "drain after END_OF_TEST, next-pattern word of the closing vector";
+      fal_drain_plan plan;
+      fe_vector_t closing;
+      int train = 80;
+      int window;
+      bit resp;
+      bit ok;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+      for (int i = 0; i < train; i++)
+        plan.add(1, 16'h0);
+      plan.add(0, 16'h0002);
+      plan.add_end_of_test();
+      window = bound_window(plan);
+      check(window > 1, $sformatf("%s: no window found at the bound", name));
+      for (int t = 0; t < window; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < 4; t++)
+        plan.add(t == 0, 16'h0);
+      drain_plan_push(name, plan, 0, 0);
+      for (int i = 0; i < train; i++)
+        push_vector(0, 1, 16'h0, 16'h0);
+      closing.valid = 1;
+      closing.first = 0;
+      closing.fail = 16'h0002;
+      closing.mask = 16'h0;
+      closing.end_of_test = 1;
+      fe_queue[0].push_back(closing);
+      for (int i = train + 2; i < plan.fail.size(); i++)
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+
+      // the command must reach the site while the train still opens windows
+      while (fe_queue[0].size() > plan.fail.size() - 10)
+        @(posedge site_root[0]);
+      ahb_write(addr_mbox(0), cmd_op(OP_END_OF_TEST), resp);
+      check(!resp, $sformatf("%s: END_OF_TEST got ERROR", name));
+      mbox_wait_free(0, 20, ok);
+      check(ok && fe_queue[0].size() > window + 4,
+            $sformatf("%s: END_OF_TEST taken after the train, %0d vectors still queued", name, fe_queue[0].size()));
+      $display("bench: %s: close after %0d one-vector windows, next window of %s", name, train,
+               count_text(window, "vector"));
+      drain_case_finish(name, plan);
     endtask
 
     // Random windows of mixed lengths, a quarter of them one to three vectors long. Odd streams
@@ -2113,7 +2283,7 @@ module fal_tb;
       end
       $display("bench: %s: %0d windows, fails dropped in %0d passes", name, windows, passes);
       drain_plan_push(name, plan);
-      drain_case_finish(name);
+      drain_case_finish(name, plan);
     endtask
 
     task automatic test_drain_deadline_edge();
@@ -2124,10 +2294,18 @@ module fal_tb;
     endtask
 
     task automatic test_drain_next_pattern();
+      drain_next_pattern_case(27);
+      drain_next_pattern_case(26, 1);
       drain_next_pattern_case(30);
       drain_next_pattern_case(40);
       drain_next_pattern_case(60);
       drain_next_pattern_case(80);
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    task automatic test_drain_end_of_test();
+      drain_end_of_test_case();
+      drain_end_of_test_last_vector_case();
       scoreboard.final_check(stat_lost);
     endtask
 
@@ -2143,10 +2321,14 @@ module fal_tb;
       drain_deadline_edge_case(1, 1);
       drain_deadline_edge_case(1, 2);
       drain_deadline_edge_case(255, 1);
+      drain_next_pattern_case(27);
+      drain_next_pattern_case(26, 1);
       drain_next_pattern_case(30);
       drain_next_pattern_case(40);
       drain_next_pattern_case(60);
       drain_next_pattern_case(80);
+      drain_end_of_test_case();
+      drain_end_of_test_last_vector_case();
       drain_random_case();
       scoreboard.final_check(stat_lost);
     endtask
@@ -2894,6 +3076,7 @@ module fal_tb;
         "drain_deadline_edge": test_drain_deadline_edge();
         "drain_next_pattern": test_drain_next_pattern();
         "drain_random": test_drain_random();
+        "drain_end_of_test": test_drain_end_of_test();
         "clear_directed": test_clear_directed();
         "clear_random": test_clear_random();
         default: check(0, $sformatf("unknown test %s", test_name));
