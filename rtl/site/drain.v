@@ -3,8 +3,9 @@
 // lowest completed dirty word of its group is read and its flag cleared in the
 // same cycle, and a registered search over the groups above moves it on in the
 // cycle that reads a group's last word. The word address is divided by the
-// interleave while the read is in flight, and five words may be between issue
-// and the tagger's word_done, which is the loop's length in cycles.
+// interleave while the read is in flight. Four words may be between issue and
+// the tagger's word_done, and a word_done lets a read issue in its own cycle,
+// which makes the loop four cycles long.
 
 module drain (
     input  wire         clk,
@@ -41,7 +42,7 @@ module drain (
     localparam [1:0] CURRENT = 2'd0;
     localparam [1:0] OLDER = 2'd1;
     localparam [1:0] NEXT = 2'd2;
-    localparam [2:0] SLOTS = 3'd5;
+    localparam [2:0] SLOTS = 3'd4;
 
     reg  [1:0]   source;
     reg  [3:0]   group;
@@ -211,7 +212,7 @@ module drain (
     // Issue. A window-opening cycle may read the source that survives the
     // shift; the older pattern meets its deadline in that cycle.
     assign source_kept = closed ? (source == NEXT) : (source == CURRENT);
-    assign room = (credits != SLOTS);
+    assign room = (credits != SLOTS) | word_done;
     assign port_busy = source_bank ? busy1 : busy0;
     assign read_issue = found & room & ~port_busy & (~shift | source_kept);
     assign read_bank = source_bank;

@@ -1,5 +1,5 @@
-// Record builder. Drained words wait in five slots, the active word and a
-// queue of four, and their set bits leave lowest first, one per cycle, as
+// Record builder. Drained words wait in four slots, the active word and a
+// queue of three, and their set bits leave lowest first, one per cycle, as
 // 32-bit fail records with stream, position, domain and pulse. Loss records go
 // ahead of fail records, and a loss that is due while another still waits is
 // merged into it.
@@ -47,13 +47,13 @@ module tagger (
     reg  [8:0]  active_pattern;
     reg  [6:0]  active_quotient;
     reg  [2:0]  active_remainder;
-    reg  [63:0] spare_word [0:3];
-    reg  [8:0]  spare_pattern [0:3];
-    reg  [6:0]  spare_quotient [0:3];
-    reg  [2:0]  spare_remainder [0:3];
+    reg  [63:0] spare_word [0:2];
+    reg  [8:0]  spare_pattern [0:2];
+    reg  [6:0]  spare_quotient [0:2];
+    reg  [2:0]  spare_remainder [0:2];
     reg  [1:0]  spare_head;
     reg  [1:0]  spare_tail;
-    reg  [2:0]  spare_count;
+    reg  [1:0]  spare_count;
     wire        spare_valid;
     wire        spare_take;
     wire        spare_put;
@@ -143,10 +143,10 @@ module tagger (
     assign word_done = take_bit & last_bit;
     assign active_free = ~active_valid | word_done;
 
-    // Word slots. The drain's credits keep at most five words between its read
+    // Word slots. The drain's credits keep at most four words between its read
     // and word_done, so the queue never overflows.
     assign land_word = land_bank ? read_data1 : read_data0;
-    assign spare_valid = (spare_count != 3'd0);
+    assign spare_valid = (spare_count != 2'd0);
     assign spare_take = active_free & spare_valid;
     assign spare_put = land_valid & (spare_valid | ~active_free);
 
@@ -155,21 +155,21 @@ module tagger (
             active_valid <= 1'b0;
             spare_head <= 2'd0;
             spare_tail <= 2'd0;
-            spare_count <= 3'd0;
+            spare_count <= 2'd0;
         end else begin
             if (active_free) begin
                 active_valid <= spare_valid | land_valid;
             end
             if (spare_take) begin
-                spare_head <= spare_head + 2'd1;
+                spare_head <= (spare_head == 2'd2) ? 2'd0 : spare_head + 2'd1;
             end
             if (spare_put) begin
-                spare_tail <= spare_tail + 2'd1;
+                spare_tail <= (spare_tail == 2'd2) ? 2'd0 : spare_tail + 2'd1;
             end
             if (spare_put && !spare_take) begin
-                spare_count <= spare_count + 3'd1;
+                spare_count <= spare_count + 2'd1;
             end else if (spare_take && !spare_put) begin
-                spare_count <= spare_count - 3'd1;
+                spare_count <= spare_count - 2'd1;
             end
         end
     end
