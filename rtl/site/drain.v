@@ -3,9 +3,9 @@
 // lowest completed dirty word of its group is read and its flag cleared in the
 // same cycle, and a registered search over the groups above moves it on in the
 // cycle that reads a group's last word. The word address is divided by the
-// interleave while the read is in flight. Four words may be between issue and
+// interleave while the read is in flight. Three words may be between issue and
 // the tagger's word_done, and a word_done lets a read issue in its own cycle,
-// which makes the loop four cycles long.
+// which makes the loop three cycles long.
 
 module drain (
     input  wire         clk,
@@ -42,7 +42,7 @@ module drain (
     localparam [1:0] CURRENT = 2'd0;
     localparam [1:0] OLDER = 2'd1;
     localparam [1:0] NEXT = 2'd2;
-    localparam [2:0] SLOTS = 3'd4;
+    localparam [2:0] SLOTS = 3'd3;
 
     reg  [1:0]   source;
     reg  [3:0]   group;

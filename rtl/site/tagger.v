@@ -1,8 +1,9 @@
-// Record builder. Drained words wait in four slots, the active word and a
-// queue of three, and their set bits leave lowest first, one per cycle, as
-// 32-bit fail records with stream, position, domain and pulse. Loss records go
-// ahead of fail records, and a loss that is due while another still waits is
-// merged into it.
+// Record builder. The set bits of each drained word leave lowest first, one
+// per cycle, as 32-bit fail records with stream, position, domain and pulse.
+// Bits are picked straight from the read register as a word lands, and a word
+// that must wait goes to one of three slots, the active word (part done or
+// whole) and a queue of two. Loss records go ahead of fail records, and a loss
+// that is due while another still waits is merged into it.
 
 module tagger (
     input  wire        clk,
@@ -47,17 +48,24 @@ module tagger (
     reg  [8:0]  active_pattern;
     reg  [6:0]  active_quotient;
     reg  [2:0]  active_remainder;
-    reg  [63:0] spare_word [0:2];
-    reg  [8:0]  spare_pattern [0:2];
-    reg  [6:0]  spare_quotient [0:2];
-    reg  [2:0]  spare_remainder [0:2];
-    reg  [1:0]  spare_head;
-    reg  [1:0]  spare_tail;
+    reg  [63:0] spare_word [0:1];
+    reg  [8:0]  spare_pattern [0:1];
+    reg  [6:0]  spare_quotient [0:1];
+    reg  [2:0]  spare_remainder [0:1];
+    reg         spare_head;
+    reg         spare_tail;
     reg  [1:0]  spare_count;
     wire        spare_valid;
     wire        spare_take;
     wire        spare_put;
     wire [63:0] land_word;
+    wire        from_spare;
+    wire        from_land;
+    wire        source_valid;
+    reg  [63:0] source_word;
+    reg  [8:0]  source_pattern;
+    reg  [6:0]  source_quotient;
+    reg  [2:0]  source_remainder;
 
     reg  [63:0] bits_upto;
     reg  [63:0] bits_below;
@@ -65,7 +73,6 @@ module tagger (
     wire [63:0] remaining;
     wire        last_bit;
     wire        take_bit;
-    wire        active_free;
 
     reg         pick_valid;
     reg  [5:0]  pick_index;
@@ -109,9 +116,36 @@ module tagger (
         end
     end
 
-    // lowest set bit of the active word, from a log-depth prefix OR
+    // Word to pick from: the active word, else the queue head, else the word
+    // landing in the read register.
+    assign land_word = land_bank ? read_data1 : read_data0;
+    assign spare_valid = (spare_count != 2'd0);
+    assign from_spare = ~active_valid & spare_valid;
+    assign from_land = ~active_valid & ~spare_valid & land_valid;
+    assign source_valid = active_valid | spare_valid | land_valid;
+
     always @(*) begin
-        bits_upto = active_word;
+        if (active_valid) begin
+            source_word = active_word;
+            source_pattern = active_pattern;
+            source_quotient = active_quotient;
+            source_remainder = active_remainder;
+        end else if (spare_valid) begin
+            source_word = spare_word[spare_head];
+            source_pattern = spare_pattern[spare_head];
+            source_quotient = spare_quotient[spare_head];
+            source_remainder = spare_remainder[spare_head];
+        end else begin
+            source_word = land_word;
+            source_pattern = land_pattern;
+            source_quotient = land_quotient;
+            source_remainder = land_remainder;
+        end
+    end
+
+    // lowest set bit, from a log-depth prefix OR
+    always @(*) begin
+        bits_upto = source_word;
         bits_upto = bits_upto | {bits_upto[62:0], 1'b0};
         bits_upto = bits_upto | {bits_upto[61:0], 2'b0};
         bits_upto = bits_upto | {bits_upto[59:0], 4'b0};
@@ -124,13 +158,13 @@ module tagger (
     always @(*) begin
         bit_index = 6'd0;
         for (j = 0; j < 64; j = j + 1) begin
-            if (active_word[j] && !bits_below[j]) begin
+            if (source_word[j] && !bits_below[j]) begin
                 bit_index = bit_index | j[5:0];
             end
         end
     end
 
-    assign remaining = active_word & bits_below;
+    assign remaining = source_word & bits_below;
     assign last_bit = ~|remaining;
 
     // output stage and loss records
@@ -139,32 +173,29 @@ module tagger (
     assign loss_merge_output = output_hold & wr_data[29] & loss_valid;
     assign pick_out = pick_valid & ~output_hold & ~loss_waiting;
     assign pick_free = ~pick_valid | pick_out;
-    assign take_bit = active_valid & pick_free;
+    assign take_bit = source_valid & pick_free;
     assign word_done = take_bit & last_bit;
-    assign active_free = ~active_valid | word_done;
 
-    // Word slots. The drain's credits keep at most four words between its read
-    // and word_done, so the queue never overflows.
-    assign land_word = land_bank ? read_data1 : read_data0;
-    assign spare_valid = (spare_count != 2'd0);
-    assign spare_take = active_free & spare_valid;
-    assign spare_put = land_valid & (spare_valid | ~active_free);
+    // Word slots. The drain's credits keep at most three words between its read
+    // and word_done. A word taken from the queue or the read register leaves it
+    // even when no bit can be picked, and then waits whole as the active word,
+    // so the queue never overflows.
+    assign spare_take = from_spare;
+    assign spare_put = land_valid & ~from_land;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_valid <= 1'b0;
-            spare_head <= 2'd0;
-            spare_tail <= 2'd0;
+            spare_head <= 1'b0;
+            spare_tail <= 1'b0;
             spare_count <= 2'd0;
         end else begin
-            if (active_free) begin
-                active_valid <= spare_valid | land_valid;
-            end
+            active_valid <= take_bit ? ~last_bit : source_valid;
             if (spare_take) begin
-                spare_head <= (spare_head == 2'd2) ? 2'd0 : spare_head + 2'd1;
+                spare_head <= ~spare_head;
             end
             if (spare_put) begin
-                spare_tail <= (spare_tail == 2'd2) ? 2'd0 : spare_tail + 2'd1;
+                spare_tail <= ~spare_tail;
             end
             if (spare_put && !spare_take) begin
                 spare_count <= spare_count + 2'd1;
@@ -175,18 +206,11 @@ module tagger (
     end
 
     always @(posedge clk) begin
-        if (spare_take) begin
-            active_word <= spare_word[spare_head];
-            active_pattern <= spare_pattern[spare_head];
-            active_quotient <= spare_quotient[spare_head];
-            active_remainder <= spare_remainder[spare_head];
-        end else if (active_free) begin
-            active_word <= land_word;
-            active_pattern <= land_pattern;
-            active_quotient <= land_quotient;
-            active_remainder <= land_remainder;
-        end else if (take_bit) begin
-            active_word <= remaining;
+        if (source_valid) begin
+            active_word <= take_bit ? remaining : source_word;
+            active_pattern <= source_pattern;
+            active_quotient <= source_quotient;
+            active_remainder <= source_remainder;
         end
 
         if (spare_put) begin
@@ -209,9 +233,9 @@ module tagger (
     always @(posedge clk) begin
         if (take_bit) begin
             pick_index <= bit_index;
-            pick_pattern <= active_pattern;
-            pick_quotient <= active_quotient;
-            pick_remainder <= active_remainder;
+            pick_pattern <= source_pattern;
+            pick_quotient <= source_quotient;
+            pick_remainder <= source_remainder;
         end
     end
 
