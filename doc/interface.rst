@@ -563,7 +563,7 @@ vectors as they enter the site:
 
 The rule is exact for words of one record each when nothing waits in the site
 as they complete. Otherwise a word can leave the drain sooner than the rule
-counts, because the tagger holds up to four words while it writes their
+counts, because the tagger holds up to three words while it writes their
 records. Three events can cost the drain cycles that the rule does not count,
 so the rule holds for the words after them with those cycles added: an open
 that drops undrained words (that cycle), a word lost to a fail of pattern

@@ -102,7 +102,7 @@ Tagger (``tagger``)
    force, adds the stream's domain from the chain map and the
    launch-on-capture pulse from the capture table, and builds the 32-bit
    record, one per site cycle. Bits 31:30 are left for the site number. The
-   drained words wait in four word slots.
+   drained words wait in three word slots.
 
 Record FIFO (``record_fifo``)
    An asynchronous FIFO in the 256x32 two-port SRAM, written on the gated site
@@ -250,13 +250,16 @@ Drain rate
 
 A word read in cycle ``N`` has its address in the bank's port register in
 ``N + 1``, its data at the SRAM output in ``N + 2`` and in the read register
-in ``N + 3``, and it is the tagger's active word in ``N + 4``. A word of one
-record leaves the tagger in that cycle (``word_done``), and ``word_done``
-goes straight to the drain's issue, so the drain may read the next word in
-the same cycle. To read one word per cycle the drain must therefore allow
-four words between the read and ``word_done``. It counts them, and the tagger
-holds four words, the active one and three waiting, because words in flight
-cannot stop when the record FIFO is full or a word holds several records.
+in ``N + 3``. When the tagger is free, it picks the word's first bit straight
+from the read register in ``N + 3``. A word of one record then leaves the
+tagger in that cycle (``word_done``), and ``word_done`` goes straight to the
+drain's issue, so the drain may read the next word in the same cycle. To read
+one word per cycle the drain must therefore allow three words between the
+read and ``word_done``. It counts them, and the tagger can hold three words,
+because words in flight cannot stop when the record FIFO is full or a word
+holds several records. These are the active word, which is either a word
+with records still to write or a whole word that waits for the FIFO, and a
+queue of two.
 
 The cursor keeps that pace as follows:
 
