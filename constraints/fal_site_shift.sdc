@@ -35,12 +35,14 @@ set_output_delay {*}$scan_side -min 0.0 [all_outputs]
 # resets
 # In this mode site_rst_n and fab_rst_n clear their reset flops here straight from the pins, the
 # joint reset flops of the record FIFO and the status handshake included. Their budget is the
-# top's scan budget of 10.0 ns plus 1.0 ns for the top's path to these pins. The site reset's
-# earliest release is the scan clock edge at the top's registers, less 0.2 ns, because our two
-# clock pins hang on separate branches of the top's scan clock where we take them as one.
-# fab_rst_n also reaches the joint reset's synchroniser as data, whose hold a release before the
-# edge would miss, so it keeps the scan inputs' 0.1 ns, which its path through the top's reset
-# tree meets. Flat timing holds the top to every bound.
-set_input_delay {*}$scan_side -max 11.0 [get_ports {site_rst_n fab_rst_n}]
+# top's scan budget of 10.0 ns plus the top's path to these pins: 1.0 ns for a site reset, and
+# 3.0 ns for fab_rst_n, which crosses the fabric's reset tree first. The site reset's earliest
+# release is the scan clock edge at the top's registers, less 0.2 ns, because our two clock pins
+# hang on separate branches of the top's scan clock where we take them as one. fab_rst_n also
+# reaches the joint reset's synchroniser as data, whose hold a release before the edge would
+# miss, so it keeps the scan inputs' 0.1 ns, which its path through the top's reset tree meets.
+# Flat timing holds the top to every bound.
+set_input_delay {*}$scan_side -max 11.0 [get_ports site_rst_n]
+set_input_delay {*}$scan_side -max 13.0 [get_ports fab_rst_n]
 set_input_delay {*}$scan_side -min -0.2 [get_ports site_rst_n]
 set_input_delay {*}$scan_side -min 0.1 [get_ports fab_rst_n]

@@ -576,10 +576,10 @@ its functional constraints and hold none of the bypass. Flat timing of both
 levels in mode ``shift`` therefore times each site reset from the top pin to
 every flop that it clears, in the partition and at the top, and holds its
 release at the partition pin to the partition's budget. ``fab_rst_n`` acts
-from its pin in ``shift`` too, and has the same checks and the same latest
-release at the partition pin. Its earliest release there is 0.1 ns after the
-edge, as for the other scan inputs, because it also reaches a synchroniser of
-the joint reset as data. The *Nowata-FAL interface*, section Resets, states what
+from its pin in ``shift`` too, and has the same checks. Its budget at the
+partition pin runs from 0.1 ns after the edge, as for the other scan inputs,
+because it also reaches a synchroniser of the joint reset as data, to 13.0 ns,
+which leaves 3.0 ns for the top's fabric reset tree. The *Nowata-FAL interface*, section Resets, states what
 each reset does alone.
 
 Record FIFO across resets

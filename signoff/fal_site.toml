@@ -69,7 +69,7 @@ input_ns = [-0.2, 11.0]
 [[timing.port]]
 name = "fab_rst_n"
 modes = ["shift"]
-input_ns = [0.1, 11.0]
+input_ns = [0.1, 13.0]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
