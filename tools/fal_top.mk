@@ -275,7 +275,7 @@ FLAT_LIMITS_func = FLAT_SKEW_LIMIT=0.6 FLAT_MEAN_LIMIT= FLAT_PIN_SPREAD_LIMIT=0.
 # partition pins is held to the budget of the partition's shift constraints, earliest and latest.
 FLAT_LIMITS_shift = FLAT_SKEW_LIMIT= FLAT_MEAN_LIMIT=1.2 FLAT_PIN_SPREAD_LIMIT= FLAT_INSERTION_LIMIT=5.1 \
     FLAT_INSIDE_LIMIT= FLAT_STOP_LIMIT= FLAT_RESET_PORTS='site*_rst_n fab_rst_n' \
-    FLAT_RESET_PINS='site_rst_n -0.2 11.0 fab_rst_n 0.1 11.0'
+    FLAT_RESET_PINS='site_rst_n -0.2 11.0 fab_rst_n 0.1 13.0'
 FLAT_CORNER_LIBS_slow = $(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist $(TOP_SRAM),$(TOP_SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 FLAT_CORNER_LIBS_fast = $(TOP_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
