@@ -1,8 +1,9 @@
 Nowata-FAL integration notes
 ============================
 
-Nowata-FAL is delivered as one hard block, ``fal_top``, of 3.85 mm by 1.97 mm
-in IHP SG13G2 (3,850.56 by 1,969.38 um as routed). It contains four
+Nowata-FAL is delivered as one hard block, ``fal_top``, of 3.90 mm by 1.99 mm
+in IHP SG13G2 (3,896.64 by 1,988.28 um as routed; releases 1.0 and 1.1 are
+3,850.56 by 1,969.38 um). It contains four
 ``fal_site`` partitions and four fail memory SRAMs and needs no logic outside
 it beyond the pin front end and an AHB-Lite master. The pin ASIC places two
 of these blocks, each with its own clocks and resets. Ports, registers and
@@ -12,11 +13,12 @@ their behaviour are in the *Nowata-FAL interface*, and the design in the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into
-``build/eco/build/fal_top/views`` and those of its partition into
-``build/eco/build/fal_site/views``. ``make handoff-1.0`` writes those of
-release 1.0 into ``build/fal_top/views`` and ``build/fal_site/views``. The
-two releases have the same files, pins and constraints. Each timing view is
+``make handoff`` writes the views of the block into ``build/fal_top/views``
+and those of its partition into ``build/fal_site/views``. At commit 3dc327a,
+``make handoff`` writes those of release 1.1 into
+``build/eco/build/fal_top/views`` and ``build/eco/build/fal_site/views``, and
+``make handoff-1.0`` those of release 1.0. Every build has the same files and
+pins. Each timing view is
 written in a session of its own for one corner, so its arcs carry the clock
 insertion delay of that corner. The block's views are timed on the routed
 netlists of both levels with that corner's parasitics (see Timing views
@@ -71,6 +73,30 @@ four copies of the partition change, so a chip that has placed release 1.0
 takes release 1.1 by replacing the block's GDS and views, without a change to
 its floorplan or routing. The masks of every layer change inside the
 partitions, since the new cells have their own diffusion, poly and contacts.
+
+After release 1.1
+-----------------
+
+The layouts after release 1.1 are built afresh from RTL that holds the counter
+rule and mends the drain and the reset crossings. They are not a release, and
+a chip that takes them changes more than the block's views:
+
+* The block is 46.08 um wider and 18.90 um taller, because each partition
+  is 941.76 by 1,508.22 um.
+* The drain reads one word per site cycle, so fewer words are lost (the
+  *Nowata-FAL interface*, section Drain deadline).
+* ``MBOX`` N reads busy and in reset, and refuses writes, from the fourth
+  ``fab_clk`` edge after ``siteN_rst_n`` falls, and a command written before
+  that is discarded. After a site reset the site signals that it is ready for
+  a command six site cycles after its release, and after ``fab_rst_n`` a
+  record FIFO offers its
+  first record at the sixth ``fab_clk`` edge (interface, sections Mailbox and
+  Resets).
+* An overlap of ``siteN_rst_n`` and ``fab_rst_n`` of 20 ns or more empties
+  record FIFO N, and a shorter one empties it or leaves it whole (interface,
+  section Resets).
+* In ``shift`` the site resets are timed against ``scan_clk`` with the scan
+  port budget (see Clocks).
 
 Clocks
 ------

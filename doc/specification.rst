@@ -703,17 +703,20 @@ With the core 1.6 times as tall as it is wide, the width is
 907 um by 1,452 um on the cell estimate.
 
 The floorplan script makes the same computation on the synthesized netlist.
-At ``STREAMS`` = 64 synthesis gives 338,148 um\ :sup:`2` of standard cells
-with 3,637 flops. Scan adds 14.52 um\ :sup:`2` a flop (52,811 um\ :sup:`2`)
+At ``STREAMS`` = 64 synthesis gives 352,514 um\ :sup:`2` of standard cells
+with 3,776 flops. Scan adds 14.52 um\ :sup:`2` a flop (54,828 um\ :sup:`2`)
 and repair and the clock tree 11.4%, so the placed cells are estimated at
-435,526 um\ :sup:`2`. With the SRAMs' 282,628 um\ :sup:`2` the core at 53%
-is 1,355,008 um\ :sup:`2`, or 920.3 um by 1,472.5 um, which snaps to 920.64
-um (1,918 sites) by 1,474.20 um (390 rows). The margins of 4.80 um and 7.56
-um bring the outline to 930.24 um by 1,489.32 um, 1.60 to 1 and 1,385,425
-um\ :sup:`2`. The outline goal of the partition is 1,390,000 um\ :sup:`2`.
-Routed, the partition holds 445,633 um\ :sup:`2` of cells, which with the
-SRAMs fills 53.7% of the core (figures of the partition's sign-off in the
-release run, record *both-levels-release* in ``runs/``).
+453,779 um\ :sup:`2`. With the SRAMs' 282,628 um\ :sup:`2` the core at 53%
+is 1,389,447 um\ :sup:`2`, or 931.9 um by 1,491.0 um, which snaps to 932.16
+um (1,942 sites) by 1,493.10 um (395 rows). The margins of 4.80 um and 7.56
+um bring the outline to 941.76 um by 1,508.22 um, 1.60 to 1 and 1,420,373
+um\ :sup:`2`. The outline goal of the partition is 1,390,000 um\ :sup:`2`,
+which this outline misses by 2.2%. The tagger's two queued words, which the
+drain needs to read one word per site cycle (section Drain rate), cost about
+14,600 um\ :sup:`2` at synthesis, and no design that keeps the drain's rule
+was found without them (record *fal_site-drain-rate* in ``runs/``). Routed,
+the partition holds 457,853 um\ :sup:`2` of cells, which with the SRAMs
+fills 53.2% of the core.
 
 The banks fix the minimum width. A bank is 784.5 um wide, it needs a 10 um
 halo on each side, and the wiring between the south band and the bank band
@@ -787,14 +790,13 @@ to TopMetal1, and TopMetal2 stripes join the partitions' TopMetal1 supply
 pins.
 
 The floorplan script derives the die from the partition and SRAM abstracts.
-Four partitions of 930.24 um and three channels of 29.76 um make a core
-3,810.24 um wide. The south band of 79.38 um, the partition's 1,489.32 um,
-the logic band of 170.10 um and the SRAM's 191.34 um add up to 1,930.14 um,
-which rounds up to 511 rows (1,931.58 um). Margins of 20.16 um and 18.90 um
-bring the die to 3,850.56 um by 1,969.38 um, 7,583,216 um\ :sup:`2`, against
-the top's outline goal of 7,600,000 um\ :sup:`2`. The goal leaves 16,784
-um\ :sup:`2`, which is one more row of height or about 2.8 um more on each
-channel.
+Four partitions of 941.76 um and three channels of 29.76 um make a core
+3,856.32 um wide. The south band of 79.38 um, the partition's 1,508.22 um,
+the logic band of 170.10 um and the SRAM's 191.34 um add up to 1,949.04 um,
+which rounds up to 516 rows (1,950.48 um). Margins of 20.16 um and 18.90 um
+bring the die to 3,896.64 um by 1,988.28 um, 7,747,611 um\ :sup:`2`, which
+misses the top's outline goal of 7,600,000 um\ :sup:`2` by 1.9% because each
+partition misses its own.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -852,19 +854,19 @@ queue). The planned sizes are therefore the synthesized ones.
      - Synthesized cells
      - Placed cells
    * - ``fal_site``
-     - 21,525 (``STREAMS`` = 64)
-     - 27,522
+     - 22,773 (``STREAMS`` = 64)
+     - 28,263
    * - ``fal_top`` own logic
-     - 4,409
-     - 8,163
+     - 4,399
+     - 8,343
    * - Whole block, flat
-     - 90,509
-     - 118,251
+     - 95,491
+     - 121,395
 
 Placed cells include scan, the clock tree, repair buffers and tap cells. Of
-the partition's placed cells, 20,116 are logic cells, with buffers and ties
-aside. The figures are those of sign-off in the release run of both levels
-(record *both-levels-release*).
+the partition's placed cells, 21,341 are logic cells, with buffers and ties
+aside. The figures are those of sign-off on the layouts of both levels in
+record *both-levels-four-faults*.
 
 Release 1.1 ECO
 ---------------
@@ -873,15 +875,17 @@ Release 1.1 changes one rule of the site counters: a CLEAR_COUNTERS loads
 each counter of STAT words 1 to 5 with the event of its own site cycle, and
 sets status bit 3 when a word is lost in that cycle. Release 1.0 cleared them
 to 0 and so lost that cycle's event (*Nowata-FAL interface*, section STAT
-words). The release 1.0 sources and scripts stay as they are, so ``make``
-still builds the release 1.0 databases. The change is a patch in ``eco/``
-that the build applies to a copy of the project in ``build/eco/tree``, and
-the layout change is an ECO on the routed release 1.0 partition. Release 1.0
-has no spare cells, so the ECO places new cells in free sites and routes on
-all layers. It moves no cell of release 1.0.
+words). Release 1.1 is built at commit 3dc327a, where the change is a patch in
+``eco/`` that the build applies to a copy of the project in
+``build/eco/tree``, and the layout change is an ECO on the routed release 1.0
+partition. The RTL of later commits holds the counter rule, and both levels
+are laid out from it, so ``eco/`` and the ECO stage (``tools/eco.mk``) stand
+outside their build and run at that commit only. Release 1.0 has no spare
+cells, so the ECO places new cells in free sites and routes on all layers. It
+moves no cell of release 1.0.
 
-We find and replace the changed logic in four steps, each a stage of
-``make eco``:
+At commit 3dc327a we find and replace the changed logic in four steps, each a
+stage of ``make eco``:
 
 1. The patched RTL is synthesized with the settings of release 1.0.
 2. An equivalence check compares the release 1.0 netlist with the new one,

@@ -153,3 +153,16 @@ partition pins up to 10.767 ns after the edge::
     reset u_site3/fab_rst_n    release 0.694 to 10.767 after scan_clk, budget -0.200 to 11.000 ok
     FLAT PASS
 
+That budget did not hold on the layouts of the mended partition. The
+partition's sign-off failed hold in ``shift`` at fast by 0.010 ns from
+``fab_rst_n`` to the first flop of the joint reset's new synchroniser, which
+takes the pin as data, so the earliest release went back to 0.1 ns (commit
+62de283). Flat timing at slow then saw the release reach the partition pins
+up to 11.953 ns after the edge::
+
+    reset u_site3/fab_rst_n    release 1.767 to 11.953 after scan_clk, budget 0.100 to 11.000 FAIL
+
+The path crosses the top's fabric reset tree, so the partition now takes
+``fab_rst_n`` up to 13.0 ns after the edge, 3.0 ns above the chip's budget
+(commit bc4a450). The routed partition did not change with it.
+
