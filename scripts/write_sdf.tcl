@@ -53,9 +53,11 @@ foreach name {site0_clk site1_clk site2_clk site3_clk fab_clk} {
 close $arguments
 
 # Stop request of each partition at the control register's output
-# Latencies count from there, so that they take in the request's wire delay at the top.
+# Latencies count from there, so that they take in the request's wire delay at the top. Repair may
+# put buffers, delay cells and pairs of inverters on the way.
 proc request_source {site} {
     set net [get_nets -of_objects [get_pins $site/clk_stop_req]]
+    set inverters 0
     while 1 {
         set drivers [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $drivers] != 1} {
@@ -63,13 +65,21 @@ proc request_source {site} {
             exit 1
         }
         set cell [get_cells -of_objects $drivers]
-        if {![regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
             break
+        }
+        if {[string match sg13g2_inv* $master]} {
+            incr inverters
         }
         set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
     if {![get_property $cell is_sequential]} {
         puts "SDF FAIL: $site/clk_stop_req comes from [get_full_name $cell], no register"
+        exit 1
+    }
+    if {$inverters % 2} {
+        puts "SDF FAIL: $site/clk_stop_req is its register's output inverted"
         exit 1
     }
     puts [format "request %s from %s" $site [get_full_name $net]]
