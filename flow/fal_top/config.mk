@@ -90,6 +90,9 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 # Timing repair
 # Hold into the SRAM pins needs a margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off scales wire capacitance by 1.12 at slow, and repair sees the nominal model, so it keeps
+# 12% below each capacitance limit (an SRAM output's 64 fF was exceeded by 73.92 fF without it).
+export CAP_MARGIN = 12
 export TNS_END_PERCENT = 100
 
 # Routing
