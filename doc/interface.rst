@@ -850,8 +850,7 @@ which we call C. At C each counter is loaded with the events of the site cycle
 that ends at C instead of 0, so every event is counted either before the clear
 or after it. Word 4 restarts from the words lost in that cycle even when it
 had saturated. Status bit 3 is set at C when a word is lost in that cycle and
-cleared otherwise. In release 1.0 the clear loaded 0, so an event in the
-clear's site cycle was lost.
+cleared otherwise.
 
 C comes after the site takes the command and before the mailbox's busy bit
 falls, so a STAT read whose address phase is 24 fabric cycles or more after

@@ -330,3 +330,33 @@ setup in ``func`` at slow.
      - not run
      - not measured
      - both-levels-shift-site-resets
+   * - fal_site, drain rate: five-, four- and three-word drain loops, synthesis, floorplan and placement; the five-word design laid out and signed off but DRC
+     - d84e1e8 to b8d62d1
+     - final (five-word design); floorplan and placement for the others
+     - +0.043 (five-word design, sign-off)
+     - 0
+     - +0.006 (five-word design, sign-off, fast)
+     - routing check passed
+     - not run
+     - 1,447,782, 1,427,570 and 1,420,373 um2 die (goal 1,390,000)
+     - fal_site-drain-rate
+   * - fal_site, reset crossings: sign-off's crossing check with the narrowed waivers on the mended and the old RTL
+     - 7a64fb1, 53c8ac7
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 21,344 cells (was 21,538)
+     - fal_site-reset-crossings
+   * - both levels, layouts with the drain and reset crossing fixes: partition's whole sign-off, top's every check but DRC, own checks
+     - edc30e7
+     - GDS at both levels; ``fal_site`` SIGNOFF OPEN (die area pending), ``fal_top`` 27 checks passed, levels and die area open, DRC not run
+     - partition +0.217, top +0.311 (sign-off)
+     - 0
+     - partition +0.082, top +0.039 (sign-off, fast)
+     - routing check passed at both levels
+     - partition 0 DRC markers, LVS clean; top LVS clean, DRC not run
+     - 28,263 and 8,184 cells placed; 1,420,381 and 7,747,611 um2
+     - both-levels-four-faults
