@@ -310,14 +310,14 @@ setup in ``func`` at slow.
      - 0 DRC markers; LVS clean after the filler fix (first layout: 36 shorts)
      - 27,604 cells placed; 123 added, 41 removed, 0 moved
      - fal_site-eco
-   * - both levels, release 1.1 run: ``make signoff`` from a clean checkout, ECO levels with ``--release``; stopped in the top's DRC
-     - 3dc327a
-     - ``fal_site-eco`` SIGNOFF PASS (31 checks, goals met); ``fal_top-eco`` every check up to LVS passed, DRC part LU.c and LU.c1 unfinished after 4 h 53 min; own checks on a second clean clone
+   * - both levels, release 1.1 run: ``make signoff`` from a clean checkout, ECO levels with ``--release``, own checks included
+     - 3dc327a (tag ``v1.1``)
+     - ``fal_site-eco`` and ``fal_top-eco`` SIGNOFF PASS (31 and 32 checks, frozen tables and goals met); every own check passed
      - partition +0.324, top +0.547 (sign-off)
      - 0
      - partition +0.072, top +0.052 (sign-off, fast)
      - routing check passed at both levels
-     - partition 0 DRC markers (main rules), LVS clean; top LVS clean, every DRC part but the latch-up one with no marker
+     - partition 0 DRC markers (main rules), top 0 (main and extra rules); LVS clean at both levels
      - 27,604 and 8,163 cells placed; 1,385,425 and 7,583,216 um2
      - both-levels-release-1.1
    * - both levels, site resets timed in ``shift``: rebuilt at four threads, sign-off's slack, crossings, sdc, constrained, exceptions and clocks checks, flat timing

@@ -1,28 +1,20 @@
-Release 1.1 run: ``make signoff`` from a clean checkout of commit 3dc327a, stopped in the top's DRC
-=====================================================================================================
+Release 1.1 run: ``make signoff`` from a clean checkout of commit 3dc327a
+=========================================================================
 
 We cloned commit 3dc327a into a new folder beside the locked limits, linked its
 ``build/`` to an empty folder under ``/var/cache`` and ran ``make signoff``
-once. The command rebuilt release 1.0 at both levels at eight threads, built
-the release 1.1 ECO on it (``make eco``), ran the whole sign-off of
-``fal_site-eco`` and then of ``fal_top-eco``, each with sign-off's
-``--release`` option, and would then have run the project's own checks on the
-ECO levels (``make eco-own-checks``). It began at 15:53. At 21:20, after 5 h
-27 min, it had passed the partition's sign-off and every check of the top's
-but DRC, whose part with the latch-up rules LU.c and LU.c1 had run on one
-thread for 4 h 53 min, and it was stopped there, so this run gave no verdict
-for the top and did not reach the own checks. Release 1.1 is therefore not
-declared, and no tag ``v1.1`` stands.
+once, with no other sign-off on the machine. The command rebuilt release 1.0
+at both levels at eight threads, built the release 1.1 ECO on it (``make
+eco``), ran the whole sign-off of ``fal_site-eco`` and then of
+``fal_top-eco``, each with sign-off's ``--release`` option, and then the
+project's own checks on the ECO levels (``make eco-own-checks``). It began at
+06:40 and ended at 11:18 with exit status 0 (16,642 s, 4 h 37 min).
 
-Beside it ran a plain DRC run of the ECO top in the working build
-(``signoff run signoff/fal_top_eco.toml --only drc``, at the lowest
-priority), which had not ended the same part after 5 h 28 min either, and,
-from 20:34, ``make eco`` and ``make eco-own-checks`` on a second clean clone
-of 3dc327a, whose results are below.
-
-The rebuild of both releases to GDS took 6 minutes (15:53 to 15:59), the
-partition's sign-off 13 minutes (to 16:12), and the top's sign-off reached
-its DRC at 16:27.
+The rebuild and the ECO took 6 minutes, the partition's sign-off ended at
+06:50, and the top's at 10:58, after 14,916 s (4 h 9 min) of DRC, most of it
+in the part with the latch-up rules LU.c and LU.c1, which runs on one thread.
+An earlier attempt at this run, with other runs beside it on the machine, was
+stopped after 4 h 53 min in that part.
 
 Release 1.0 rebuilt
 -------------------
@@ -61,38 +53,31 @@ seconds and most notes are left out)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS fal_site-eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The top's sign-off under ``--release`` had given these results when the run
-was stopped (the checks that passed in a few seconds are left out)::
+The top's sign-off (the checks that passed in a few seconds are left out)::
 
     signoff 1.6d: fal_top-eco (block, ihp-sg13g2)
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  equiv        6 of 6 items passed, 30 s
-    PASS  bench        20 of 20 items passed, 63 s
-    PASS  slack        48 of 48 items passed, 155 s
-    PASS  clocks       22 of 22 items passed, 170 s
-    PASS  frozen       21 of 21 items passed, 208 s
-    PASS  gatesim      24 of 24 items passed, 226 s
-    PASS  power        7 of 7 items passed, 239 s
-    PASS  ir           2 of 2 items passed, 472 s
-    PASS  mutants      2 of 2 items passed, 482 s
-    PASS  lvs          11 of 11 items passed, 1107 s
+    PASS  equiv        6 of 6 items passed, 20 s
+    PASS  bench        20 of 20 items passed, 30 s
+    PASS  slack        48 of 48 items passed, 34 s
+    PASS  clocks       22 of 22 items passed, 77 s
+    PASS  frozen       21 of 21 items passed, 89 s
+    PASS  gatesim      24 of 24 items passed, 96 s
+    PASS  ir           2 of 2 items passed, 234 s
+    PASS  mutants      2 of 2 items passed, 251 s
+    PASS  lvs          11 of 11 items passed, 536 s
+    PASS  drc          3 of 3 items passed, 14916 s
+            note: black boxes, not checked inside: fal_site (passed in build/signoff/fal_site-eco/report.json)
+            note: density was not checked
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS fal_top-eco: 32 passed; not applicable: rebuilt, faults
 
 Under ``--release`` sign-off runs the kit's extra DRC rules at the top, whose
 own cells number 8,163 (the partitions count as macros), and leaves them out
-only above 10,000 cells. Of the deck's parts, the main rules (front, back
-and wells) and the extra parts 0 to 3 and 5 had ended with no marker; the
-part with LU.c and LU.c1 had not ended. In release 1.0 the whole DRC of the
-same top took 4 h 1 min (record *both-levels-release-1.0*); here that part
-alone ran longer. The checks levels, goals and record, which sign-off judges
-after DRC, were not reached.
-
-The top's frozen table, goals and every figure below come from a plain run
-of every check of ``fal_top-eco`` but DRC, after the partition's whole plain
-sign-off, in the working build, whose routed DEFs have the same SHA-256 as
-this run's (``signoff run signoff/fal_top_eco.toml --record --only`` every
-check but drc; SIGNOFF PARTIAL with 30 checks passed and DRC not run). Its
-levels check passed on the partition's run, and its goals check passed. The
-release run's top wrote no report before it was stopped.
+only above 10,000 cells, as at the partition. Every part of the deck, LU.c and
+LU.c1 included, ended with no marker.
 
 Frozen tables and goals
 -----------------------
@@ -129,8 +114,7 @@ Before and after
 ----------------
 
 Release 1.0's figures are those of its release run (record
-*both-levels-release-1.0*). Release 1.1's are this run's for the
-partition, and the plain run's described above for the top.
+*both-levels-release-1.0*), and release 1.1's are this run's.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +188,7 @@ partition, and the plain run's described above for the top.
      - 0 (main and extra rules), clean
      - 0 (main rules), clean
      - 0 (main and extra rules), clean
-     - main rules and extra parts but LU.c and LU.c1: 0; LU.c and LU.c1 not ended; LVS clean
+     - 0 (main and extra rules), clean
 
 The ECO's cones lie off the worst paths, so the partition's slacks equal
 release 1.0's to the picosecond. Its synthesized count is 10 cells higher and
@@ -221,13 +205,12 @@ run of 4b866ab.
 Own checks
 ----------
 
-The release run did not reach its own checks. ``make eco`` and ``make
-eco-own-checks`` ran on a second clean clone of 3dc327a with its own empty
-build folder, from 20:34 to 21:14, with exit status 0 (the build from the tools' cache took 6
-minutes). Its routed DEFs have the same SHA-256 as the release run's.
-``make eco-own-checks`` runs the release 1.0 own checks in the patched copy
-of the project, on the ECO levels, and first the bad case of the two clear
-runs (``make eco-clear-tests-bad``).
+``make eco-own-checks`` ran as the last step of ``make signoff``, on this
+run's build, from 10:58 to 11:18. It runs the release 1.0 own checks in the
+patched copy of the project, on the ECO levels, and first the bad case of the
+two clear runs (``make eco-clear-tests-bad``). Its figures equal those of the
+own checks on a second clean clone of 3dc327a in an earlier attempt, and of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
