@@ -1719,6 +1719,13 @@ module fal_tb;
       for (int n = 0; n < 2; n++)
         check(fe_status[n][2], $sformatf("site %0d record FIFO not full behind a full fail memory", n));
 
+      // more records than the FIFO and the merge hold, so words wait in the bitmaps
+      fab_wait(30);
+      for (int n = 0; n < 2; n++) begin
+        stat_read(n, 0, value);
+        check(!value[4], $sformatf("site %0d STAT0 %08h shows drained with 600 records behind a full fail memory", n, value));
+      end
+
       // stop, then free the fail memory
       reg_write(ADDR_CTRL, 32'h3);
       fab_wait(40);
