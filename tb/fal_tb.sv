@@ -119,6 +119,15 @@ module fal_tb;
     bit [31:0] interleave_cmd;
   } close_trial_t;
 
+  // times of a site reset shorter than a site period, in ns
+  typedef struct {
+    real fall;
+    real rise;
+    real first_fab;
+    real clear_fab;
+    int reads;
+  } short_reset_t;
+
   class fal_tests extends fal_harness;
 
     task automatic read_lost_words();
@@ -1015,6 +1024,8 @@ module fal_tb;
       finish_exact();
 
       test_reset_edges();
+      for (int n = 0; n < 4; n++)
+        short_reset_trial(n);
       joint_reset();
       test_mode_resets();
     endtask
@@ -1230,6 +1241,95 @@ module fal_tb;
                  edge_writes[1][k + 2]);
       fm_read_until_quiet();
       finish_exact();
+    endtask
+
+    // A site reset of 1 ns between two site edges. The release still comes at the third site edge
+    // after the pin rises, so MBOX N reads 0x3 from the fourth fab_clk edge after the fall to the
+    // second fab_clk edge after that release. The pulse is placed so that a fab_clk edge falls
+    // between the first and second site edges after it, where an early release would show.
+    task automatic short_reset_trial(int n);
+      ahb_xfer_t x[$];
+      short_reset_t plan;
+      loop_state_t state;
+      real site_ns;
+      real fab_ns;
+      longint base;
+      bit [31:0] value;
+
+      mbox_send(n, cmd_set_interleave(2));
+      fab_wait(30);
+      ahb_acquire();
+      @(posedge site_root[n]);
+      site_ns = $realtime;
+      @(posedge fab_root);
+      fab_ns = $realtime;
+      #(DRIVE_NS);
+      base = fab_cycle;
+
+      // first site edge e0 with a fab_clk edge 0.6 to 4.0 ns after it and 0.3 ns clear of e1 to e3
+      plan.fall = -1;
+      for (int j = 2; j < 40 && plan.fall < 0; j++) begin
+        real e0 = site_ns + j * period_ns;
+        real first = fab_ns + fab_period_ns * $ceil((e0 + 0.3 - fab_ns) / fab_period_ns);
+        bit clear = (first - e0 > 0.6) && (first - e0 < 4.0);
+        for (int m = 0; m < 5; m++)
+          for (int k = 1; k <= 3; k++)
+            if ((first + m * fab_period_ns - (e0 + k * period_ns)) ** 2 < 0.09)
+              clear = 0;
+        if (clear) begin
+          plan.fall = e0 + 0.3;
+          plan.rise = e0 + 1.3;
+          plan.first_fab = first;
+          plan.clear_fab = fab_ns + fab_period_ns * ($ceil((e0 + 3 * period_ns - fab_ns) / fab_period_ns) + 1);
+        end
+      end
+      check(plan.fall > 0, $sformatf("site %0d: no place found for a short reset", n));
+      plan.reads = int'($ceil((plan.clear_fab - fab_ns) / fab_period_ns)) + 3;
+      for (int i = 0; i < plan.reads; i++)
+        x.push_back(ahb_make(0, addr_mbox(n)));
+
+      fork
+        begin
+          #(plan.fall - $realtime);
+          set_site_reset(4'(1 << n), 1'b0);
+          #(plan.rise - $realtime);
+          set_site_reset(4'(1 << n), 1'b1);
+        end
+      join_none
+      ahb_run(x, 1);
+      ahb_release();
+      model[n].site_reset();
+
+      foreach (x[i]) begin
+        real end_ns = fab_ns + fab_period_ns * (x[i].address_cycle - base + 1);
+        int k = int'((end_ns - plan.first_fab) / fab_period_ns) + 1;
+        string where = $sformatf("site %0d reset for 1 ns between site edges: MBOX %0d read at fab_clk edge %0d after the fall",
+                                 n, n, k);
+        check(!x[i].resp && x[i].waits == 0, $sformatf("%s: resp %0d, %0d wait states", where, x[i].resp, x[i].waits));
+        if (end_ns < plan.first_fab)
+          check(x[i].rdata == 0, $sformatf("%s reads %08h before the reset", where, x[i].rdata));
+        else if (k >= 4 && end_ns < plan.clear_fab + 1.0)
+          check(x[i].rdata == 32'h3, $sformatf("%s reads %08h, busy and in reset until edge %0d", where, x[i].rdata,
+                                               int'((plan.clear_fab - plan.first_fab) / fab_period_ns) + 1));
+        else if (end_ns > plan.clear_fab + 1.0 && end_ns < plan.clear_fab + fab_period_ns + 1.0)
+          check(!x[i].rdata[1], $sformatf("%s reads %08h, still in reset", where, x[i].rdata));
+        else if (end_ns > plan.clear_fab + fab_period_ns + 1.0)
+          check(x[i].rdata == 0, $sformatf("%s reads %08h after the release", where, x[i].rdata));
+      end
+
+      $display("bench: site %0d reset for 1 ns between site edges, MBOX %0d busy and in reset from fab_clk edge 4 to %0d",
+               n, n, int'((plan.clear_fab - plan.first_fab) / fab_period_ns) + 1);
+
+      // the reset took effect: accept returns and the interleave is back at 4
+      state.count = 0;
+      while (!fe_status[n][0] && state.count < 20) begin
+        site_wait(n, 1);
+        state.count++;
+      end
+      check(fe_status[n][0], $sformatf("site %0d never accepts after a short reset", n));
+      fab_wait(30);
+      stat_read(n, 6, value);
+      check(value == stat_reset_value(6), $sformatf("site %0d STAT6 reads %08h after a short reset", n, value));
     endtask
 
     // Every domain together in func while vectors arrive and the STAT copies move. The fabric
