@@ -1332,24 +1332,38 @@ module fal_tb;
       check(value == stat_reset_value(6), $sformatf("site %0d STAT6 reads %08h after a short reset", n, value));
     endtask
 
-    // Every domain together in func while vectors arrive and the STAT copies move. The fabric
-    // comes first with reads in its first cycle, then each site at a random point of its period.
-    // Afterwards every STAT word reads its reset value. The registers behind each partition's
-    // joint reset are watched by tb/joint_reset_check.sv where that is bound in.
+    // Every domain together in func while vectors arrive, the STAT copies move and every record
+    // FIFO is full. The fabric comes first with reads in its first cycle, then each site at a
+    // random point of its period. The overlap empties every FIFO, so no record reaches the fail
+    // memory after the releases, and every STAT word reads its reset value. The registers behind
+    // each partition's joint reset are watched by tb/joint_reset_check.sv where that is bound in.
     task automatic joint_reset();
       int order[$] = '{0, 1, 2, 3};
       ahb_xfer_t x[$];
       bit [31:0] cmd[4];
+      bit [31:0] value;
+      loop_state_t state;
       order.shuffle();
 
       // interleave 2, so that STAT6 must fall back to 4
       for (int n = 0; n < 4; n++)
         cmd[n] = cmd_set_interleave(2);
       mbox_send_all(cmd, 4'hF);
+      // Two fails in every other cycle leave the drain the cycles between, so every site makes
+      // records faster than the merge takes them from four sites and its FIFO fills.
       for (int n = 0; n < 4; n++)
-        for (int t = 0; t < 400; t++)
-          push_vector(n, t == 0, 16'h0, 16'h0);
-      fab_wait($urandom_range(200, 60));
+        for (int t = 0; t < 800; t++)
+          push_vector(n, t == 0, (t % 2 == 0) ? 16'h0101 << (t / 2 % 8) : 16'h0, 16'h0);
+      state.count = 0;
+      state.flag = 0;
+      while (!state.flag && state.count < 150) begin
+        site_wait(0, 4);
+        state.flag = fe_status[0][2] && fe_status[1][2] && fe_status[2][2] && fe_status[3][2];
+        state.count++;
+      end
+      check(state.flag, $sformatf("record FIFOs not all full before the joint reset (status bit 2 %b%b%b%b)",
+                                  fe_status[3][2], fe_status[2][2], fe_status[1][2], fe_status[0][2]));
+      fab_wait($urandom_range(40, 4));
 
       ahb_acquire();
       @(posedge fab_root);
@@ -1358,7 +1372,9 @@ module fal_tb;
       set_fab_reset(1'b0);
       for (int n = 0; n < 4; n++) begin
         fe_queue[n].delete();
+        scoreboard.truncate_epoch(n, model[n].epoch);
         model[n].site_reset();
+        scoreboard.min_epoch[n] = model[n].epoch;
       end
       #0.2;
       for (int n = 0; n < 4; n++)
@@ -1385,6 +1401,16 @@ module fal_tb;
         #(DRIVE_NS + $urandom_range(600) / 100.0);
         set_site_reset(4'(1 << order[i]), 1'b1);
         site_wait(order[i], 4);
+      end
+      fab_wait(60);
+      reg_read(ADDR_FM_WPTR, value);
+      if (value != 0) begin
+        bit [31:0] record;
+        bit resp;
+        int waits;
+        ahb_read(ADDR_WINDOW, record, resp, waits);
+        check(0, $sformatf("FM_WPTR reads %0d after every reset with every record FIFO full, slot 0 holds %08h of site %0d",
+                           value, record, record[31:30]));
       end
 
       for (int n = 0; n < 4; n++)
