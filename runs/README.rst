@@ -360,3 +360,13 @@ setup in ``func`` at slow.
      - partition 0 DRC markers, LVS clean; top LVS clean, DRC not run
      - 28,263 and 8,184 cells placed; 1,420,381 and 7,747,611 um2
      - both-levels-four-faults
+   * - both levels, mutant survivors: testbench cases for partition 16 and top 14 and 20, sources' sign-off checks
+     - a58a262
+     - sources only; mutants partition 28 of 30, top 30 of 30
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - both-levels-mutant-survivors
