@@ -126,7 +126,9 @@ rows call C.
        reset. A reset of one domain resets only its own producer or consumer.
      - ``+test=site_reset`` and ``+test=fab_reset`` (each domain alone in
        mid-traffic, with records waiting in the FIFOs behind a full fail
-       memory, and every record merged exactly once)
+       memory, and every record merged exactly once). ``+test=site_reset``
+       also overlaps every reset while every FIFO is full, after which no
+       record reaches the fail memory
    * - DR-10
      - The port registers were clocked off the trunk at about 2.7 ns, while
        the partition's registers sit at about 5.1 ns. That is 2.4 ns of skew
