@@ -365,8 +365,12 @@ package fal_model_pkg;
     bit [15:0] fail[$];
     int close_at[$];
 
-    // site cycles after each END_OF_TEST close in which the drain may not read
+    // Drain cycles that the rule does not count: after each END_OF_TEST close, from the cycle of
+    // an open that drops undrained words, and after the cycle of a word lost to a write of
+    // pattern n + 2.
     int end_of_test_cycles = 2;
+    int open_drop_cycles = 1;
+    int lost_write_cycles = 1;
 
     // every word, with -1 where it never completes or is never due
     int word_pattern[$];
@@ -374,6 +378,7 @@ package fal_model_pkg;
     int word_records[$];
     int word_complete[$];
     int word_due[$];
+    bit word_due_write[$];
 
     // every fail bit, by vector and channel, with its word
     int bit_vector[$];
@@ -424,6 +429,7 @@ package fal_model_pkg;
       word_records.delete();
       word_complete.delete();
       word_due.delete();
+      word_due_write.delete();
       bit_vector.delete();
       bit_channel.delete();
       bit_word.delete();
@@ -499,6 +505,7 @@ package fal_model_pkg;
         string key = $sformatf("%0d/%0d", n, w);
         int complete = -1;
         int due = -1;
+        bit by_write = 0;
         if (window_of.exists(n)) begin
           int v = window_of[n];
           int cycles = ((window_end[v] >= 0) ? window_end[v] : fail.size()) - start[v];
@@ -512,18 +519,22 @@ package fal_model_pkg;
         foreach (start[v])
           if (due < 0 && window_pattern[v] >= n + 2)
             due = start[v];
-        if (early.exists(key) && (due < 0 || early[key] < due))
+        if (early.exists(key) && (due < 0 || early[key] < due)) begin
           due = early[key];
+          by_write = 1;
+        end
         word_complete.push_back(complete);
         word_due.push_back(due);
+        word_due_write.push_back(by_write);
       end
     endfunction
 
     // A drain as the interface's section Drain deadline gives it, slowed by `cycles_per_record`:
     // completed words of the older pattern first and within a pattern in ascending word order,
     // a read only in a cycle in which no vector writes the word's bank, and after each read the
-    // drain waits `cycles_per_record` cycles for every record of the word. At 1 this is the rule,
-    // under which the stream may lose no word when lost_words stays empty. Returns the words lost.
+    // drain waits `cycles_per_record` cycles for every record of the word. It reads nothing in the
+    // cycles that the rule does not count. At 1 this is the rule, under which the stream may lose
+    // no word when lost_words stays empty. Returns the words lost.
     function int drain(int cycles_per_record);
       int order[$];
       bit read[$];
@@ -565,8 +576,15 @@ package fal_model_pkg;
         if (due_at.exists(c))
           foreach (due_at[c][j])
             if (!read[due_at[c][j]]) begin
+              int k = order[due_at[c][j]];
               read[due_at[c][j]] = 1;
-              lost_words.push_back(order[due_at[c][j]]);
+              lost_words.push_back(k);
+              if (word_due_write[k])
+                for (int b = c + 1; b <= c + lost_write_cycles; b++)
+                  blocked[b] = 1;
+              else
+                for (int b = c; b < c + open_drop_cycles; b++)
+                  blocked[b] = 1;
             end
         if (c < next_free || blocked.exists(c))
           continue;
@@ -626,6 +644,7 @@ package fal_model_pkg;
     int loss_pattern[4][$];
     int loss_words[4][$];
     bit epoch_truncated[string];
+    bit word_lost[string];
     int pardon_budget;
     bit loss_allowed;
     int errors;
@@ -673,6 +692,16 @@ package fal_model_pkg;
     // records of a site epoch that ended in a site reset may stop short, pattern by pattern
     function void truncate_epoch(int site, int epoch);
       epoch_truncated[$sformatf("%0d/%0d", site, epoch)] = 1;
+    endfunction
+
+    // a word that a case has shown lost, with its records missing
+    function void lose_word(int site, int epoch, int pattern, int word);
+      word_lost[$sformatf("%0d/%0d/%0d/%0d", site, epoch, pattern, word)] = 1;
+    endfunction
+
+    function bit missing_allowed(fail_expect_t e);
+      return epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)) ||
+             word_lost.exists($sformatf("%0d/%0d/%0d/%0d", e.site, e.epoch, e.pattern, e.word));
     endfunction
 
     function void observe(bit [31:0] r);
@@ -804,7 +833,7 @@ package fal_model_pkg;
           fail_expect_t e = expected[i];
           if (e.site != site || seen[i])
             continue;
-          if (epoch_truncated.exists($sformatf("%0d/%0d", site, e.epoch)))
+          if (missing_allowed(e))
             continue;
           missing_plain++;
         end
@@ -873,7 +902,7 @@ package fal_model_pkg;
       int n = 0;
       foreach (expected[i]) begin
         fail_expect_t e = expected[i];
-        if (seen[i] || epoch_truncated.exists($sformatf("%0d/%0d", e.site, e.epoch)))
+        if (seen[i] || missing_allowed(e))
           continue;
         if (n < limit)
           $display("scoreboard: missing site %0d epoch %0d pattern %0d cycle %0d channel %0d (%08h)",

@@ -2122,10 +2122,14 @@ module fal_tb;
     endtask
 
     // Every record of the case arrives but those of the words that the plan's last drain lost,
-    // STAT word 4 counts those words, status bit 3 and the loss records follow them, and the
-    // record FIFO never fills.
-    task automatic drain_case_finish(string name, fal_drain_plan plan);
+    // STAT word 4 counts those words, status bit 3 follows them, one loss record names each
+    // pattern with lost words and its count, and the record FIFO never fills. Where the rule
+    // allows two outcomes, `alternative` is the other plan, and STAT word 4 picks the plan that
+    // the rest must match.
+    task automatic drain_case_finish(string name, fal_drain_plan plan, fal_drain_plan alternative = null);
       bit [31:0] value;
+      int pattern_lost[int];
+      string plan_records;
       int expected;
       int arrived;
       int lost;
@@ -2140,9 +2144,16 @@ module fal_tb;
       end_of_test(0);
       fm_reader_stop();
       fm_read_until_quiet();
-      check_stats(0, plan.lost_words.size() == 0);
+      check_stats(0, plan.lost_words.size() == 0 && alternative == null);
       drain_watch = 0;
       stat_read(0, 4, value);
+      if (alternative != null) begin
+        if (value[15:0] == alternative.lost_words.size() && value[15:0] != plan.lost_words.size()) begin
+          $display("bench: %s: STAT word 4 %0d, as the plan with %s after the close gives", name, value[15:0],
+                   count_text(alternative.end_of_test_cycles, "site cycle"));
+          plan = alternative;
+        end
+      end
 
       plan_losses = "";
       lost_records = 0;
@@ -2152,7 +2163,15 @@ module fal_tb;
         lost_records += plan.word_records[k];
         plan_losses = {plan_losses, plan_losses == "" ? "" : ", ",
                        $sformatf("pattern %0d word %0d", plan.word_pattern[k], plan.word_index[k])};
+        pattern_lost[plan.word_pattern[k]] = pattern_lost.exists(plan.word_pattern[k]) ?
+                                             pattern_lost[plan.word_pattern[k]] + 1 : 1;
       end
+      plan_records = "";
+      foreach (pattern_lost[p])
+        plan_records = {plan_records, plan_records == "" ? "" : ", ",
+                        $sformatf("pattern %0d with %s", p % 512, count_text(pattern_lost[p], "word"))};
+      if (plan_records == "")
+        plan_records = "none";
       lost = value[15:0];
       expected = 0;
       arrived = 0;
@@ -2184,11 +2203,12 @@ module fal_tb;
                         name, arrived, expected, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"), losses));
       end else begin
         check(wrong == 0 && arrived == expected - lost_records && lost == plan.lost_words.size() && loss_edges[0] > 0 &&
-              loss_words == lost,
-              $sformatf("%s: %0d of %0d records arrived (%0d wrong), STAT word 4 counts %s, status bit 3 set at %s, loss records: %s; the rule loses %s",
+              loss_words == lost && losses == plan_records,
+              $sformatf("%s: %0d of %0d records arrived (%0d wrong), STAT word 4 counts %s, status bit 3 set at %s, loss records: %s; the rule loses %s, loss records: %s",
                         name, arrived, expected, wrong, count_text(lost, "lost word"), count_text(loss_edges[0], "site edge"),
-                        losses, plan_losses));
-        scoreboard.truncate_epoch(0, model[0].epoch);
+                        losses, plan_losses, plan_records));
+        foreach (plan.lost_words[j])
+          scoreboard.lose_word(0, model[0].epoch, plan.word_pattern[plan.lost_words[j]], plan.word_index[plan.lost_words[j]]);
       end
       check(backlog_edges[0] == 0, $sformatf("%s: record FIFO full at %s, so the case does not hold", name,
                                              count_text(backlog_edges[0], "site edge")));
@@ -2239,22 +2259,48 @@ module fal_tb;
       scoreboard.loss_allowed = 0;
     endtask
 
-    // The shortest window, followed by the opening of the next, with which the rule's drain
-    // loses none of the plan's words, or -1.
-    function automatic int bound_window(fal_drain_plan plan);
-      for (int cycles = 1; cycles < 40; cycles++) begin
-        fal_drain_plan trial = new(model[0]);
-        trial.first = plan.first;
-        trial.fail = plan.fail;
-        trial.close_at = plan.close_at;
-        for (int t = 0; t < cycles; t++)
-          trial.add(t == 0, 16'h0);
-        for (int t = 0; t < 4; t++)
-          trial.add(t == 0, 16'h0);
-        if (trial.drain(1) == 0)
+    // The plan followed by a window of `cycles` vectors and the opening of the next, with the
+    // drain losing `end_of_test_cycles` after each close
+    function automatic fal_drain_plan with_window(fal_drain_plan plan, int cycles, int end_of_test_cycles);
+      fal_drain_plan trial = new(model[0]);
+      trial.first = plan.first;
+      trial.fail = plan.fail;
+      trial.close_at = plan.close_at;
+      trial.end_of_test_cycles = end_of_test_cycles;
+      for (int t = 0; t < cycles; t++)
+        trial.add(t == 0, 16'h0);
+      for (int t = 0; t < 4; t++)
+        trial.add(t == 0, 16'h0);
+      void'(trial.drain(1));
+      return trial;
+    endfunction
+
+    // The shortest such window with which the rule's drain loses none of the plan's words, or -1
+    function automatic int bound_window(fal_drain_plan plan, int end_of_test_cycles = 2);
+      for (int cycles = 1; cycles < 40; cycles++)
+        if (with_window(plan, cycles, end_of_test_cycles).lost_words.size() == 0)
           return cycles;
-      end
       return -1;
+    endfunction
+
+    // END_OF_TEST costs up to two cycles after its close, so the bound of the window after the
+    // close must fall by one vector with one cycle. A window one vector short of the bound then
+    // lets the drain lose the word that the plan names or nothing, and the plan with one cycle,
+    // which loses nothing, is returned as the alternative.
+    function automatic fal_drain_plan end_of_test_alternative(string name, fal_drain_plan plan, int window, int shorter);
+      fal_drain_plan alternative;
+      $display("bench: %s: bound of the window after the close %0d, %0d and %0d vectors with 2, 1 and 0 site cycles after it",
+               name, window, bound_window(plan, 1), bound_window(plan, 0));
+      check(bound_window(plan, 1) == window - 1,
+            $sformatf("%s: the bound with one site cycle after the close is %0d vectors, the case is made for %0d", name,
+                      bound_window(plan, 1), window - 1));
+      if (shorter == 0)
+        return null;
+      alternative = with_window(plan, window - shorter, 1);
+      check(alternative.lost_words.size() == 0,
+            $sformatf("%s: the plan with one site cycle after the close loses %s", name,
+                      count_text(alternative.lost_words.size(), "word")));
+      return alternative;
     endfunction
 
     // Next-pattern words drained across END_OF_TEST. Window 0 fails on stream 1 (length 0) at
@@ -2264,9 +2310,10 @@ module fal_tb;
     // then runs for 250 cycles after the close, so that the drain passes group 15 while it still
     // reads the next-pattern flags, and window 2 lasts until the rule's bound for pattern 1, which
     // is due when window 3 opens.
-    task automatic drain_end_of_test_case();
-      string name = "drain after END_OF_TEST, 256 next-pattern words";
+    task automatic drain_end_of_test_case(int shorter = 0);
+      string name = {"drain after END_OF_TEST, 256 next-pattern words", shorter ? ", window 2 one vector short" : ""};
       fal_drain_plan plan;
+      fal_drain_plan alternative;
       int train = 150;
       int after_close = 250;
       int overrun_before;
@@ -2310,15 +2357,19 @@ module fal_tb;
 
       window = bound_window(plan);
       check(window > 1, $sformatf("%s: no window 2 found at the bound", name));
+      alternative = end_of_test_alternative(name, plan, window, shorter);
+      window -= shorter;
       for (int t = 0; t < window; t++)
         plan.add(t == 0, 16'h0);
       for (int t = 0; t < 4; t++)
         plan.add(t == 0, 16'h0);
       $display("bench: %s: close with train vector %0d, window 2 of %s", name, overrun, count_text(window, "vector"));
-      drain_plan_push(name, plan, 0, 0);
+      scoreboard.loss_allowed = shorter > 0;
+      drain_plan_push(name, plan, shorter, 0);
       for (int i = plan.fail.size() - window - 4; i < plan.fail.size(); i++)
         push_vector(0, plan.first[i], plan.fail[i], 16'h0);
-      drain_case_finish(name, plan);
+      drain_case_finish(name, plan, alternative);
+      scoreboard.loss_allowed = 0;
     endtask
 
     // One next-pattern word written by the vector that END_OF_TEST closes its window with. A
@@ -2344,6 +2395,7 @@ module fal_tb;
       plan.add_end_of_test();
       window = bound_window(plan);
       check(window > 1, $sformatf("%s: no window found at the bound", name));
+      void'(end_of_test_alternative(name, plan, window, 0));
       for (int t = 0; t < window; t++)
         plan.add(t == 0, 16'h0);
       for (int t = 0; t < 4; t++)
@@ -2371,6 +2423,93 @@ module fal_tb;
       $display("bench: %s: close after %0d one-vector windows, next window of %s", name, train,
                count_text(window, "vector"));
       drain_case_finish(name, plan);
+    endtask
+
+    // Cases of the two costs that the interface states exactly. Odd streams are of length 0, so
+    // channel 1 always carries the next pattern and channel 0 the current one. Each case loses one
+    // word by design, which is the cost's event, and its window of `cycles` vectors ends with the
+    // open that is the deadline of the words read after the event.
+    localparam int COST_OPEN_DROP = 0;
+    localparam int COST_LOST_WRITE = 1;
+
+    // COST_OPEN_DROP: window 0 leaves pattern 1 one next-pattern word in each of words 0 to 47,
+    // window 1 is one vector long, and window 2 of 48 vectors gives them 47 site cycles, so the
+    // open of window 3 drops word 47. Window 2 also fails in lane 3 of words 0 to 9 of pattern 2,
+    // which wait behind pattern 1 and are read from the cycle after that open, so window 3 needs
+    // 11 vectors.
+    //
+    // COST_LOST_WRITE: window 0 leaves pattern 1 words 0, 16 and 32 to 41, and window 1 is one
+    // vector long. Window 2 reads word 0 at t = 1 and then writes pattern 3 into bank 1 at t = 2 to
+    // 64, which holds the drain off word 16 until the write at t = 64 loses it. Words 32 to 41 are
+    // read from t = 66, so window 2 needs 76 vectors.
+    function automatic fal_drain_plan cost_traffic(int kind, int cycles);
+      fal_drain_plan plan = new(model[0]);
+      if (kind == COST_OPEN_DROP) begin
+        for (int t = 0; t < 192; t++)
+          plan.add(t == 0, (t % 4 == 0) ? 16'h0002 : 16'h0);
+        plan.add(1, 16'h0);
+        for (int t = 0; t < 48; t++)
+          plan.add(t == 0, (t % 4 == 3 && t < 40) ? 16'h0001 : 16'h0);
+      end else begin
+        for (int t = 0; t < 168; t++)
+          plan.add(t == 0, (t == 0 || t == 64 || t >= 128 && t % 4 == 0) ? 16'h0002 : 16'h0);
+        plan.add(1, 16'h0);
+      end
+      for (int t = 0; t < cycles; t++)
+        plan.add(t == 0, (kind == COST_LOST_WRITE && t >= 2 && t <= 64) ? 16'h0002 : 16'h0);
+      for (int t = 0; t < 4; t++)
+        plan.add(t == 0, 16'h0);
+      void'(plan.drain(1));
+      return plan;
+    endfunction
+
+    function automatic string plan_word(fal_drain_plan plan, int k);
+      return $sformatf("pattern %0d word %0d", plan.word_pattern[k], plan.word_index[k]);
+    endfunction
+
+    // The case at its bound, where the rule with the cost added loses only the event's word, or
+    // one vector short of it, where it loses the last word read after the event as well. Without
+    // the cost the shorter window would lose nothing more, so the cost is what the case measures.
+    task automatic drain_cost_case(int kind, int shorter);
+      string event_name = (kind == COST_OPEN_DROP) ? "an open that drops a word" : "a word lost to a pattern n + 2 write";
+      string event_word = (kind == COST_OPEN_DROP) ? "pattern 1 word 47" : "pattern 1 word 16";
+      string last_word = (kind == COST_OPEN_DROP) ? "pattern 2 word 9" : "pattern 1 word 41";
+      int window_number = (kind == COST_OPEN_DROP) ? 3 : 2;
+      int bound_expected = (kind == COST_OPEN_DROP) ? 11 : 76;
+      string name;
+      fal_drain_plan plan;
+      fal_drain_plan free_plan;
+      int bound = -1;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      for (int cycles = 1; cycles < 100 && bound < 0; cycles++)
+        if (cost_traffic(kind, cycles).lost_words.size() <= 1)
+          bound = cycles;
+      name = $sformatf("drain cost of %s, window %0d of %s", event_name, window_number, count_text(bound - shorter, "vector"));
+
+      plan = cost_traffic(kind, bound);
+      check(bound == bound_expected && plan.lost_words.size() == 1 && plan_word(plan, plan.lost_words[0]) == event_word,
+            $sformatf("%s: the rule's bound is %s with %s lost, the case is made for %0d with %s", name,
+                      count_text(bound, "vector"), plan.lost_words.size() ? plan_word(plan, plan.lost_words[0]) : "no word",
+                      bound_expected, event_word));
+      plan = cost_traffic(kind, bound - 1);
+      free_plan = cost_traffic(kind, bound - 1);
+      if (kind == COST_OPEN_DROP)
+        free_plan.open_drop_cycles = 0;
+      else
+        free_plan.lost_write_cycles = 0;
+      void'(free_plan.drain(1));
+      check(plan.lost_words.size() == 2 && plan_word(plan, plan.lost_words[1]) == last_word &&
+            free_plan.lost_words.size() == 1,
+            $sformatf("%s: one vector short of the bound the rule loses %s with the cost and %s without it, the case is made for 2 (%s) and 1",
+                      name, count_text(plan.lost_words.size(), "word"), count_text(free_plan.lost_words.size(), "word"), last_word));
+
+      plan = cost_traffic(kind, bound - shorter);
+      scoreboard.loss_allowed = 1;
+      drain_plan_push(name, plan, 1 + shorter);
+      drain_case_finish(name, plan);
+      scoreboard.loss_allowed = 0;
     endtask
 
     // Random windows of mixed lengths, a quarter of them one to three vectors long. Odd streams
@@ -2438,6 +2577,7 @@ module fal_tb;
 
     task automatic test_drain_end_of_test();
       drain_end_of_test_case();
+      drain_end_of_test_case(1);
       drain_end_of_test_last_vector_case();
       scoreboard.final_check(stat_lost);
     endtask
@@ -2461,8 +2601,25 @@ module fal_tb;
       drain_next_pattern_case(60);
       drain_next_pattern_case(80);
       drain_end_of_test_case();
+      drain_end_of_test_case(1);
       drain_end_of_test_last_vector_case();
+      test_drain_costs_cases();
       drain_random_case();
+      scoreboard.final_check(stat_lost);
+    endtask
+
+    task automatic test_drain_costs_cases();
+      drain_cost_case(COST_OPEN_DROP, 0);
+      drain_cost_case(COST_OPEN_DROP, 1);
+      drain_cost_case(COST_LOST_WRITE, 0);
+      drain_cost_case(COST_LOST_WRITE, 1);
+    endtask
+
+    task automatic test_drain_costs();
+      drain_end_of_test_case();
+      drain_end_of_test_case(1);
+      drain_end_of_test_last_vector_case();
+      test_drain_costs_cases();
       scoreboard.final_check(stat_lost);
     endtask
 
@@ -3210,6 +3367,7 @@ module fal_tb;
         "drain_next_pattern": test_drain_next_pattern();
         "drain_random": test_drain_random();
         "drain_end_of_test": test_drain_end_of_test();
+        "drain_costs": test_drain_costs();
         "clear_directed": test_clear_directed();
         "clear_random": test_clear_random();
         default: check(0, $sformatf("unknown test %s", test_name));
