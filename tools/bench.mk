@@ -125,6 +125,42 @@ bench-drain-skip-bad:
 	grep -q '^BENCH FAIL .*: site 0 never drained' $(BENCH_DRAIN_BAD_DIR)/run.log
 	@echo "the directed drain run rejects the search bounded by the live limit, as it must"
 
+# Bad cases of the drain cost cases: copies of the RTL whose drain takes one cycle more after an
+# open that drops words or after a word lost to a next-pattern write, or two more after
+# END_OF_TEST's close. Each passes only when +test=drain_costs fails on both cases of its cost, at
+# the bound and one vector short of it.
+BENCH_COSTS_BAD_DIR := $(BUILD)/bench_drain_costs_bad
+COSTS_BAD_BOUND_drain_open_drop_slow := drain cost of an open that drops a word, window 3 of 11 vectors
+COSTS_BAD_SHORT_drain_open_drop_slow := drain cost of an open that drops a word, window 3 of 10 vectors
+COSTS_BAD_BOUND_drain_lost_write_slow := drain cost of a word lost to a pattern n + 2 write, window 2 of 76 vectors
+COSTS_BAD_SHORT_drain_lost_write_slow := drain cost of a word lost to a pattern n + 2 write, window 2 of 75 vectors
+COSTS_BAD_BOUND_drain_end_of_test_slow := drain after END_OF_TEST, 256 next-pattern words
+COSTS_BAD_SHORT_drain_end_of_test_slow := drain after END_OF_TEST, 256 next-pattern words, window 2 one vector short
+
+#   $(call drain_costs_bad,FAULT)
+define drain_costs_bad
+	rm -rf $(BENCH_COSTS_BAD_DIR)/$(1)
+	mkdir -p $(BENCH_COSTS_BAD_DIR)/$(1)
+	cp -r rtl $(BENCH_COSTS_BAD_DIR)/$(1)/rtl
+	patch -d $(BENCH_COSTS_BAD_DIR)/$(1) -p1 --no-backup-if-mismatch < tests/cases/$(1).patch
+	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_COSTS_BAD_DIR)/$(1)/obj $(BENCH_MODELS) \
+	    $(addprefix $(BENCH_COSTS_BAD_DIR)/$(1)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(BENCH_COSTS_BAD_DIR)/$(1)/build.log 2>&1
+	$(BENCH_COSTS_BAD_DIR)/$(1)/obj/Vfal_tb +test=drain_costs +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_COSTS_BAD_DIR)/$(1)/run.log 2>&1 || true
+	grep -m 4 '^BENCH' $(BENCH_COSTS_BAD_DIR)/$(1)/run.log
+	[ "$$(grep -v '^- \|^joint reset check ' $(BENCH_COSTS_BAD_DIR)/$(1)/run.log | tail -1)" != "BENCH PASS" ]
+	grep -q '^BENCH FAIL [0-9.]* ns: $(COSTS_BAD_BOUND_$(1)): ' $(BENCH_COSTS_BAD_DIR)/$(1)/run.log
+	grep -q '^BENCH FAIL [0-9.]* ns: $(COSTS_BAD_SHORT_$(1)): ' $(BENCH_COSTS_BAD_DIR)/$(1)/run.log
+endef
+
+.PHONY: bench-drain-costs-bad
+bench-drain-costs-bad:
+	$(call drain_costs_bad,drain_open_drop_slow)
+	$(call drain_costs_bad,drain_lost_write_slow)
+	$(call drain_costs_bad,drain_end_of_test_slow)
+	@echo "the drain cost cases reject a drain that takes longer after each of the three events, as they must"
+
 # Bad case of the mailbox run's close writes: every write held to 4 fabric plus 4 site cycles,
 # whatever its distance from the previous busy fall. It passes only when the run fails on a write
 # at distance 0 or 1 that keeps busy longer.
