@@ -51,7 +51,7 @@ signoff: fal_site-final fal_site-abstract fal_top
 	exit $$status
 
 own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start bench-drain-skip-bad \
-    bench-mailbox-close-bad stop-restart stop-restart-timed stop-restart-timed-bad dft \
+    bench-drain-costs-bad bench-mailbox-close-bad stop-restart stop-restart-timed stop-restart-timed-bad dft \
     fal_site-check-clocks fal_site-check-clocks-bad fal_site-check-ir fal_site-check-ir-bad \
     fal_top-flat-all fal_top-flat-bad fal_top-flat-reset-bad fal_top-trunk-bad fal_top-antenna antenna-bad check-views check-views-bad \
     view-against-flat view-against-flat-bad fal_site-views-against-timing fal_site-views-against-timing-bad
