@@ -370,3 +370,13 @@ setup in ``func`` at slow.
      - n/a
      - unchanged
      - both-levels-mutant-survivors
+   * - fal_site, drain costs: an open that drops a word, a word lost to a pattern n + 2 write and END_OF_TEST at their bounds, with faulty drains; both levels' sources checks
+     - c000994
+     - testbench: 12 of 12 runs; every cost case passed, each faulty drain rejected; design, bench and coverage passed at both levels
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - unchanged
+     - fal_site-drain-costs
