@@ -140,7 +140,7 @@ Time and sign-off
      - 19.7
    * - Sign-off's ``rtl_simulation_s``, partition and top
      - 20.5, 23.8
-     - 16.9, 24.9
+     - 16.9 and 14.8, 24.9 and 15.0 (two runs)
 
 ``make bench`` passed 12 of 12 runs, and ``signoff run`` with ``--only
 design,bench,coverage`` passed at both levels (SIGNOFF PARTIAL, 3 of 3 checks).
