@@ -96,3 +96,87 @@ stop-restart-timed-bad: $(TIMED)/slow/fal_top.sdf $(TIMED_CELLS)
 	grep -q 'BENCH FAIL .*site 2 .*gated pulse high for 0\.[0-3]' $(TIMED_BAD)/stop_restart.log
 	grep -q '^timing check .* missed at .*\.u_site2\.' $(TIMED_BAD)/judge.log
 	@echo "the timed stop and restart run rejects the narrowed gated pulse and the missed hold time, as it must"
+
+# Runt overlaps of a site reset and fab_rst_n on the routed netlists of both levels, with the
+# delays of the stop and restart run. Outputs under build/timed/runt, one folder a corner.
+RUNT := $(TIMED)/runt
+RUNT_SEED ?= 1
+
+.PHONY: runt-overlap-timed runt-overlap-timed-corner runt-overlap-timed-bad
+
+# poppy's -tchk_xgen toggles the notifier of every check that misses, and the run's copy of the
+# cell models turns the unknown state that this leaves in a flop into 0 or 1 at random.
+RUNT_CELLS := $(RUNT)/models/sg13g2_stdcell.v
+$(RUNT_CELLS): $(TIMED_CELLS) tests/runt_overlap/resolve_misses.py
+	mkdir -p $(dir $@)
+	$(PYTHON) tests/runt_overlap/resolve_misses.py $< $@.new sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+	mv $@.new $@
+
+RUNT_MODELS = $(subst $(TIMED_CELLS),$(RUNT_CELLS),$(TIMED_MODELS))
+RUNT_SOURCES = tb/fal_model.sv tests/runt_overlap/runt_overlap_tb.sv
+
+# One run: $(1) corner, $(2) SDF, $(3) output folder, $(4) more sources and plusargs
+RUNT_SIM = mkdir -p $(3) && $(POPPY) sim $(RUNT_MODELS) $(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST) $(RUNT_SOURCES) \
+    -Itb -DBENCH_IO_TIMED --timescale 1ns/1ps --top runt_overlap_tb --seed $(RUNT_SEED) --threads 1 \
+    --build-threads $(THREADS) -sdf $(TIMED_MTM_$(1)):runt_overlap_tb.dut=$(2) \
+    -tchk_report $(3)/timing_checks.tsv -tchk_xgen \
+    $$(cat $(TIMED)/$(1)/bench.args) +seed=$(RUNT_SEED) +period_ns=7.142 $(4) > $(3)/runt_overlap.log 2>&1
+
+# A run passes when every delay was annotated, the testbench passed, and every timing check that
+# failed is one of three kinds: any check at the first flop of a synchroniser; recovery or removal
+# at the site reset's release synchroniser or release flop, whose data at that edge equal their
+# reset value; setup or hold at a flop of a site within two site periods after that site's reset
+# fell, where flops that the reset does not clear see the cleared ones change at any moment. The
+# testbench logs each fall of a site reset.
+RUNT_JUDGE = status=0; log=$(1)/runt_overlap.log; checks=$(1)/timing_checks.tsv; \
+    grep '^\[sdf\]' $$log | sed 's/; coverage.*//'; \
+    grep -q '^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).*parse errors 0' $$log \
+        || { echo "runt_overlap: delays not fully annotated"; status=1; }; \
+    grep '^runt: overlap\|^FIGURE\|^runt_overlap:' $$log; \
+    grep -q '^runt_overlap: PASS' $$log || { grep '^BENCH FAIL' $$log | head -8; status=1; }; \
+    [ "$$(grep -v '^- \|^\[' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+    if [ -f $$checks ]; then \
+        awk -F'\t' -v period=7142 \
+            'FNR == NR { if ($$0 ~ /^runt: site [0-3] reset falls at [0-9]+ ps$$/) { split($$0, word, " "); \
+                  falls[word[3]] = falls[word[3]] " " word[7] } next } \
+            FNR == 1 { next } \
+            NF != 8 { print "timing checks: unparsed line " FNR; bad++; next } \
+            { total++ } \
+            $$2 ~ /_sync\.stage1(\[[0-9]+\])?\$$/ { first++; next } \
+            $$4 ~ /^\$$(recovery|removal)$$/ && $$2 ~ /\.u_reset\.(u_release_sync\.stage2|release_run)\$$/ { released++; next } \
+            $$4 ~ /^\$$(setup|hold)$$/ && match($$2, /\.u_site[0-3]\./) { \
+                count = split(falls[substr($$2, RSTART + 7, 1)], fall, " "); \
+                for (i = 1; i <= count; i++) if ($$1 >= fall[i] && $$1 - fall[i] <= 2 * period) { asserted++; next } } \
+            { print "timing check " $$4 " missed at " $$2 " at " $$1 " ps"; bad++ } \
+            END { printf "timing checks: %d misses: %d at synchroniser first stages, %d at release flops, " \
+                      "%d after a site reset fell, %d elsewhere\n", total, first, released, asserted, bad; \
+                  exit (bad > 0) }' \
+            $$log $$checks || status=1; \
+    else echo "timing checks: no report"; status=1; fi; \
+    exit $$status
+
+# one corner, TIMED_CORNER=slow or fast
+runt-overlap-timed-corner: $(TIMED)/$(TIMED_CORNER)/fal_top.sdf $(RUNT_CELLS)
+	$(call RUNT_SIM,$(TIMED_CORNER),$<,$(RUNT)/$(TIMED_CORNER),)
+	@$(call RUNT_JUDGE,$(RUNT)/$(TIMED_CORNER))
+
+# Both corners; every run is made before the result is judged.
+runt-overlap-timed:
+	status=0; for corner in slow fast; do \
+	    $(MAKE) --no-print-directory runt-overlap-timed-corner TIMED_CORNER=$$corner || status=1; \
+	done; exit $$status
+
+# The run must fail at the slow corner, on its first trials with an overlap of 20 ns or more, when
+# the record FIFO's read side is left out of the joint reset after the power-up reset: a module
+# written by tests/cases/runt_read_side_kept.py holds those flops' reset pins high.
+RUNT_BAD := $(RUNT)/bad
+runt-overlap-timed-bad: $(TIMED)/slow/fal_top.sdf $(RUNT_CELLS)
+	mkdir -p $(RUNT_BAD)
+	$(PYTHON) tests/cases/runt_read_side_kept.py $(FLAT_SITE_NETLIST) $(RUNT_BAD)/read_side_kept.sv
+	-$(call RUNT_SIM,slow,$<,$(RUNT_BAD),--top runt_read_side_kept $(RUNT_BAD)/read_side_kept.sv \
+	    +min_overlap_ns=20 +trials=2)
+	! ( $(call RUNT_JUDGE,$(RUNT_BAD)) ) > $(RUNT_BAD)/judge.log
+	grep -m 3 '^BENCH FAIL' $(RUNT_BAD)/runt_overlap.log
+	grep -q '^runt_overlap: FAIL' $(RUNT_BAD)/judge.log
+	grep -Eq '^BENCH FAIL .*: trial 0, site 0, overlap 20\.00 ns: site 0 delivered' $(RUNT_BAD)/runt_overlap.log
+	@echo "the runt overlap run rejects a record FIFO whose read side the joint reset leaves alone, as it must"
