@@ -380,3 +380,13 @@ setup in ``func`` at slow.
      - n/a
      - unchanged
      - fal_site-drain-costs
+   * - both levels, runt overlaps of a site reset and ``fab_rst_n`` (0.3 to 25 ns, both orders, eight site clock phases) on the routed netlists with delays at slow and fast
+     - 5438d52 (layouts of 36654db built at two threads)
+     - simulation: every FIFO emptied or left whole on both sides, always emptied from 8 ns at both corners; bad case rejected
+     - n/a
+     - n/a
+     - timing checks missed only at synchroniser first stages, the release flop and a site's flops just after its reset fell
+     - n/a
+     - n/a
+     - 116,759 cells annotated
+     - both-levels-runt-overlap
