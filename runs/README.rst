@@ -381,7 +381,7 @@ setup in ``func`` at slow.
      - unchanged
      - fal_site-drain-costs
    * - both levels, runt overlaps of a site reset and ``fab_rst_n`` (0.3 to 25 ns, both orders, eight site clock phases) on the routed netlists with delays at slow and fast
-     - 5438d52 (layouts of 36654db built at two threads)
+     - 5438d52 (layouts of 36654db built at two threads, equal to those of record), 1f9bce9 (layouts of record)
      - simulation: every FIFO emptied or left whole on both sides, always emptied from 8 ns at both corners; bad case rejected
      - n/a
      - n/a
