@@ -390,3 +390,13 @@ setup in ``func`` at slow.
      - n/a
      - 116,759 cells annotated
      - both-levels-runt-overlap
+   * - both levels, ``make signoff`` from a clean checkout: build, whole sign-off of both levels with ``--release``, own checks
+     - 7d2fb93 (layouts of edc30e7)
+     - GDS at both levels; SIGNOFF FAIL at both levels on the die-area goals (pending) and, at the top, levels; every other check passed
+     - partition +0.217, top +0.311 (sign-off)
+     - 0
+     - partition +0.082, top +0.039 (sign-off, fast)
+     - routing check passed at both levels
+     - partition 0 DRC markers (main rules), top 0 (main and extra rules); LVS clean at both levels
+     - 28,263 and 8,184 cells placed; 1,420,381 and 7,747,611 um2
+     - both-levels-four-faults-signoff
