@@ -3,20 +3,22 @@ Both levels: ``make signoff`` from a clean checkout of the mended layouts
 
 We cloned commit 7d2fb93 into a new folder beside the locked limits, linked
 its ``build/`` to an empty folder under ``/var/cache`` and ran ``make
-signoff`` once, with no other whole sign-off on the machine. The command built both
-levels from the RTL at eight threads, ran the whole sign-off of ``fal_site``
-and then of ``fal_top``, each with sign-off's ``--release`` option, and then
-the project's own checks. It began at 11:40. @ENDTEXT@
+signoff`` once, with no other whole sign-off on the machine. The command built
+both levels from the RTL at eight threads, ran the whole sign-off of
+``fal_site`` and then of ``fal_top``, each with sign-off's ``--release``
+option, and then the project's own checks. It began at 11:40 and ended at
+17:01 with exit status 2 (19,211 s, 5 h 20 min), because both sign-off runs
+failed as described below.
 
 Commit 7d2fb93 changes no input of the build after edc30e7, so these are the
-layouts of record *both-levels-four-faults*. The routed DEFs of both levels
-in this build equal those of that record's working build, apart from their
-header lines. The build took 6 minutes and the partition's sign-off 10. The
-top's sign-off began at 11:57. Its DRC spent 16,460 s (4 h 34 min, from 11:59 to 16:34) in the part with the
-latch-up rules LU.c and LU.c1, which runs on one thread, and whose other
-parts had ended by 13:28. Testbench runs, sign-off's function checks
-(``--only``) and timed simulation runs of later commits ran beside it on up to
-six threads.
+layouts of record *both-levels-four-faults*. The routed DEFs of both levels in
+this build equal those of that record's working build, apart from their header
+lines. The build took 6 minutes and the partition's sign-off 10. The top's
+sign-off began at 11:57. Its DRC spent 16,460 s (4 h 34 min, from 11:59 to
+16:34) in the part with the latch-up rules LU.c and LU.c1, which runs on one
+thread, and whose other parts had ended by 13:28. Testbench runs, sign-off's
+function checks (``--only``) and timed simulation runs of later commits ran
+beside it on up to six threads.
 
 Sign-off
 --------
@@ -106,4 +108,13 @@ hold +0.039 ns, partition power 31.76 mW, static IR drop 0.030 % and
 Own checks
 ----------
 
-@OWNTEXT@
+``make -k own-checks`` ran from 16:34 to 17:01 on this build of 7d2fb93 and
+every own check passed, each bad case rejected as it must (flat timing in both
+modes at slow and fast with its two bad cases, the scan shift of 4 and 22
+chains, the four-state reset check, the partition clock and IR checks, the
+strict antenna check, both view checks and the comparison of views with flat
+timing, the stop and restart runs on the RTL and on the routed netlists, and
+the joint reset, drain and mailbox bench cases). The own checks of commit
+895e568, with its drain cost cases, passed on the working build of the same
+layouts (exit status 0 in 27 min 15 s). The timed runt overlap run (record
+*both-levels-runt-overlap*) is not among them.
