@@ -541,15 +541,17 @@ The words lost at one window opening after END_OF_TEST can reach 512 and are
 counted as 511.
 
 The drain reads the completed words of the older pattern before those of the
-newer one, and within a pattern in ascending word order. It can read one word
-in every site cycle, except in a cycle in which a vector writes fails into the
-word's bank, because the write goes first. The site writes up to one record
-into the record FIFO in each site cycle. Words are therefore lost only when
-records back up (record FIFO full, fail memory full), or when the records
-still to be written ahead of a word, its own included, outnumber the site
-cycles from its completion to its deadline in which no fail is written into
-its bank. The terms are counted in cycles of the running site clock, with the
-vectors as they enter the site:
+newer one, and within a pattern in ascending word order. It holds three words
+between a read and the last record of the word (*Nowata-FAL specification*,
+section Drain rate). Counted in cycles of the running site clock, with the
+vectors as they enter the site, it reads the next word in its order in every
+site cycle in which no vector writes fails into that word's bank (the write
+goes first) and fewer than three words read earlier still have records to
+write after that cycle. A word read in cycle ``N`` writes its records one a
+cycle from cycle ``N + 3``, after those of the words read before it, and a
+loss record can take one of these cycles. The records reach the record FIFO
+two cycles later. A word is lost only when records back up (record FIFO full,
+fail memory full), or when such a drain cannot read it before its deadline:
 
 * A word of pattern ``n`` completes in the site cycle after the vector at
   ``t = 4w + 3`` of its window, or in the cycle after its window closes (with
@@ -557,18 +559,11 @@ vectors as they enter the site:
 * Its deadline is the cycle of the vector that drops it as described above,
   which writes a fail of pattern ``n + 2`` into it or opens the window that
   ends its time. The word can no longer be read in that cycle.
-* The records ahead of it are those that the site still has to write when
-  the word completes (of words read earlier, and loss records), and those of
-  the words before it in the drain's order.
 
-The rule is exact for words of one record each when nothing waits in the site
-as they complete. Otherwise a word can leave the drain sooner than the rule
-counts, because the tagger holds up to three words while it writes their
-records. Three events can cost the drain cycles that the rule does not count,
-so the rule holds for the words after them with those cycles added: an open
-that drops undrained words (that cycle), a word lost to a fail of pattern
-``n + 2`` (the cycle after it), and END_OF_TEST (up to two cycles after its
-close).
+The rule's drain reads nothing in the cycles of three events that can cost the
+site's drain a read: an open that drops undrained words (that cycle), a word
+lost to a fail of pattern ``n + 2`` (the cycle after it), and END_OF_TEST (the
+two cycles after its close).
 
 As an example, take ``I = 4`` and a fail at ``t = 7`` of pattern 0, in lane 3
 of word 1. The word completes in the cycle after that vector. When the next
@@ -780,7 +775,8 @@ Site status bits
      - backlog
      - the record FIFO is full. While the site is stopped the bit keeps its
        value, and ``siteN_status[2]`` follows the FIFO again from edge R+4 of
-       the restart.
+       the restart. Before that edge it can read 1 for one edge although the
+       FIFO is not full.
    * - 3
      - loss
      - a bitmap word has been lost since the last site reset, or since the

@@ -529,12 +529,14 @@ package fal_model_pkg;
       end
     endfunction
 
-    // A drain as the interface's section Drain deadline gives it, slowed by `cycles_per_record`:
+    // A drain after the interface's section Drain deadline, slowed by `cycles_per_record`:
     // completed words of the older pattern first and within a pattern in ascending word order,
     // a read only in a cycle in which no vector writes the word's bank, and after each read the
     // drain waits `cycles_per_record` cycles for every record of the word. It reads nothing in the
-    // cycles that the rule does not count. At 1 this is the rule, under which the stream may lose
-    // no word when lost_words stays empty. Returns the words lost.
+    // cycles of the three events that the rule's drain leaves out. It waits for each word's
+    // records before the next read, where the rule's drain reads up to three words ahead of them,
+    // so at 1 it is the rule only for words of one record each while no loss record is written.
+    // The site's run shows whether the site loses a word. Returns the words lost.
     function int drain(int cycles_per_record);
       int order[$];
       bit read[$];
