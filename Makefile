@@ -54,7 +54,51 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
     bench-drain-costs-bad bench-mailbox-close-bad stop-restart stop-restart-timed stop-restart-timed-bad dft \
     fal_site-check-clocks fal_site-check-clocks-bad fal_site-check-ir fal_site-check-ir-bad \
     fal_top-flat-all fal_top-flat-bad fal_top-flat-reset-bad fal_top-trunk-bad fal_top-antenna antenna-bad check-views check-views-bad \
-    view-against-flat view-against-flat-bad fal_site-views-against-timing fal_site-views-against-timing-bad
+    view-against-flat view-against-flat-bad fal_site-views-against-timing fal_site-views-against-timing-bad \
+    drain-rule drain-rule-bad
+
+# The drain rule of the interface's section Drain deadline, run from the ports of site 0 in traces
+# of the RTL and compared with the site's own reads, record writes and loss records, on the cases
+# of tests/drain_rule/cases.py with DRAIN_RULE_SEEDS random cases of each kind. Every case must
+# agree. The bad case is a copy of the RTL whose search no longer adds groups 0 and 15 after
+# END_OF_TEST's close, which the rule must reject on the case that shows it.
+DRAIN_RULE_DIR := $(BUILD)/drain_rule
+DRAIN_RULE_SEEDS ?= 200
+DRAIN_RULE_TB := tests/drain_rule/drain_rule_tb.sv
+DRAIN_RULE_BAD_FAULT := tests/cases/drain_close_search_mended.patch
+
+.PHONY: drain-rule drain-rule-bad
+$(DRAIN_RULE_DIR)/obj/Vdrain_rule_tb: $(BENCH_RTL) tb/fal_model.sv tb/fal_bench.svh $(DRAIN_RULE_TB) rtl/fal_top.f
+	@mkdir -p $(DRAIN_RULE_DIR)
+	$(BENCH_VERILATOR) --top-module drain_rule_tb --Mdir $(DRAIN_RULE_DIR)/obj $(BENCH_MODELS) $(BENCH_RTL) \
+	    tb/fal_model.sv $(DRAIN_RULE_TB) > $(DRAIN_RULE_DIR)/build.log 2>&1
+
+drain-rule: $(DRAIN_RULE_DIR)/obj/Vdrain_rule_tb
+	rm -rf $(DRAIN_RULE_DIR)/cases $(DRAIN_RULE_DIR)/runs
+	mkdir -p $(DRAIN_RULE_DIR)/runs
+	python3 tests/drain_rule/cases.py $(DRAIN_RULE_DIR)/cases $(DRAIN_RULE_SEEDS) > $(DRAIN_RULE_DIR)/cases.txt
+	xargs -P $(THREADS) -I NAME tests/drain_rule/run_case.sh $< $(DRAIN_RULE_DIR)/cases $(DRAIN_RULE_DIR)/runs NAME \
+	    < $(DRAIN_RULE_DIR)/cases.txt > $(DRAIN_RULE_DIR)/results.txt; true
+	sort -t: -k1,1 $(DRAIN_RULE_DIR)/results.txt | grep -v '^  ' | grep -v '/random' || true
+	@cases=$$(wc -l < $(DRAIN_RULE_DIR)/cases.txt); same=$$(grep -c '^SAME ' $(DRAIN_RULE_DIR)/results.txt); \
+	echo "drain rule: $$same of $$cases cases agree with the site"; \
+	grep -v '^SAME \|^  ' $(DRAIN_RULE_DIR)/results.txt; \
+	[ "$$same" -eq "$$cases" ] && [ "$$cases" -gt 0 ]
+
+drain-rule-bad:
+	rm -rf $(DRAIN_RULE_DIR)/bad
+	mkdir -p $(DRAIN_RULE_DIR)/bad/runs
+	cp -r rtl $(DRAIN_RULE_DIR)/bad/rtl
+	patch -d $(DRAIN_RULE_DIR)/bad -p1 --no-backup-if-mismatch < $(DRAIN_RULE_BAD_FAULT)
+	$(BENCH_VERILATOR) --top-module drain_rule_tb --Mdir $(DRAIN_RULE_DIR)/bad/obj $(BENCH_MODELS) \
+	    $(addprefix $(DRAIN_RULE_DIR)/bad/,$(BENCH_RTL)) tb/fal_model.sv $(DRAIN_RULE_TB) \
+	    > $(DRAIN_RULE_DIR)/bad/build.log 2>&1
+	python3 tests/drain_rule/cases.py $(DRAIN_RULE_DIR)/bad/cases 0 > /dev/null
+	tests/drain_rule/run_case.sh $(DRAIN_RULE_DIR)/bad/obj/Vdrain_rule_tb $(DRAIN_RULE_DIR)/bad/cases \
+	    $(DRAIN_RULE_DIR)/bad/runs close_group15 > $(DRAIN_RULE_DIR)/bad/result.txt; \
+	status=$$?; cat $(DRAIN_RULE_DIR)/bad/result.txt; [ $$status -eq 1 ]
+	grep -q '^DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
+	@echo "the drain rule rejects a design whose search differs after END_OF_TEST's close, as it must"
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at
