@@ -410,9 +410,11 @@ and position cannot occur, because each window cycle is seen once.
 
 END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
 site then counts pattern ``n + 1`` as complete and leaves no window open.
-Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
-next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
-patterns ``n - 1`` and ``n`` at that moment is lost and counted. Pattern
+Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain, but
+for an open defect when the vector taken with the command fails in pattern
+``n`` (see `Drain deadline`_). The next ``vec_first`` opens pattern ``n + 2``,
+and whatever is still undrained of patterns ``n - 1`` and ``n`` at that moment
+is lost and counted. Pattern
 ``n + 1`` drains on to its own deadline. The command takes effect after every
 vector accepted before the command reaches the site. When the vector that the
 site takes with the command opens a window, the close moves to the next site
@@ -540,30 +542,97 @@ A loss record waiting in front of a full record FIFO still counts as waiting.
 The words lost at one window opening after END_OF_TEST can reach 512 and are
 counted as 511.
 
-The drain reads the completed words of the older pattern before those of the
-newer one, and within a pattern in ascending word order. It holds three words
-between a read and the last record of the word (*Nowata-FAL specification*,
-section Drain rate). Counted in cycles of the running site clock, with the
-vectors as they enter the site, it reads the next word in its order in every
-site cycle in which no vector writes fails into that word's bank (the write
-goes first) and fewer than three words read earlier still have records to
-write after that cycle. A word read in cycle ``N`` writes its records one a
-cycle from cycle ``N + 3``, after those of the words read before it, and a
-loss record can take one of these cycles. The records reach the record FIFO
-two cycles later. A word is lost only when records back up (record FIFO full,
-fail memory full), or when such a drain cannot read it before its deadline:
+Which words are lost follows from the drain below, which can be run from the
+vectors, the cycles of END_OF_TEST's closes and ``siteN_status[2]``. Cycles
+are cycles of the running site clock, and a vector's cycle is the one in which
+it is on ``siteN_vec_valid``.
 
-* A word of pattern ``n`` completes in the site cycle after the vector at
+* A word of pattern ``n`` completes in the cycle after the vector at
   ``t = 4w + 3`` of its window, or in the cycle after its window closes (with
   the vector that opens the next window, or with END_OF_TEST).
 * Its deadline is the cycle of the vector that drops it as described above,
   which writes a fail of pattern ``n + 2`` into it or opens the window that
   ends its time. The word can no longer be read in that cycle.
+* A word is unread from the cycle after its first fail is written to the end
+  of the cycle in which it is read or lost.
+* The limit of the open window in a cycle is ``t div 4`` of the window's last
+  vector before that cycle, plus 1 if its ``t mod 4`` is 3: the words below it
+  are complete. After END_OF_TEST's close it is 256. Where the search below
+  adds the group of the limit, a limit of 256 counts as 0.
 
-The rule's drain reads nothing in the cycles of three events that can cost the
-site's drain a read: an open that drops undrained words (that cycle), a word
-lost to a fail of pattern ``n + 2`` (the cycle after it), and END_OF_TEST (the
-two cycles after its close).
+The drain reads from one group of 16 words (words ``16k`` to ``16k + 15``) of
+one pattern, its place. It drains the older pattern, then the current one, and
+once END_OF_TEST has closed the window, the next one.
+
+#. In each cycle the drain reads the lowest unread complete word of its place
+   (of the current pattern, a word below the limit), unless a vector writes
+   fails into that word's bank in that cycle (the write goes first), or three
+   words read earlier still have records to write after that cycle, or the
+   cycle opens a window and the place's pattern is not the one that the open
+   keeps (the current one, or the next one after END_OF_TEST).
+#. It finds groups with a search that is one cycle late. In the older and the
+   current pattern the search finds the groups in which the pattern's bank
+   held unread words in the cycle before, of whichever pattern the bank held
+   then, and in the next pattern the groups of its unread words in the cycle
+   before. In the current pattern it adds the groups of the limit and of the
+   word below it when a vector wrote the bank in the cycle before, and, except
+   in a cycle that opens a window, the group of the limit when a vector writes
+   the bank in that cycle. In the next pattern it adds the group of the limit
+   of the cycle before when a vector wrote a next-pattern fail in that cycle.
+#. In a cycle that opens a window, if the place's pattern is the one that the
+   open keeps, the drain stays, or, when no unread word is left in its group
+   after the cycle's read, goes to the lowest group above it that the search
+   finds in that pattern. Otherwise it goes to the lowest group that the
+   search finds in the pattern that the open keeps, or to group 0.
+#. Else, in a cycle in which the drain reads the last unread word of its
+   pattern, or the pattern has none, the older pattern, and the current one
+   once END_OF_TEST has closed the window, give way to the next pattern. The
+   drain goes to the lowest group that the search finds in it (for the current
+   pattern, up to the group of the limit), or to group 0 when there is none or
+   when the cycle before opened a window.
+#. Else, when no unread word is left in its group after the cycle's read, the
+   drain goes to the lowest group above it that the search finds, in the
+   current pattern up to the group of the limit of the cycle before, besides
+   the groups that the search adds. It stays in the current pattern's group
+   of the limit and above.
+
+A word read in cycle ``N`` reaches the record stage in cycle ``N + 3``, and
+its records follow those of the words read before it. In each cycle the stage
+writes the next record into the first of two registers when that register is
+empty or passes its record on in that cycle. The first register passes its
+record to the second when the second is empty or the record FIFO takes the
+second's record in that cycle, and the FIFO takes it in every cycle in which
+the FIFO is not full. The FIFO is full in a cycle when ``siteN_status[2]``
+reads 1 six cycles later. A loss record falls due in the cycle after an open
+that drops words or finds words lost to fails of pattern ``n + 2`` not yet
+sent, and otherwise two cycles after the older pattern's last unread word is
+read or lost, if words of it were lost to such fails. From the cycle after it
+falls due, it waits ahead of the first register, which keeps its record
+meanwhile, and passes to the second register as a record would. A loss record
+that falls due while another waits in the second register for the FIFO is
+added to that one, and otherwise to one that waits ahead or passes on in that
+cycle.
+
+Two effects of the one-cycle-late search break other statements of this
+interface. They are open defects of the design:
+
+* END_OF_TEST taken with a vector that writes a fail of the closed pattern
+  ``n``: in the cycle after the close the search adds groups 0 and 15, from
+  the limit of 256. If the drain leaves a group of pattern ``n`` in that cycle
+  and finds no unread word of ``n`` above it up to the group of the window's
+  last vector, it goes to group 15 and never reads the words of ``n`` in the
+  groups between. Patterns ``n`` and ``n + 1`` then wait until the next open,
+  which drops those words of ``n`` as lost, and STAT word 0 bit 4 stays 0
+  until then. END_OF_TEST sent once no vector with a fail can come with it
+  avoids this.
+* In the cycle after an open that drops words, the search still finds the
+  groups of the dropped words. Where the drain then reads the pattern that
+  has taken their bank (the next pattern after END_OF_TEST, or a pattern
+  whose one-vector window a second open closes in that cycle), it can pass
+  unread words of that pattern. It does not come back for them, they are
+  lost at their deadline, and the patterns after them wait until then.
+  Letting the site drain after END_OF_TEST (STAT word 0 bit 4) before the
+  next window opens, and windows of more than one vector, avoid this.
 
 As an example, take ``I = 4`` and a fail at ``t = 7`` of pattern 0, in lane 3
 of word 1. The word completes in the cycle after that vector. When the next

@@ -234,7 +234,8 @@ next-pattern bits at a time, so one set serves both, 768 flags in all.
   deadline when window ``n+2`` opens.
 * END_OF_TEST opens no window, so nothing is dropped. The drain first finishes
   the pattern two back in the bank of the next pattern, and then the next
-  flags become that bank's dirty flags and the next pattern drains.
+  flags become that bank's dirty flags and the next pattern drains (but for
+  the open defects that the interface's section Drain deadline states).
 
 As an example, take ``I = 4`` and all lengths 256, so that a window is 1,024
 cycles and no bit goes to the next pattern. Pattern ``n`` fails in word 200
@@ -279,13 +280,11 @@ The cursor keeps that pace as follows:
   word's group by the cycle in which the word completes.
 
 The drain therefore waits only for the bank's writes and for a full tagger,
-with three exceptions. It cannot read in an open that drops words of the
-older pattern, and in the cycle after a word is lost to a next-pattern write
-the registered search can still show that word's flag. At END_OF_TEST's
-close the search still has the limit of the open window, and the current
-pattern may be empty, which costs up to two cycles. The *Nowata-FAL
-interface*, section Drain deadline, gives the rule for lost words that
-follows.
+except where the search, a cycle late, has not yet seen a change: words lost
+to next-pattern writes, END_OF_TEST's close and window opens. The
+*Nowata-FAL interface*, section Drain deadline, states the drain and its
+record stage exactly, with two open defects in which the late search makes
+the drain pass words that it then never reads.
 
 Clocks
 ------

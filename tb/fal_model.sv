@@ -365,9 +365,10 @@ package fal_model_pkg;
     bit [15:0] fail[$];
     int close_at[$];
 
-    // Drain cycles that the rule does not count: after each END_OF_TEST close, from the cycle of
-    // an open that drops undrained words, and after the cycle of a word lost to a write of
-    // pattern n + 2.
+    // Cycles in which the plan's drain reads nothing: after each END_OF_TEST close, from the
+    // cycle of an open that drops undrained words, and after the cycle of a word lost to a write
+    // of pattern n + 2. The interface's drain loses a cycle there only in some cases, which its
+    // group search decides.
     int end_of_test_cycles = 2;
     int open_drop_cycles = 1;
     int lost_write_cycles = 1;
@@ -529,14 +530,15 @@ package fal_model_pkg;
       end
     endfunction
 
-    // A drain after the interface's section Drain deadline, slowed by `cycles_per_record`:
-    // completed words of the older pattern first and within a pattern in ascending word order,
-    // a read only in a cycle in which no vector writes the word's bank, and after each read the
-    // drain waits `cycles_per_record` cycles for every record of the word. It reads nothing in the
-    // cycles of the three events that the rule's drain leaves out. It waits for each word's
-    // records before the next read, where the rule's drain reads up to three words ahead of them,
-    // so at 1 it is the rule only for words of one record each while no loss record is written.
-    // The site's run shows whether the site loses a word. Returns the words lost.
+    // A plan of the drain of the interface's section Drain deadline, slowed by
+    // `cycles_per_record`: completed words of the older pattern first and within a pattern in
+    // ascending word order, a read only in a cycle in which no vector writes the word's bank, and
+    // after each read the drain waits `cycles_per_record` cycles for every record of the word. It
+    // reads nothing in the cycles above. It waits for each word's records before the next read,
+    // where the interface's drain reads up to three words ahead of them, and it has no group
+    // search and no record registers, so even at 1 it can differ from that drain where words hold
+    // more than one record, a loss record is written, the record FIFO is full or one of the events
+    // above occurs. The site's run shows whether the site loses a word. Returns the words lost.
     function int drain(int cycles_per_record);
       int order[$];
       bit read[$];
