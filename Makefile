@@ -59,9 +59,10 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
 
 # The drain rule of the interface's section Drain deadline, run from the ports of site 0 in traces
 # of the RTL and compared with the site's own reads, record writes and loss records, on the cases
-# of tests/drain_rule/cases.py with DRAIN_RULE_SEEDS random cases of each kind. Every case must
-# agree. The bad case is a copy of the RTL whose search no longer adds groups 0 and 15 after
-# END_OF_TEST's close, which the rule must reject on the case that shows it.
+# of tests/drain_rule/cases.py with DRAIN_RULE_SEEDS random cases of each kind. Two programs read
+# the rule, and every case must agree in both. The bad case is a copy of the RTL whose search no
+# longer adds groups 0 and 15 after END_OF_TEST's close, which both must reject on the case that
+# shows it.
 DRAIN_RULE_DIR := $(BUILD)/drain_rule
 DRAIN_RULE_SEEDS ?= 200
 DRAIN_RULE_TB := tests/drain_rule/drain_rule_tb.sv
@@ -82,7 +83,7 @@ drain-rule: $(DRAIN_RULE_DIR)/obj/Vdrain_rule_tb
 	sort -t: -k1,1 $(DRAIN_RULE_DIR)/results.txt | grep -v '^  ' | grep -v '/random' || true
 	@cases=$$(wc -l < $(DRAIN_RULE_DIR)/cases.txt); same=$$(grep -c '^SAME ' $(DRAIN_RULE_DIR)/results.txt); \
 	echo "drain rule: $$same of $$cases cases agree with the site"; \
-	grep -v '^SAME \|^  ' $(DRAIN_RULE_DIR)/results.txt; \
+	grep -v '^SAME \|^  second reading: .* SAME ' $(DRAIN_RULE_DIR)/results.txt; \
 	[ "$$same" -eq "$$cases" ] && [ "$$cases" -gt 0 ]
 
 drain-rule-bad:
@@ -97,8 +98,9 @@ drain-rule-bad:
 	tests/drain_rule/run_case.sh $(DRAIN_RULE_DIR)/bad/obj/Vdrain_rule_tb $(DRAIN_RULE_DIR)/bad/cases \
 	    $(DRAIN_RULE_DIR)/bad/runs close_group15 > $(DRAIN_RULE_DIR)/bad/result.txt; \
 	status=$$?; cat $(DRAIN_RULE_DIR)/bad/result.txt; [ $$status -eq 1 ]
-	grep -q '^DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
-	@echo "the drain rule rejects a design whose search differs after END_OF_TEST's close, as it must"
+	grep -q '^  first reading: DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
+	grep -q '^  second reading: close_group15 *DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
+	@echo "both readings of the drain rule reject a design whose search differs after END_OF_TEST's close, as they must"
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at

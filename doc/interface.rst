@@ -411,10 +411,9 @@ and position cannot occur, because each window cycle is seen once.
 END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
 site then counts pattern ``n + 1`` as complete and leaves no window open.
 Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain, but
-for an open defect when the vector taken with the command fails in pattern
-``n`` (see `Drain deadline`_). The next ``vec_first`` opens pattern ``n + 2``,
-and whatever is still undrained of patterns ``n - 1`` and ``n`` at that moment
-is lost and counted. Pattern
+for the two open defects that the section `Drain deadline`_ states. The next
+``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
+patterns ``n - 1`` and ``n`` at that moment is lost and counted. Pattern
 ``n + 1`` drains on to its own deadline. The command takes effect after every
 vector accepted before the command reaches the site. When the vector that the
 site takes with the command opens a window, the close moves to the next site
@@ -428,7 +427,7 @@ Bitmaps and drain
 The fails of a pattern are collected in one of two bitmap banks (pattern
 ``n`` in bank ``n mod 2``). Window cycle ``t`` is word ``t div 4`` and lane
 ``t mod 4`` of the bank, and channel ``c`` is bit ``16 * (t mod 4) + c`` of
-the 64-bit word. The drain reads a word once all its lanes are written (the
+the 64-bit word. The drain reads a word only once all its lanes are written (the
 vector at ``t = 4w + 3`` of the pattern's window has reached the bank write
 registers, or the window is closed), turns
 every set bit back into stream and position with the interleave in force, and
@@ -540,7 +539,8 @@ waiting to leave when another is due, the two are sent as one record that
 names the later pattern and holds the sum of the counts, saturated at 511.
 A loss record waiting in front of a full record FIFO still counts as waiting.
 The words lost at one window opening after END_OF_TEST can reach 512 and are
-counted as 511.
+counted as 511, in one loss record that names pattern ``n`` when words of
+``n`` are among them and pattern ``n - 1`` otherwise.
 
 Which words are lost follows from the drain below, which can be run from the
 vectors, the cycles of END_OF_TEST's closes and ``siteN_status[2]``. Cycles
@@ -549,16 +549,21 @@ it is on ``siteN_vec_valid``.
 
 * A word of pattern ``n`` completes in the cycle after the vector at
   ``t = 4w + 3`` of its window, or in the cycle after its window closes (with
-  the vector that opens the next window, or with END_OF_TEST).
+  the vector that opens the next window, or with END_OF_TEST). END_OF_TEST's
+  close is in the cycle of the window's last vector, or in a cycle without a
+  vector, and the words of pattern ``n + 1`` complete in the cycle after it
+  too. The window counts as closed from the cycle after the close.
 * Its deadline is the cycle of the vector that drops it as described above,
   which writes a fail of pattern ``n + 2`` into it or opens the window that
   ends its time. The word can no longer be read in that cycle.
 * A word is unread from the cycle after its first fail is written to the end
-  of the cycle in which it is read or lost.
+  of the cycle in which it is read or lost. A word lost in a cycle is thus
+  still unread in it, though it can no longer be read.
 * The limit of the open window in a cycle is ``t div 4`` of the window's last
-  vector before that cycle, plus 1 if its ``t mod 4`` is 3: the words below it
-  are complete. After END_OF_TEST's close it is 256. Where the search below
-  adds the group of the limit, a limit of 256 counts as 0.
+  vector below ``t = 1,024`` before that cycle, plus 1 if its ``t mod 4`` is
+  3: the words below it are complete. Once END_OF_TEST has closed the window
+  it is 256. Where the search below adds the group of the limit, a limit of
+  256 counts as 0.
 
 The drain reads from one group of 16 words (words ``16k`` to ``16k + 15``) of
 one pattern, its place. It drains the older pattern, then the current one, and
@@ -566,24 +571,25 @@ once END_OF_TEST has closed the window, the next one.
 
 #. In each cycle the drain reads the lowest unread complete word of its place
    (of the current pattern, a word below the limit), unless a vector writes
-   fails into that word's bank in that cycle (the write goes first), or three
-   words read earlier still have records to write after that cycle, or the
-   cycle opens a window and the place's pattern is not the one that the open
-   keeps (the current one, or the next one after END_OF_TEST).
+   fails of any pattern into that word's bank in that cycle (the write goes
+   first), or three words read earlier still have records to write after that
+   cycle, or the cycle opens a window and the place's pattern is not the one
+   that the open keeps (the current one, or the next one after END_OF_TEST).
 #. It finds groups with a search that is one cycle late. In the older and the
    current pattern the search finds the groups in which the pattern's bank
-   held unread words in the cycle before, of whichever pattern the bank held
-   then, and in the next pattern the groups of its unread words in the cycle
-   before. In the current pattern it adds the groups of the limit and of the
-   word below it when a vector wrote the bank in the cycle before, and, except
-   in a cycle that opens a window, the group of the limit when a vector writes
-   the bank in that cycle. In the next pattern it adds the group of the limit
-   of the cycle before when a vector wrote a next-pattern fail in that cycle.
+   held unread words of its older or current pattern in the cycle before,
+   whichever of the two the bank held then, and in the next pattern the
+   groups of its unread words in the cycle before. In the current pattern it
+   adds the groups of the limit and of the word below it when a vector wrote
+   the bank in the cycle before, and, except in a cycle that opens a window,
+   the group of the limit when a vector writes the bank in that cycle. In the
+   next pattern it adds the group of the limit of the cycle before when a
+   vector wrote a next-pattern fail in that cycle.
 #. In a cycle that opens a window, if the place's pattern is the one that the
    open keeps, the drain stays, or, when no unread word is left in its group
    after the cycle's read, goes to the lowest group above it that the search
-   finds in that pattern. Otherwise it goes to the lowest group that the
-   search finds in the pattern that the open keeps, or to group 0.
+   finds in that pattern, if any. Otherwise it goes to the lowest group that
+   the search finds in the pattern that the open keeps, or to group 0.
 #. Else, in a cycle in which the drain reads the last unread word of its
    pattern, or the pattern has none, the older pattern, and the current one
    once END_OF_TEST has closed the window, give way to the next pattern. The
@@ -593,8 +599,8 @@ once END_OF_TEST has closed the window, the next one.
 #. Else, when no unread word is left in its group after the cycle's read, the
    drain goes to the lowest group above it that the search finds, in the
    current pattern up to the group of the limit of the cycle before, besides
-   the groups that the search adds. It stays in the current pattern's group
-   of the limit and above.
+   the groups that the search adds, and stays if there is none. In the
+   current pattern it stays in the group of the cycle's limit and above.
 
 A word read in cycle ``N`` reaches the record stage in cycle ``N + 3``, and
 its records follow those of the words read before it. In each cycle the stage
@@ -603,15 +609,17 @@ empty or passes its record on in that cycle. The first register passes its
 record to the second when the second is empty or the record FIFO takes the
 second's record in that cycle, and the FIFO takes it in every cycle in which
 the FIFO is not full. The FIFO is full in a cycle when ``siteN_status[2]``
-reads 1 six cycles later. A loss record falls due in the cycle after an open
-that drops words or finds words lost to fails of pattern ``n + 2`` not yet
-sent, and otherwise two cycles after the older pattern's last unread word is
-read or lost, if words of it were lost to such fails. From the cycle after it
-falls due, it waits ahead of the first register, which keeps its record
-meanwhile, and passes to the second register as a record would. A loss record
-that falls due while another waits in the second register for the FIFO is
-added to that one, and otherwise to one that waits ahead or passes on in that
-cycle.
+reads 1 six cycles later (while the clock runs; the section Site status bits
+gives the bit around a stop). A loss record falls due in the cycle after an
+open that drops words or finds words lost to fails of pattern ``n + 2`` not
+yet sent. Otherwise, for a pattern with words lost to such fails, it falls
+due two cycles after the last unread word of that pattern is read or lost,
+including a word that the vector of an open loses in the pattern that the
+open keeps. From the cycle after it falls due, it waits ahead of the first
+register, which keeps its record meanwhile, and passes to the second register
+as a record would. A loss record that falls due while another waits in the
+second register for the FIFO is added to that one, and otherwise to one that
+waits ahead, or passes from there to the second register, in that cycle.
 
 Two effects of the one-cycle-late search break other statements of this
 interface. They are open defects of the design:

@@ -13,7 +13,8 @@ What ran
 --------
 
 Commit eab6b69, ``make drain-rule`` and ``make drain-rule-bad`` at eight
-threads, in 107 s and 19 s. ``tests/drain_rule/drain_rule_tb.sv`` resets site
+threads, in 107 s and 19 s, and again with the second reading below at the
+commit that adds it, in 132 s and 18 s with the same results. ``tests/drain_rule/drain_rule_tb.sv`` resets site
 0 of ``fal_top``, configures it, sends the vectors of a case with the host
 reading the fail memory, and traces the ports of site 0 together with the
 drain's reads, the record writes and the loss records inside.
@@ -90,6 +91,30 @@ rejects it::
 
     DIFFERENT close_group15: 51 words, 50 reads, 1 lost by the rule, 0 by the site, 1 passed by the search; 1 reads, 1 record writes and 1 loss records differ; 3 opens, 1 closes, 0 cycles with the FIFO full
 
+Second reading
+--------------
+
+A second program (``tests/drain_rule/second_reading.py``) was written from the
+interface alone, without the RTL or the first program, and compares the same
+four things. On 38 of the traces it first agreed on 25. The traces decided
+three readings, which the section now states in so many words: the search in
+a bank sees only the bank's older or current pattern, not next-pattern words
+written into it; a word lost in a cycle still counts as left in its group in
+that cycle; and a pattern whose last unread word the vector of an open loses
+gets its loss record two cycles later, as the older pattern. Where the words
+read two ways, the section now says which: a loss record joins one that
+passes from waiting into the second register, not one that the FIFO takes
+from it; the close's vector is still taken into the window, which counts as
+closed from the next cycle; fails of any pattern block a read of the bank;
+rules 3 and 5 stay when the search finds nothing; and the drain stays in the
+current pattern's group of the cycle's limit. With these readings the second
+program agrees on all 412 cases, and it rejects the bad case too.
+
+Some words decide nothing in these cases. The second program gives the same
+result on every trace either way for the bound in rule 4, rule 4's group 0
+after an open, the next pattern's added group, "except in a cycle that opens
+a window", and a limit of 256 counting as 0 in the added groups.
+
 Defects found
 -------------
 
@@ -125,5 +150,10 @@ What the run does not cover
 * The random cases reach what their generators make. The search's corners
   were found by reading the RTL and by the cases that disagreed with the
   procedure while it was written, not by a proof.
-* The procedure and its program were written from the RTL and the section by
-  the same hand; no second, independent program was written.
+* The first program was written from the RTL and the section together. The
+  second was written from the section alone, but took three readings from the
+  traces. The words listed under Second reading that decide nothing in these
+  cases are not tested by them.
+* Loss records are compared by the cycle in which they fall due, not by their
+  pattern and count. The pattern that a loss record names after END_OF_TEST
+  is stated from the RTL, not from a run.
