@@ -401,8 +401,8 @@ setup in ``func`` at slow.
      - 28,263 and 8,184 cells placed; 1,420,381 and 7,747,611 um2
      - both-levels-four-faults-signoff
    * - fal_site, drain rule of the interface's section Drain deadline against the site, cycle by cycle: the section's examples, opens that drop words, words lost to pattern n + 2 writes, a backlog, the search's two defects and 400 random cases
-     - eab6b69
-     - simulation: 412 of 412 cases agree in reads, record writes, loss records and lost words; two defects of the search found; bad case rejected
+     - eab6b69; both readings at bfcd4d7
+     - simulation: 412 of 412 cases agree in reads, record writes, loss records and lost words, in both readings; two defects of the search found; bad case rejected by both
      - not timed
      - not timed
      - not timed

@@ -13,8 +13,8 @@ What ran
 --------
 
 Commit eab6b69, ``make drain-rule`` and ``make drain-rule-bad`` at eight
-threads, in 107 s and 19 s, and again with the second reading below at the
-commit that adds it, in 132 s and 18 s with the same results. ``tests/drain_rule/drain_rule_tb.sv`` resets site
+threads, in 107 s and 19 s, and again with the second reading below at
+commit bfcd4d7, in 132 s and 18 s with the same results. ``tests/drain_rule/drain_rule_tb.sv`` resets site
 0 of ``fal_top``, configures it, sends the vectors of a case with the host
 reading the fail memory, and traces the ports of site 0 together with the
 drain's reads, the record writes and the loss records inside.
