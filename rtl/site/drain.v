@@ -230,7 +230,11 @@ module drain (
 
     // Register the limit together with the flags it bounds. A group whose first
     // word turns dirty as the limit passes it is then found before any group
-    // above it, instead of being skipped with the live limit.
+    // above it, instead of being skipped with the live limit. An open moves the
+    // flags as it registers them: the bank that takes the next-pattern flags
+    // gets their groups, the bank that an open after END_OF_TEST clears gets
+    // none, and so do the next-pattern flags. The open's vector writes word 0,
+    // so group 0 is registered as the group of its write.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             group_any0 <= 16'd0;
@@ -240,10 +244,12 @@ module drain (
             written0 <= 1'b0;
             written1 <= 1'b0;
         end else begin
-            group_any0 <= group_any0_now;
-            group_any1 <= group_any1_now;
-            group_any_next <= group_any_next_now;
-            search_limit_group <= limit_group;
+            group_any0 <= (shift & current_bank) ? group_any_next_now
+                        : ((shift & closed) ? 16'd0 : group_any0_now);
+            group_any1 <= (shift & ~current_bank) ? group_any_next_now
+                        : ((shift & closed) ? 16'd0 : group_any1_now);
+            group_any_next <= shift ? 16'd0 : group_any_next_now;
+            search_limit_group <= shift ? 5'd0 : limit_group;
             written0 <= busy0;
             written1 <= busy1;
         end
@@ -256,12 +262,14 @@ module drain (
 
     // Flags that the registered search misses: the words written in the
     // previous cycle and in this one. A vector writes the word at the limit,
-    // so in the current bank these are the live limit or the word below it,
-    // and a next-pattern word written as END_OF_TEST closed is at the limit
-    // registered with the search.
+    // so in the current bank these are the live limit or the word below it
+    // while the window is open. Once END_OF_TEST has closed it, the limit is
+    // 256, and the word that the close's vector wrote is at the limit
+    // registered with the search, as is a next-pattern word written then.
     assign limit_less = limit[7:0] - 8'd1;
-    assign current_written = (current_bank ? written1 : written0)
-                           ? ((16'd1 << limit[7:4]) | (16'd1 << limit_less[7:4])) : 16'd0;
+    assign current_written = ~(current_bank ? written1 : written0) ? 16'd0
+                           : closed ? ((16'd1 << search_limit_group[3:0]) & {16{~search_limit_group[4]}})
+                           : ((16'd1 << limit[7:4]) | (16'd1 << limit_less[7:4]));
     assign current_now = (current_bank ? busy1 : busy0) ? (16'd1 << limit[7:4]) : 16'd0;
     assign next_written = (current_bank ? written0 : written1)
                         ? (16'd1 << search_limit_group[3:0]) : 16'd0;
@@ -309,9 +317,9 @@ module drain (
                     : next_fresh;
     assign jump_found = |jump_any;
 
-    // After an open the registered flags of the new current bank are those of
-    // the pattern it dropped, so a change to it in the next cycle starts at
-    // group 0, where its limit still is.
+    // A change to the current pattern in the cycle after an open starts at
+    // group 0, where its limit is unless END_OF_TEST came with the open's
+    // vector.
     assign jump_safe = shift | (source != OLDER) | search_ready;
 
     always @(*) begin

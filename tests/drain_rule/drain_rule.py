@@ -144,14 +144,23 @@ class Rule:
             return {w[1] // 16 for w in words_of.get(n, ()) if unread(w, c)}
 
         def bank_groups(bank, c):
-            # the groups in which the bank held unread words in cycle c, of whichever pattern
+            # the groups in which the bank held unread words in cycle c, of whichever pattern, as
+            # an open in cycle c moves them: the bank that takes the next pattern gets its groups,
+            # and the bank that an open after END_OF_TEST clears gets none
             if c not in self.pattern:
                 return set()
             n = self.pattern[c]
+            if c in self.opens:
+                if bank != n % 2:
+                    return groups_of(n + 1, c)
+                if self.closed[c]:
+                    return set()
             return groups_of(n if n % 2 == bank else n - 1, c)
 
         def next_groups(c):
-            return groups_of(self.pattern[c] + 1, c) if c in self.pattern else set()
+            if c not in self.pattern or c in self.opens:
+                return set()
+            return groups_of(self.pattern[c] + 1, c)
 
         write_due = collections.defaultdict(list)
         for word, c in self.write_deadline.items():
@@ -246,11 +255,16 @@ class Rule:
             before = c - 1
             current_bank, older_bank = n % 2, (n + 1) % 2
             limit_group = limit >> 4
-            limit_before_group = self.limit.get(before, 0) >> 4
+            # the group of the word that the last cycle's vector wrote: that of the limit then, and
+            # group 0 after an open
+            limit_before_group = 0 if before in self.opens else self.limit.get(before, 0) >> 4
             added = limit & 0xFF
             current_added = set()
             if current_bank in self.writes.get(before, ()):
-                current_added |= {added >> 4, ((added - 1) & 0xFF) >> 4}
+                if not closed:
+                    current_added |= {added >> 4, ((added - 1) & 0xFF) >> 4}
+                elif limit_before_group < 16:
+                    current_added.add(limit_before_group)
             now_added = {added >> 4} if current_bank in self.writes.get(c, ()) else set()
             next_added = {limit_before_group & 15} if before in self.next_writes else set()
             search = {
