@@ -60,13 +60,15 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
 # The drain rule of the interface's section Drain deadline, run from the ports of site 0 in traces
 # of the RTL and compared with the site's own reads, record writes and loss records, on the cases
 # of tests/drain_rule/cases.py with DRAIN_RULE_SEEDS random cases of each kind. Two programs read
-# the rule, and every case must agree in both. The bad case is a copy of the RTL whose search no
-# longer adds groups 0 and 15 after END_OF_TEST's close, which both must reject on the case that
-# shows it.
+# the rule, and every case must agree in both, with no complete unread word that the rule's drain
+# passes and leaves behind. The bad case is a copy of the RTL whose late search neither moves the
+# flags at an open nor takes the close's own write after END_OF_TEST, which both programs must
+# reject on each of the three cases that show it.
 DRAIN_RULE_DIR := $(BUILD)/drain_rule
 DRAIN_RULE_SEEDS ?= 200
 DRAIN_RULE_TB := tests/drain_rule/drain_rule_tb.sv
-DRAIN_RULE_BAD_FAULT := tests/cases/drain_close_search_mended.patch
+DRAIN_RULE_BAD_FAULT := tests/cases/drain_search_late.patch
+DRAIN_RULE_BAD_CASES := close_group15 stale_after_close stale_open_pair
 
 .PHONY: drain-rule drain-rule-bad
 $(DRAIN_RULE_DIR)/obj/Vdrain_rule_tb: $(BENCH_RTL) tb/fal_model.sv tb/fal_bench.svh $(DRAIN_RULE_TB) rtl/fal_top.f
@@ -82,9 +84,10 @@ drain-rule: $(DRAIN_RULE_DIR)/obj/Vdrain_rule_tb
 	    < $(DRAIN_RULE_DIR)/cases.txt > $(DRAIN_RULE_DIR)/results.txt; true
 	sort -t: -k1,1 $(DRAIN_RULE_DIR)/results.txt | grep -v '^  ' | grep -v '/random' || true
 	@cases=$$(wc -l < $(DRAIN_RULE_DIR)/cases.txt); same=$$(grep -c '^SAME ' $(DRAIN_RULE_DIR)/results.txt); \
-	echo "drain rule: $$same of $$cases cases agree with the site"; \
-	grep -v '^SAME \|^  second reading: .* SAME ' $(DRAIN_RULE_DIR)/results.txt; \
-	[ "$$same" -eq "$$cases" ] && [ "$$cases" -gt 0 ]
+	clean=$$(grep -c '^SAME .* 0 passed by the search;' $(DRAIN_RULE_DIR)/results.txt); \
+	echo "drain rule: $$same of $$cases cases agree with the site, $$clean of them pass no word"; \
+	grep -v '^SAME .* 0 passed by the search;\|^  second reading: .* SAME ' $(DRAIN_RULE_DIR)/results.txt; \
+	[ "$$same" -eq "$$cases" ] && [ "$$clean" -eq "$$cases" ] && [ "$$cases" -gt 0 ]
 
 drain-rule-bad:
 	rm -rf $(DRAIN_RULE_DIR)/bad
@@ -95,12 +98,16 @@ drain-rule-bad:
 	    $(addprefix $(DRAIN_RULE_DIR)/bad/,$(BENCH_RTL)) tb/fal_model.sv $(DRAIN_RULE_TB) \
 	    > $(DRAIN_RULE_DIR)/bad/build.log 2>&1
 	python3 tests/drain_rule/cases.py $(DRAIN_RULE_DIR)/bad/cases 0 > /dev/null
-	tests/drain_rule/run_case.sh $(DRAIN_RULE_DIR)/bad/obj/Vdrain_rule_tb $(DRAIN_RULE_DIR)/bad/cases \
-	    $(DRAIN_RULE_DIR)/bad/runs close_group15 > $(DRAIN_RULE_DIR)/bad/result.txt; \
-	status=$$?; cat $(DRAIN_RULE_DIR)/bad/result.txt; [ $$status -eq 1 ]
-	grep -q '^  first reading: DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
-	grep -q '^  second reading: close_group15 *DIFFERENT ' $(DRAIN_RULE_DIR)/bad/result.txt
-	@echo "both readings of the drain rule reject a design whose search differs after END_OF_TEST's close, as they must"
+	@failed=0; \
+	for name in $(DRAIN_RULE_BAD_CASES); do \
+	    tests/drain_rule/run_case.sh $(DRAIN_RULE_DIR)/bad/obj/Vdrain_rule_tb $(DRAIN_RULE_DIR)/bad/cases \
+	        $(DRAIN_RULE_DIR)/bad/runs $$name > $(DRAIN_RULE_DIR)/bad/$$name.txt; \
+	    status=$$?; cat $(DRAIN_RULE_DIR)/bad/$$name.txt; \
+	    [ $$status -eq 1 ] || failed=1; \
+	    grep -q '^  first reading: DIFFERENT ' $(DRAIN_RULE_DIR)/bad/$$name.txt || failed=1; \
+	    grep -q '^  second reading: .* DIFFERENT ' $(DRAIN_RULE_DIR)/bad/$$name.txt || failed=1; \
+	done; \
+	[ $$failed -eq 0 ] && echo "both programs reject the late search on all three cases, as they must"
 
 # The hand-off views of each level checked against each other: the same pins in LEF, netlist and
 # every timing view, and every delay arc shorter at fast than at typical and at typical than at

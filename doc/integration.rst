@@ -440,21 +440,6 @@ request until after the restart, and for a few cycles after each restart. A
 front end that ignores accept loses vectors at every stop, and the window
 count of that site is wrong until the next ``vec_first``.
 
-END_OF_TEST and short windows
------------------------------
-
-The drain has two open defects, in which it passes unread words of a pattern
-and never reads them (*Nowata-FAL interface*, section Drain deadline). The
-words are lost at their deadline, counted in STAT word 4 and named in a loss
-record, and the patterns after them wait until then. A test program avoids
-both when it:
-
-* sends END_OF_TEST once no vector with a fail can come with it, that is,
-  after the last vector with a fail of the site has been taken;
-* waits after END_OF_TEST until the site has drained (STAT word 0 bit 4)
-  before it opens the next window;
-* unloads each pattern in a window of more than one vector.
-
 Stopping a site
 ---------------
 

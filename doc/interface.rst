@@ -410,9 +410,8 @@ and position cannot occur, because each window cycle is seen once.
 
 END_OF_TEST (a mailbox command) closes the open window of pattern ``n``. The
 site then counts pattern ``n + 1`` as complete and leaves no window open.
-Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain, but
-for the two open defects that the section `Drain deadline`_ states. The next
-``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
+Nothing is dropped, and patterns ``n - 1``, ``n`` and ``n + 1`` all drain. The
+next ``vec_first`` opens pattern ``n + 2``, and whatever is still undrained of
 patterns ``n - 1`` and ``n`` at that moment is lost and counted. Pattern
 ``n + 1`` drains on to its own deadline. The command takes effect after every
 vector accepted before the command reaches the site. When the vector that the
@@ -578,13 +577,19 @@ once END_OF_TEST has closed the window, the next one.
 #. It finds groups with a search that is one cycle late. In the older and the
    current pattern the search finds the groups in which the pattern's bank
    held unread words of its older or current pattern in the cycle before,
-   whichever of the two the bank held then, and in the next pattern the
-   groups of its unread words in the cycle before. In the current pattern it
-   adds the groups of the limit and of the word below it when a vector wrote
-   the bank in the cycle before, and, except in a cycle that opens a window,
-   the group of the limit when a vector writes the bank in that cycle. In the
-   next pattern it adds the group of the limit of the cycle before when a
-   vector wrote a next-pattern fail in that cycle.
+   whichever of the two the bank held then. When the cycle before opened a
+   window, the bank counts as that open left it: the bank that took the next
+   pattern with the groups of the next pattern's unread words in that cycle,
+   and the bank that an open after END_OF_TEST cleared with none. In the next
+   pattern the search finds the groups of its unread words in the cycle
+   before (none when that cycle opened a window), and it adds the group of
+   the word into which a vector wrote a next-pattern fail in the cycle
+   before, after an open too. In the current pattern, when a vector wrote the
+   bank in the cycle before, it adds the groups of the limit and of the word
+   below it while the window is open, and once END_OF_TEST has closed the
+   window the group of the word that vector wrote. Except in a cycle that
+   opens a window, it also adds the group of the limit when a vector writes
+   the bank in that cycle.
 #. In a cycle that opens a window, if the place's pattern is the one that the
    open keeps, the drain stays, or, when no unread word is left in its group
    after the cycle's read, goes to the lowest group above it that the search
@@ -620,27 +625,6 @@ register, which keeps its record meanwhile, and passes to the second register
 as a record would. A loss record that falls due while another waits in the
 second register for the FIFO is added to that one, and otherwise to one that
 waits ahead, or passes from there to the second register, in that cycle.
-
-Two effects of the one-cycle-late search break other statements of this
-interface. They are open defects of the design:
-
-* END_OF_TEST taken with a vector that writes a fail of the closed pattern
-  ``n``: in the cycle after the close the search adds groups 0 and 15, from
-  the limit of 256. If the drain leaves a group of pattern ``n`` in that cycle
-  and finds no unread word of ``n`` above it up to the group of the window's
-  last vector, it goes to group 15 and never reads the words of ``n`` in the
-  groups between. Patterns ``n`` and ``n + 1`` then wait until the next open,
-  which drops those words of ``n`` as lost, and STAT word 0 bit 4 stays 0
-  until then. END_OF_TEST sent once no vector with a fail can come with it
-  avoids this.
-* In the cycle after an open that drops words, the search still finds the
-  groups of the dropped words. Where the drain then reads the pattern that
-  has taken their bank (the next pattern after END_OF_TEST, or a pattern
-  whose one-vector window a second open closes in that cycle), it can pass
-  unread words of that pattern. It does not come back for them, they are
-  lost at their deadline, and the patterns after them wait until then.
-  Letting the site drain after END_OF_TEST (STAT word 0 bit 4) before the
-  next window opens, and windows of more than one vector, avoid this.
 
 As an example, take ``I = 4`` and a fail at ``t = 7`` of pattern 0, in lane 3
 of word 1. The word completes in the cycle after that vector. When the next

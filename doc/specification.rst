@@ -234,8 +234,7 @@ next-pattern bits at a time, so one set serves both, 768 flags in all.
   deadline when window ``n+2`` opens.
 * END_OF_TEST opens no window, so nothing is dropped. The drain first finishes
   the pattern two back in the bank of the next pattern, and then the next
-  flags become that bank's dirty flags and the next pattern drains (but for
-  the open defects that the interface's section Drain deadline states).
+  flags become that bank's dirty flags and the next pattern drains.
 
 As an example, take ``I = 4`` and all lengths 256, so that a window is 1,024
 cycles and no bit goes to the next pattern. Pattern ``n`` fails in word 200
@@ -277,14 +276,20 @@ The cursor keeps that pace as follows:
 * The registered search misses the words that the previous cycle and the
   present one write. Their groups are added, which the limit gives, because
   a vector writes the word at the limit. The cursor therefore reaches a
-  word's group by the cycle in which the word completes.
+  word's group by the cycle in which the word completes. After END_OF_TEST's
+  close the limit is 256, so the group of the close's own write comes from
+  the limit registered with the search instead.
+* An open moves the registered groups as it moves the flags. The bank that
+  takes the next flags takes their groups, and a bank that the open clears,
+  like the next flags, has none. A search a cycle late therefore never sees
+  words that an open has dropped, and never sends the cursor past an unread
+  word of the pattern that took their bank.
 
 The drain therefore waits only for the bank's writes and for a full tagger,
 except where the search, a cycle late, has not yet seen a change: words lost
 to next-pattern writes, END_OF_TEST's close and window opens. The
 *Nowata-FAL interface*, section Drain deadline, states the drain and its
-record stage exactly, with two open defects in which the late search makes
-the drain pass words that it then never reads.
+record stage exactly.
 
 Clocks
 ------

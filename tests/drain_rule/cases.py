@@ -121,8 +121,8 @@ def example_two(window_c):
 
 def close_group15():
     """END_OF_TEST taken with a vector that fails in the closed pattern, while a next-pattern word
-    of that pattern waits in group 12, above the window's last group: the search sends the drain
-    to group 15 past it."""
+    of that pattern waits in group 12, above the window's last group. A search that added the
+    groups of the limit of 256 after the close would send the drain to group 15 past it."""
     case = Case()
     for s in range(1, 64, 2):
         case.stream(s, 0)
@@ -138,7 +138,8 @@ def close_group15():
 
 def stale_after_close():
     """An open right after END_OF_TEST drops words of pattern n - 1 in the bank that the next
-    pattern takes; the search then sends the drain past that pattern's word in group 1."""
+    pattern takes. A search that still found the dropped words' groups in the cycle after would
+    send the drain past that pattern's word in group 1."""
     case = Case()
     for s in range(1, 64, 2):
         case.stream(s, 0)
@@ -153,8 +154,9 @@ def stale_after_close():
 
 
 def stale_open_pair():
-    """Two opens in successive cycles, the first dropping words of pattern 0 in groups 6 and up:
-    at the second, the drain goes to those groups in pattern 2, past its word 5."""
+    """Two opens in successive cycles, the first dropping words of pattern 0 in groups 6 and up.
+    A search that still found those groups at the second open would send the drain there in
+    pattern 2, past its word 5."""
     case = Case()
     for s in range(1, 64, 2):
         case.stream(s, 0)

@@ -28,7 +28,7 @@ OPTIONS = {
     "give_way_bound_previous": False,    # rule 4 bounds the current pattern by the limit of the cycle before
     "give_way_unbounded": False,         # rule 4 puts no bound on the current pattern
     "block_current_writes_only": False,  # only writes of the place's own pattern block its read
-    "next_add_limit_now": False,         # the next-pattern add uses this cycle's limit
+    "next_add_after_open": True,         # the next-pattern add holds in the cycle after an open too
     "no_candidate_group_zero": False,    # rules 3 and 5 go to group 0 when the search finds nothing above
 }
 
@@ -86,6 +86,7 @@ class Drain:
         self.previous_banks = set()
         self.previous_patterns = set()
         self.previous_open = False
+        self.previous_word = None
 
         self.queue = deque()
         self.first = None
@@ -115,7 +116,7 @@ class Drain:
             result |= members
         return result
 
-    def snapshot(self):
+    def snapshot(self, cycle_open):
         banks = {0: set(), 1: set()}
         patterns = {}
         for pattern, groups in self.unread.items():
@@ -124,6 +125,14 @@ class Drain:
             if self.options["bank_excludes_next"] and pattern == self.current + 1:
                 continue
             banks[pattern % 2] |= found
+
+        # banks as an open leaves them, and no next pattern yet
+        if cycle_open:
+            next_pattern = self.current + 1
+            banks[next_pattern % 2] = set(patterns.get(next_pattern, set()))
+            if self.closed:
+                banks[self.current % 2] = set()
+            patterns = {pattern: found for pattern, found in patterns.items() if pattern <= next_pattern}
         return banks, patterns
 
     def role(self, pattern):
@@ -135,17 +144,20 @@ class Drain:
         role = self.role(pattern)
         if role == "next":
             found = set(patterns.get(pattern, set()))
-            if pattern in self.previous_patterns:
-                found.add(group_of_add(limit_now if self.options["next_add_limit_now"] else self.limit_previous))
+            if pattern in self.previous_patterns and (self.options["next_add_after_open"] or not self.previous_open):
+                found.add(self.previous_word // 16)
             return found
         found = set(banks[pattern % 2])
         if role == "current":
             if bounded is not None:
                 found = {group for group in found if group <= bounded}
             if pattern % 2 in self.previous_banks:
-                found.add(group_of_add(limit_now))
-                if limit_now >= 1:
-                    found.add((limit_now - 1) // 16)
+                if self.closed:
+                    found.add(self.previous_word // 16)
+                else:
+                    found.add(group_of_add(limit_now))
+                    if limit_now >= 1:
+                        found.add((limit_now - 1) // 16)
             if pattern % 2 in banks_now and not cycle_open:
                 found.add(group_of_add(limit_now))
         return found
@@ -162,10 +174,10 @@ class Drain:
             pattern, word = key
             self.unread.setdefault(pattern, {}).setdefault(word // 16, set()).add(word)
         self.fresh = []
-        snapshot_now = self.snapshot()
 
         limit_now = self.limit()
         cycle_open = bool(valid and first)
+        snapshot_now = self.snapshot(cycle_open)
         keep = None
         new_current = self.current
         if cycle_open:
@@ -362,6 +374,7 @@ class Drain:
         self.previous_patterns = patterns_now
         self.previous_open = cycle_open
         self.limit_previous = limit_now
+        self.previous_word = window_t // 4 if banks_now else None
         self.pattern_at[cycle] = self.current
 
 
