@@ -128,6 +128,14 @@ module fal_tb;
     int reads;
   } short_reset_t;
 
+  // aim of END_OF_TEST at one vector, corrected after each try
+  typedef struct {
+    int tries;
+    int lead;
+    int hits;
+    int closing;
+  } close_aim_t;
+
   class fal_tests extends fal_harness;
 
     task automatic read_lost_words();
@@ -2558,6 +2566,303 @@ module fal_tb;
       drain_case_finish(name, plan);
     endtask
 
+    // Cases of the group search. In each, a complete unread word waits in a group that the drain
+    // must still find after a close or an open, and the site must drain it in time.
+
+    // STAT word 0 bit 4 set in a read that starts within `limit` fabric cycles
+    task automatic expect_drained(string name, string since, int limit);
+      loop_state_t state;
+      longint start = fab_cycle;
+      state.flag = 0;
+      while (!state.flag && fab_cycle - start < limit) begin
+        stat_read(0, 0, state.value);
+        state.flag = state.value[4];
+      end
+      state.count = int'(fab_cycle - start);
+      check(state.flag, $sformatf("%s: site 0 not drained within %0d fabric cycles of %s (STAT0 %08h)", name, limit,
+                                  since, state.value));
+      if (state.flag)
+        $display("bench: %s: drained within %0d fabric cycles of %s", name, state.count, since);
+    endtask
+
+    // One fail record of site 0 read from the fail memory within `limit` fabric cycles. The
+    // reader frees and rereads in rounds, which can take a few hundred cycles behind a stream of
+    // records.
+    task automatic expect_record(string name, int pattern, int stream, int position, int limit);
+      string key = scoreboard.key_of(0, model[0].epoch, pattern % 512, stream, position);
+      string text = $sformatf("pattern %0d stream %0d position %0d", pattern, stream, position);
+      loop_state_t state;
+      state.flag = scoreboard.index.exists(key);
+      check(state.flag, $sformatf("%s: the model holds no fail of %s", name, text));
+      if (!state.flag)
+        return;
+      state.count = 0;
+      while (!scoreboard.seen[scoreboard.index[key]] && state.count < limit) begin
+        fab_wait(1);
+        state.count++;
+      end
+      check(scoreboard.seen[scoreboard.index[key]],
+            $sformatf("%s: no record of %s read from the fail memory within %0d fabric cycles", name, text, limit));
+    endtask
+
+    // The site closed its window with the vector at t = `closing`, which the model learns only
+    // now. The `after` vectors behind it were unframed, so their fails leave the scoreboard, whose
+    // latest entries they are, and the counts.
+    task automatic close_model_late(string name, int closing, int after, int fails_after);
+      int removed = 0;
+      while (scoreboard.expected.size() > 0) begin
+        fail_expect_t e = scoreboard.expected[$];
+        if (e.site != 0 || e.epoch != model[0].epoch || e.pattern < model[0].pattern || e.cycle <= closing)
+          break;
+        check(!scoreboard.seen[$], $sformatf("%s: record of the unframed vector t = %0d", name, e.cycle));
+        scoreboard.index.delete(scoreboard.key_of(0, e.epoch, e.pattern % 512, e.stream, e.position));
+        void'(scoreboard.expected.pop_back());
+        void'(scoreboard.seen.pop_back());
+        removed++;
+      end
+      check(removed == fails_after, $sformatf("%s: %0d fails after the close taken back, %0d expected", name, removed,
+                                              fails_after));
+      model[0].fails_seen -= removed;
+      model[0].records -= removed;
+      model[0].unframed += after;
+      model[0].command(cmd_op(OP_END_OF_TEST));
+    endtask
+
+    // One try of the case below: windows A and B, END_OF_TEST aimed at vector `target` of B
+    task automatic close_write_try(string name, fal_drain_plan plan, int length, int target, inout close_aim_t aim);
+      bit [31:0] value;
+      bit resp;
+      bit ok;
+      int unframed;
+      int pattern;
+      int after;
+      int fails_after;
+      bit hit;
+      stat_read(0, 5, value);
+      unframed = value[15:0];
+      for (int t = 0; t < 1024; t++)
+        push_vector(0, t == 0, (t == 800) ? 16'h0002 : 16'h0, 16'h0);
+      for (int t = 0; t < length; t++)
+        push_vector(0, t == 0, (t % 4 == 1 || t % 4 == 2) ? 16'h0001 : 16'h0, 16'h0);
+
+      // The fail memory reader pauses here, because its bursts would delay the write by a
+      // varying time.
+      fm_reader_stop();
+      while (fe_queue[0].size() > length - target + aim.lead)
+        @(posedge site_root[0]);
+      ahb_write(addr_mbox(0), cmd_op(OP_END_OF_TEST), resp);
+      check(!resp, $sformatf("%s: END_OF_TEST got ERROR", name));
+      mbox_wait_free(0, 20, ok);
+      check(ok, $sformatf("%s: END_OF_TEST not taken", name));
+      fm_reader_on = 1;
+      pattern = model[0].pattern;
+
+      // The rule reads word 200 three cycles after the close, which comes before the busy fall,
+      // and the STAT copy is at most 24 fabric cycles old.
+      expect_drained(name, "the busy fall of END_OF_TEST", 40);
+      expect_record(name, pattern, 1, 200, 1000);
+
+      // the closing vector from those left unframed
+      wait_queues_empty(4'h1);
+      site_wait(0, 4);
+      fab_wait(30);
+      stat_read(0, 5, value);
+      after = (value[15:0] - unframed) & 16'hFFFF;
+      aim.closing = length - 1 - after;
+      check(aim.closing > 0, $sformatf("%s: END_OF_TEST taken before window B, %0d vectors unframed", name, after));
+      fails_after = 0;
+      for (int t = aim.closing + 1; t < length; t++)
+        fails_after += (t % 4 == 1 || t % 4 == 2);
+      close_model_late(name, aim.closing, after, fails_after);
+
+      for (int t = 0; t < 1024; t++)
+        plan.add(t == 0, (t == 800) ? 16'h0002 : 16'h0);
+      for (int t = 0; t < length; t++) begin
+        plan.add(t == 0, (t % 4 == 1 || t % 4 == 2) ? 16'h0001 : 16'h0);
+        if (t == aim.closing)
+          plan.add_end_of_test();
+      end
+      hit = aim.closing % 4 == 1 || aim.closing % 4 == 2;
+      $display("bench: %s: try %0d, END_OF_TEST taken with t = %0d, which %0s", name, aim.tries + 1, aim.closing,
+               hit ? "fails" : "does not fail");
+      aim.hits += hit;
+      aim.lead += aim.closing - target;
+    endtask
+
+    // END_OF_TEST taken with a vector that fails in the pattern it closes. Window A fails only on
+    // channel 1 at t = 800, which leaves word 200 (group 12) to pattern B, and window B fails on
+    // channel 0 at t mod 4 = 1 and 2 (streams 16 and 32). END_OF_TEST is aimed at t = 141 of B
+    // (word 35, group 2), so the drain leaves group 2 in the cycle after the close and must go on
+    // to word 200. The site's own cycle of the command shows only afterwards, in STAT word 5,
+    // so a close with a vector that does not fail is tried again with the aim moved by the miss.
+    // Each further try opens the pattern after the next one, which drops nothing from a drained
+    // site, and a last open is the deadline of the last pattern B.
+    task automatic drain_close_write_case();
+      string name = "drain after END_OF_TEST taken with a failing vector";
+      int length = 200;
+      int target = 141;
+      close_aim_t aim;
+      fal_drain_plan plan;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+
+      // the command reaches the site six vectors after the write starts at 7.142 ns
+      aim.lead = 6;
+      aim.hits = 0;
+      aim.tries = 0;
+      while (aim.hits == 0 && aim.tries < 4) begin
+        close_write_try(name, plan, length, target, aim);
+        aim.tries++;
+      end
+      check(aim.hits > 0, $sformatf("%s: no END_OF_TEST taken with a failing vector in %0d tries", name, aim.tries));
+
+      for (int t = 0; t < 4; t++) begin
+        push_vector(0, t == 0, 16'h0, 16'h0);
+        plan.add(t == 0, 16'h0);
+      end
+      drain_plan_push(name, plan, 0, 0);
+      drain_case_finish(name, plan);
+    endtask
+
+    // The plan's own drain writes one record a cycle and reads no word ahead of them, so where
+    // the rule's drain gives other losses, the case names them: words `first` to `last` of
+    // `pattern`.
+    function automatic void plan_lose(fal_drain_plan plan, int pattern, int first, int last);
+      foreach (plan.word_pattern[k])
+        if (plan.word_pattern[k] == pattern && plan.word_index[k] >= first && plan.word_index[k] <= last)
+          plan.lost_words.push_back(k);
+    endfunction
+
+    // An open after END_OF_TEST that drops words in the bank of the next pattern. Window 0 leaves
+    // one next-pattern record in each of the 256 words of pattern 1 (stream 1), window 1 is one
+    // vector, and window 2 of 110 vectors writes words 0 and 25 of pattern 3 (channel 1 at t = 0
+    // and 100). END_OF_TEST closes window 2 in the pause after it, and the open of pattern 4
+    // drops what is left of pattern 1 in bank 1, which pattern 3 shares. Words 0 and 25 of pattern
+    // 3 must be read right after that open and not wait for the open of pattern 5.
+    //
+    // Losses: the pattern 3 write at t = 0 of window 2 loses word 0 of pattern 1 before its words
+    // complete. From t = 1 the drain reads one pattern 1 word a cycle but at t = 100, where the
+    // vector writes bank 1, and the close costs the older pattern no cycle. The open after a pause
+    // of P cycles therefore drops words 109 + P to 255, and one loss record names pattern 1 with
+    // 148 - P words.
+    task automatic drain_open_after_close_case();
+      string name = "drain after an open that drops words past END_OF_TEST";
+      int pause = 40;
+      int window4 = 600;
+      int pause5 = 30;
+      fal_drain_plan plan;
+      bit resp;
+      bit ok;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+      for (int t = 0; t < 1024; t++)
+        plan.add(t == 0, (t % 4 == 0) ? 16'h0002 : 16'h0);
+      plan.add(1, 16'h0);
+      for (int t = 0; t < 110; t++)
+        plan.add(t == 0, (t == 0 || t == 100) ? 16'h0002 : 16'h0);
+      plan.add_end_of_test();
+      foreach (plan.fail[i])
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+      idle_cycles(0, pause);
+      for (int t = 0; t < window4; t++) begin
+        push_vector(0, t == 0, 16'h0, 16'h0);
+        plan.add(t == 0, 16'h0);
+      end
+      idle_cycles(0, pause5);
+      for (int t = 0; t < 4; t++) begin
+        push_vector(0, t == 0, 16'h0, 16'h0);
+        plan.add(t == 0, 16'h0);
+      end
+      plan.analyse();
+      plan.lost_words.delete();
+      plan_lose(plan, 1, 0, 0);
+      plan_lose(plan, 1, 109 + pause, 255);
+      scoreboard.loss_allowed = 1;
+
+      // END_OF_TEST 16 cycles into the pause, which leaves it some ten cycles before the open,
+      // with the bus free of the fail memory reader
+      fm_reader_stop();
+      while (fe_queue[0].size() > pause + window4 + pause5 + 4)
+        @(posedge site_root[0]);
+      site_wait(0, 16);
+      ahb_write(addr_mbox(0), cmd_op(OP_END_OF_TEST), resp);
+      check(!resp, $sformatf("%s: END_OF_TEST got ERROR", name));
+      mbox_wait_free(0, 20, ok);
+      check(ok && fe_queue[0].size() > window4 + pause5 + 4,
+            $sformatf("%s: END_OF_TEST not taken in the pause, %0d vectors still queued", name, fe_queue[0].size()));
+      model[0].command(cmd_op(OP_END_OF_TEST));
+      fm_reader_on = 1;
+
+      // The rule reads words 0 and 25 one and two cycles after the open, and the STAT copy is at
+      // most 24 fabric cycles old.
+      while (fe_queue[0].size() > window4 - 1 + pause5 + 4)
+        @(posedge site_root[0]);
+      expect_drained(name, "the open of pattern 4", 100);
+      check(fe_queue[0].size() > pause5 + 4, $sformatf("%s: pattern 5 opened before the site drained", name));
+      expect_record(name, 3, 1, 0, 1000);
+      expect_record(name, 3, 1, 25, 1000);
+      $display("bench: %s: pause of %0d cycles, the rule loses %0d words of pattern 1", name, pause,
+               plan.lost_words.size());
+      drain_case_finish(name, plan);
+      scoreboard.loss_allowed = 0;
+    endtask
+
+    // Two opens in successive cycles, the first dropping words of pattern 0 in groups 6 to 15.
+    // Window 0 fails on the even channels from t = 400, so words 100 to 255 of pattern 0 hold 32
+    // records each and cannot be read while the window writes their bank. Window 1 of 30 vectors
+    // leaves word 5 of pattern 2 (channel 1 at t = 20), window 2 is one vector and window 3 opens
+    // in the cycle after it. Word 5 must be read after that open, not lost at its deadline, the
+    // open of pattern 4 600 cycles later.
+    //
+    // Losses: the drain reads words 100 to 102 at t = 0 to 2 of window 1 and then waits with three
+    // words of records in flight, so the open of pattern 2 drops words 103 to 255, and one loss
+    // record names pattern 0 with 153 words.
+    task automatic drain_open_pair_case();
+      string name = "drain after two opens in successive cycles";
+      int window3 = 600;
+      fal_drain_plan plan;
+      drain_case_start();
+      for (int s = 1; s < 16 * model[0].interleave; s += 2)
+        mbox_send(0, cmd_set_stream(s, 0, 0));
+      plan = new(model[0]);
+      for (int t = 0; t < 1024; t++)
+        plan.add(t == 0, (t >= 400) ? 16'h5555 : 16'h0);
+      for (int t = 0; t < 30; t++)
+        plan.add(t == 0, (t == 20) ? 16'h0002 : 16'h0);
+      plan.add(1, 16'h0);
+      for (int t = 0; t < window3; t++)
+        plan.add(t == 0, 16'h0);
+      for (int t = 0; t < 4; t++)
+        plan.add(t == 0, 16'h0);
+      foreach (plan.fail[i])
+        push_vector(0, plan.first[i], plan.fail[i], 16'h0);
+      plan.analyse();
+      plan.lost_words.delete();
+      plan_lose(plan, 0, 103, 255);
+      scoreboard.loss_allowed = 1;
+
+      // The last of the 96 records of words 100 to 102 leaves some 70 site cycles after the open,
+      // with word 5 behind it, and the STAT copy is at most 24 fabric cycles old.
+      while (fe_queue[0].size() > window3 - 1 + 4)
+        @(posedge site_root[0]);
+      expect_drained(name, "the open of pattern 3", 120);
+      check(fe_queue[0].size() > 4, $sformatf("%s: pattern 4 opened before the site drained", name));
+      expect_record(name, 2, 1, 5, 1000);
+      drain_case_finish(name, plan);
+      scoreboard.loss_allowed = 0;
+    endtask
+
+    task automatic test_drain_search();
+      drain_close_write_case();
+      drain_open_after_close_case();
+      drain_open_pair_case();
+      scoreboard.final_check(stat_lost);
+    endtask
+
     task automatic test_drain_deadline_edge();
       drain_deadline_edge_case(1, 1);
       drain_deadline_edge_case(1, 2);
@@ -2604,6 +2909,9 @@ module fal_tb;
       drain_end_of_test_case(1);
       drain_end_of_test_last_vector_case();
       test_drain_costs_cases();
+      drain_close_write_case();
+      drain_open_after_close_case();
+      drain_open_pair_case();
       drain_random_case();
       scoreboard.final_check(stat_lost);
     endtask
@@ -3368,6 +3676,7 @@ module fal_tb;
         "drain_random": test_drain_random();
         "drain_end_of_test": test_drain_end_of_test();
         "drain_costs": test_drain_costs();
+        "drain_search": test_drain_search();
         "clear_directed": test_clear_directed();
         "clear_random": test_clear_random();
         default: check(0, $sformatf("unknown test %s", test_name));
