@@ -125,6 +125,30 @@ bench-drain-skip-bad:
 	grep -q '^BENCH FAIL .*: site 0 never drained' $(BENCH_DRAIN_BAD_DIR)/run.log
 	@echo "the directed drain run rejects the search bounded by the live limit, as it must"
 
+# Bad case of the group search cases: a copy of the RTL with the late search that neither moves
+# the flags at an open nor takes the close's own write after END_OF_TEST. It passes only when
+# +test=drain_search fails in each of its three cases on the word that the case waits for.
+BENCH_SEARCH_BAD_DIR := $(BUILD)/bench_drain_search_bad
+BENCH_SEARCH_BAD_FAULT := tests/cases/drain_search_late.patch
+
+.PHONY: bench-drain-search-bad
+bench-drain-search-bad:
+	rm -rf $(BENCH_SEARCH_BAD_DIR)
+	mkdir -p $(BENCH_SEARCH_BAD_DIR)
+	cp -r rtl $(BENCH_SEARCH_BAD_DIR)/rtl
+	patch -d $(BENCH_SEARCH_BAD_DIR) -p1 --no-backup-if-mismatch < $(BENCH_SEARCH_BAD_FAULT)
+	$(BENCH_VERILATOR) --top-module fal_tb --Mdir $(BENCH_SEARCH_BAD_DIR)/obj $(BENCH_MODELS) \
+	    $(addprefix $(BENCH_SEARCH_BAD_DIR)/,$(BENCH_RTL)) tb/fal_model.sv tb/joint_reset_check.sv tb/fal_tb.sv \
+	    > $(BENCH_SEARCH_BAD_DIR)/build.log 2>&1
+	$(BENCH_SEARCH_BAD_DIR)/obj/Vfal_tb +test=drain_search +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_SEARCH_BAD_DIR)/run.log 2>&1 || true
+	grep '^BENCH FAIL .*: no record of pattern' $(BENCH_SEARCH_BAD_DIR)/run.log | cut -c1-160
+	[ "$$(grep -v '^- \|^joint reset check ' $(BENCH_SEARCH_BAD_DIR)/run.log | tail -1)" != "BENCH PASS" ]
+	grep -q '^BENCH FAIL .*: no record of pattern 1 stream 1 position 200 ' $(BENCH_SEARCH_BAD_DIR)/run.log
+	grep -q '^BENCH FAIL .*: no record of pattern 3 stream 1 position 25 ' $(BENCH_SEARCH_BAD_DIR)/run.log
+	grep -q '^BENCH FAIL .*: no record of pattern 2 stream 1 position 5 ' $(BENCH_SEARCH_BAD_DIR)/run.log
+	@echo "the group search cases reject the late search in all three cases, as they must"
+
 # Bad cases of the drain cost cases: copies of the RTL whose drain takes one cycle more after an
 # open that drops words or after a word lost to a next-pattern write, or two more after
 # END_OF_TEST's close. Each passes only when +test=drain_costs fails on both cases of its cost, at
