@@ -55,7 +55,7 @@ own-checks: bench bench-joint-reset-bad bench-drain-skip bench-random-start benc
     fal_site-check-clocks fal_site-check-clocks-bad fal_site-check-ir fal_site-check-ir-bad \
     fal_top-flat-all fal_top-flat-bad fal_top-flat-reset-bad fal_top-trunk-bad fal_top-antenna antenna-bad check-views check-views-bad \
     view-against-flat view-against-flat-bad fal_site-views-against-timing fal_site-views-against-timing-bad \
-    drain-rule drain-rule-bad
+    drain-rule drain-rule-bad bench-drain-search-bad
 
 # The drain rule of the interface's section Drain deadline, run from the ports of site 0 in traces
 # of the RTL and compared with the site's own reads, record writes and loss records, on the cases
