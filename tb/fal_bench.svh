@@ -926,6 +926,7 @@ class fal_harness;
     // every domain in reset together, which also empties the record FIFOs
     fab_wait(12);
     set_site_reset(4'hF, 1'b1);
+    $display("bench: site resets first released at %0.3f ns", $realtime);
     fab_wait(3);
     set_fab_reset(1'b1);
     fab_reset_checks = 1;
