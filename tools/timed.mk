@@ -53,7 +53,10 @@ TIMED_SIM = mkdir -p $(3) && $(POPPY) sim $(TIMED_MODELS) $(FLAT_SITE_NETLIST) $
     > $(3)/stop_restart.log 2>&1
 
 # A run passes when every delay was annotated, the testbench passed, and every timing check that
-# failed sits on the first flop of a synchroniser, where a crossing is expected to miss.
+# failed sits on the first flop of a synchroniser, where a crossing is expected to miss, or came
+# before the site resets were first released. Until then every domain is in reset from power-up,
+# and the unknown values that settle there (a gated clock going from 0 to unknown, data from
+# unknown to a value) count as misses at flops whose value the reset makes unused.
 TIMED_JUDGE = status=0; log=$(1)/stop_restart.log; checks=$(1)/timing_checks.tsv; \
     grep '^\[sdf\]' $$log | sed 's/; coverage.*//'; \
     grep -q '^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).*parse errors 0' $$log \
@@ -61,10 +64,15 @@ TIMED_JUDGE = status=0; log=$(1)/stop_restart.log; checks=$(1)/timing_checks.tsv
     grep '^FIGURE\|^stop_restart:' $$log; \
     grep -q '^stop_restart: PASS' $$log || status=1; \
     [ "$$(grep -v '^- \|^\[' $$log | tail -1)" = "BENCH PASS" ] || { grep '^BENCH FAIL' $$log | head -5; status=1; }; \
+    release=$$(sed -n 's/^bench: site resets first released at \([0-9.]*\) ns$$/\1/p' $$log | head -1); \
+    [ -n "$$release" ] || { echo "timing checks: no first release of the site resets in the log"; status=1; release=0; }; \
     if [ -f $$checks ]; then \
-        awk -F'\t' 'NR == 1 { next } NF != 8 { print "timing checks: unparsed line " NR; bad++; next } \
-            { total++ } $$2 !~ /_sync\.stage1(\[[0-9]+\])?\$$/ { print "timing check " $$4 " missed at " $$2 " at " $$1 " ps"; bad++ } \
-            END { printf "timing checks: %d misses, %d outside synchroniser first stages\n", total, bad; exit (bad > 0) }' \
+        awk -F'\t' -v release_ns=$$release 'NR == 1 { release_ps = release_ns * 1000; next } \
+            NF != 8 { print "timing checks: unparsed line " NR; bad++; next } \
+            { total++ } $$1 < release_ps && $$5 < release_ps && $$6 < release_ps { early++; next } \
+            $$2 !~ /_sync\.stage1(\[[0-9]+\])?\$$/ { print "timing check " $$4 " missed at " $$2 " at " $$1 " ps"; bad++ } \
+            END { printf "timing checks: %d misses, %d before the first release of the site resets, %d others outside synchroniser first stages\n", \
+                total, early, bad; exit (bad > 0) }' \
             $$checks || status=1; \
     else echo "timing checks: no report"; status=1; fi; \
     exit $$status
