@@ -2,7 +2,7 @@ Nowata-FAL integration notes
 ============================
 
 Nowata-FAL is delivered as one hard block, ``fal_top``, of 3.90 mm by 1.99 mm
-in IHP SG13G2 (3,896.64 by 1,988.28 um as routed; releases 1.0 and 1.1 are
+in IHP SG13G2 (3,898.56 by 1,988.28 um as routed; releases 1.0 and 1.1 are
 3,850.56 by 1,969.38 um). It contains four
 ``fal_site`` partitions and four fail memory SRAMs and needs no logic outside
 it beyond the pin front end and an AHB-Lite master. The pin ASIC places two
@@ -81,10 +81,11 @@ The layouts after release 1.1 are built afresh from RTL that holds the counter
 rule and mends the drain and the reset crossings. They are not a release, and
 a chip that takes them changes more than the block's views:
 
-* The block is 46.08 um wider and 18.90 um taller, because each partition
-  is 941.76 by 1,508.22 um.
-* The drain reads one word per site cycle, so fewer words are lost (the
-  *Nowata-FAL interface*, section Drain deadline).
+* The block is 48.00 um wider and 18.90 um taller, because each partition
+  is 942.24 by 1,508.22 um.
+* The drain reads one word per site cycle, so fewer words are lost, and it
+  never passes an unread word after END_OF_TEST or an open that drops words
+  (the *Nowata-FAL interface*, section Drain deadline).
 * ``MBOX`` N reads busy and in reset, and refuses writes, from the fourth
   ``fab_clk`` edge after ``siteN_rst_n`` falls, and a command written before
   that is discarded. After a site reset the site signals that it is ready for

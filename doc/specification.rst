@@ -707,20 +707,20 @@ With the core 1.6 times as tall as it is wide, the width is
 907 um by 1,452 um on the cell estimate.
 
 The floorplan script makes the same computation on the synthesized netlist.
-At ``STREAMS`` = 64 synthesis gives 352,514 um\ :sup:`2` of standard cells
+At ``STREAMS`` = 64 synthesis gives 352,990 um\ :sup:`2` of standard cells
 with 3,776 flops. Scan adds 14.52 um\ :sup:`2` a flop (54,828 um\ :sup:`2`)
 and repair and the clock tree 11.4%, so the placed cells are estimated at
-453,779 um\ :sup:`2`. With the SRAMs' 282,628 um\ :sup:`2` the core at 53%
-is 1,389,447 um\ :sup:`2`, or 931.9 um by 1,491.0 um, which snaps to 932.16
-um (1,942 sites) by 1,493.10 um (395 rows). The margins of 4.80 um and 7.56
-um bring the outline to 941.76 um by 1,508.22 um, 1.60 to 1 and 1,420,373
+454,308 um\ :sup:`2`. With the SRAMs' 282,628 um\ :sup:`2` the core at 53%
+is 1,390,445 um\ :sup:`2`, or 932.2 um by 1,491.6 um, which snaps to 932.64
+um (1,943 sites) by 1,493.10 um (395 rows). The margins of 4.80 um and 7.56
+um bring the outline to 942.24 um by 1,508.22 um, 1.60 to 1 and 1,421,105
 um\ :sup:`2`. The outline goal of the partition is 1,390,000 um\ :sup:`2`,
 which this outline misses by 2.2%. The tagger's two queued words, which the
 drain needs to read one word per site cycle (section Drain rate), cost about
 14,600 um\ :sup:`2` at synthesis, and no design that keeps the drain's rule
 was found without them (record *fal_site-drain-rate* in ``runs/``). Routed,
-the partition holds 457,853 um\ :sup:`2` of cells, which with the SRAMs
-fills 53.2% of the core.
+the partition holds 462,073 um\ :sup:`2` of cells, which with the SRAMs
+fills 53.5% of the core.
 
 The banks fix the minimum width. A bank is 784.5 um wide, it needs a 10 um
 halo on each side, and the wiring between the south band and the bank band
@@ -794,12 +794,12 @@ to TopMetal1, and TopMetal2 stripes join the partitions' TopMetal1 supply
 pins.
 
 The floorplan script derives the die from the partition and SRAM abstracts.
-Four partitions of 941.76 um and three channels of 29.76 um make a core
-3,856.32 um wide. The south band of 79.38 um, the partition's 1,508.22 um,
+Four partitions of 942.24 um and three channels of 29.76 um make a core
+3,858.24 um wide. The south band of 79.38 um, the partition's 1,508.22 um,
 the logic band of 170.10 um and the SRAM's 191.34 um add up to 1,949.04 um,
 which rounds up to 516 rows (1,950.48 um). Margins of 20.16 um and 18.90 um
-bring the die to 3,896.64 um by 1,988.28 um, 7,747,611 um\ :sup:`2`, which
-misses the top's outline goal of 7,600,000 um\ :sup:`2` by 1.9% because each
+bring the die to 3,898.56 um by 1,988.28 um, 7,751,429 um\ :sup:`2`, which
+misses the top's outline goal of 7,600,000 um\ :sup:`2` by 2.0% because each
 partition misses its own.
 
 Power grid and IR drop
@@ -858,19 +858,18 @@ queue). The planned sizes are therefore the synthesized ones.
      - Synthesized cells
      - Placed cells
    * - ``fal_site``
-     - 22,773 (``STREAMS`` = 64)
-     - 28,263
+     - 22,845 (``STREAMS`` = 64)
+     - 28,821
    * - ``fal_top`` own logic
-     - 4,399
-     - 8,343
+     - 4,410
+     - 8,252
    * - Whole block, flat
-     - 95,491
-     - 121,395
+     - 95,790
+     - 123,536
 
-Placed cells include scan, the clock tree, repair buffers and tap cells. Of
-the partition's placed cells, 21,341 are logic cells, with buffers and ties
-aside. The figures are those of sign-off on the layouts of both levels in
-record *both-levels-four-faults*.
+Placed cells include scan, the clock tree, repair buffers and tap cells. Sign-off
+counts 21,422 logic cells in the partition, with buffers and ties aside. The figures are those of sign-off on the layouts of both levels in
+record *both-levels-drain-search*.
 
 Release 1.1 ECO
 ---------------

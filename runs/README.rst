@@ -410,3 +410,13 @@ setup in ``func`` at slow.
      - n/a
      - unchanged
      - fal_site-drain-rule
+   * - both levels, the drain's group search mended: drain rule check, testbench cases, layouts from a77ce3c, sign-off of the partition with ``--release`` and of the top without DRC, own checks
+     - a77ce3c (layouts, partition sign-off), e8d9bcf (top sign-off, recorded figures), 8f72819 (timed run's judge)
+     - GDS at both levels; partition SIGNOFF FAIL on the die-area goal (pending) and the record check (figures moved, then recorded); top every check but DRC passed but the die-area goal; drain rule 412 of 412 cases, none passing a word
+     - partition +0.180, top +0.236 (sign-off)
+     - 0
+     - partition +0.065, top +0.059 (sign-off, fast)
+     - routing check passed at both levels
+     - partition 0 DRC markers (main rules), LVS clean at both levels; top DRC not finished at the record's commit
+     - 28,821 and 8,252 cells placed; 1,421,105 and 7,751,429 um2
+     - both-levels-drain-search

@@ -7,7 +7,8 @@ closes and ``siteN_status[2]``. It holds the drain's group search, one cycle
 late, its record stage with two registers, the cycles in which loss records
 fall due and join one another, and the record FIFO's full cycles, which
 ``siteN_status[2]`` shows six cycles later. This run checks that procedure
-against the RTL.
+against the RTL. The two defects that it found were mended later, and the
+check changed with them (record *both-levels-drain-search*).
 
 What ran
 --------
