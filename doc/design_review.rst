@@ -26,6 +26,10 @@ found the RTL without fault, and found the three faults below in the interface
 and the test plan. The clear takes effect at a gated site clock edge that the
 rows call C.
 
+DR-23 and DR-24 come from the drain rule check, which runs the drain of the
+*Nowata-FAL interface*, section Drain deadline, against the site cycle by
+cycle (records *fal_site-drain-rule* and *both-levels-drain-search*).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 38 8 30 18
@@ -348,3 +352,37 @@ rows call C.
        the records read after the write. The run as first defined counts from
        FIFO writes that only the bench sees, so it does not cover the host's
        view
+   * - DR-23
+     - END_OF_TEST reaches the site with the vector at ``t = 141`` of window
+       1, which fails in word 35 (group 2) of pattern 1, while word 200 of
+       pattern 1 (group 12) waits from a next-pattern fail in window 0. In
+       the cycle after the close the limit is 256, and the search added the
+       groups of that limit and of the word below it, 0 and 15, while its
+       registered flags were still bounded by group 2. The drain read word
+       35, went to group 15 and never came back. Word 200 was lost at the next
+       ``vec_first``, and STAT word 0 bit 4 stayed 0 until then.
+     - high
+     - After the close the search adds the group of the word that the close's
+       vector wrote, which is the group of the limit registered with the
+       search (commit a77ce3c).
+     - ``+test=drain`` (END_OF_TEST taken with a failing vector), ``make
+       drain-rule`` (``close_group15`` and random cases), each with its bad
+       case
+   * - DR-24
+     - Window 0 leaves 256 next-pattern words of pattern 1, window 1 is one
+       vector, and window 2 of 110 vectors leaves words 0 and 25 of pattern 3
+       in groups 0 and 1 of bank 1. END_OF_TEST follows, and the open of
+       pattern 4 drops pattern 1's 116 unread words in groups 8 to 15 and
+       moves pattern 3's flags into bank 1. In the next cycle the drain read
+       word 0, but the registered flags still showed groups 8 to 15 of the
+       dropped words, so it went to group 8 past word 25, which was lost when
+       pattern 5 opened. A one-vector window closed by a second open in the
+       next cycle lost a word of its pattern in the same way.
+     - high
+     - An open registers for the bank that takes the next-pattern flags the
+       groups of those flags, and none for a bank that it clears or for the
+       next-pattern flags, and the limit registered in its cycle is that of
+       its own write, word 0 (commit a77ce3c).
+     - ``+test=drain`` (an open right after END_OF_TEST, two opens in
+       successive cycles), ``make drain-rule`` (``stale_after_close``,
+       ``stale_open_pair`` and random cases), each with its bad case
