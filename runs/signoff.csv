@@ -2,19 +2,19 @@ name,figure,value
 fal_site,bench_burst_read_rate_pct,100
 fal_site,bench_merge_rate_pct,100
 fal_site,bench_site_vector_rate_pct,100
-fal_site,cell_area_um2,457853
-fal_site,core_area_um2,1.39181e+06
-fal_site,die_area_um2,1.42038e+06
+fal_site,cell_area_um2,462073
+fal_site,core_area_um2,1.39252e+06
+fal_site,die_area_um2,1.42111e+06
 fal_site,excepted_endpoints,356
 fal_site,exceptions,12
-fal_site,hold_slack_ns,0.081731
-fal_site,max_delays_ns,22.1146
+fal_site,hold_slack_ns,0.064605
+fal_site,max_delays_ns,21.7975
 fal_site,period_ns,7.142
-fal_site,power_mw,31.7608
-fal_site,setup_slack_ns,0.216891
-fal_site,synth_cells,22773
+fal_site,power_mw,31.552
+fal_site,setup_slack_ns,0.179519
+fal_site,synth_cells,22845
 fal_site,timed_endpoints,21063
-fal_site,wire_length_um,1.6348e+06
+fal_site,wire_length_um,1.57654e+06
 fal_site-eco,bench_burst_read_rate_pct,100
 fal_site-eco,bench_merge_rate_pct,100
 fal_site-eco,bench_site_vector_rate_pct,100
@@ -34,19 +34,19 @@ fal_site-eco,wire_length_um,1.46183e+06
 fal_top,bench_burst_read_rate_pct,100
 fal_top,bench_merge_rate_pct,100
 fal_top,bench_site_vector_rate_pct,100
-fal_top,cell_area_um2,119520
-fal_top,core_area_um2,7.52168e+06
-fal_top,die_area_um2,7.74761e+06
+fal_top,cell_area_um2,120228
+fal_top,core_area_um2,7.52542e+06
+fal_top,die_area_um2,7.75143e+06
 fal_top,excepted_endpoints,76
 fal_top,exceptions,12
-fal_top,hold_slack_ns,0.03858
+fal_top,hold_slack_ns,0.059204
 fal_top,max_delays_ns,20.142
 fal_top,period_ns,7.142
-fal_top,power_mw,143.45
-fal_top,setup_slack_ns,0.310615
-fal_top,synth_cells,4399
+fal_top,power_mw,142.383
+fal_top,setup_slack_ns,0.23569
+fal_top,synth_cells,4410
 fal_top,timed_endpoints,6349
-fal_top,wire_length_um,1.24502e+06
+fal_top,wire_length_um,1.26291e+06
 fal_top-eco,bench_burst_read_rate_pct,100
 fal_top-eco,bench_merge_rate_pct,100
 fal_top-eco,bench_site_vector_rate_pct,100
