@@ -67,6 +67,11 @@ new cases of ``+test=drain`` (commit c7bdd89), before and after the fix:
      - 153 words of pattern 0 lost as the rule gives, word 5 read, drained
        within 65 fabric cycles
 
+With ``DRAIN_RULE_SEEDS=1000`` (2,012 cases, 1,600 of them random; commit
+a5997ac, six threads, 13 min) every case agreed in both programs and none
+passed a word, over 1,947,818 words, 70,354 opens, 8,187 END_OF_TEST closes
+and 272,909 cycles with the record FIFO full.
+
 ``make drain-rule`` now also fails when any case's rule passes a word. Its bad
 case (``make drain-rule-bad``) runs the search as it was
 (``tests/cases/drain_search_late.patch``), and both programs reject each of
