@@ -131,11 +131,13 @@ RUNT_SIM = mkdir -p $(3) && $(POPPY) sim $(RUNT_MODELS) $(FLAT_SITE_NETLIST) $(F
     $$(cat $(TIMED)/$(1)/bench.args) +seed=$(RUNT_SEED) +period_ns=7.142 $(4) > $(3)/runt_overlap.log 2>&1
 
 # A run passes when every delay was annotated, the testbench passed, and every timing check that
-# failed is one of three kinds: any check at the first flop of a synchroniser; recovery or removal
+# failed is one of four kinds: any check at the first flop of a synchroniser; recovery or removal
 # at the site reset's release synchroniser or release flop, whose data at that edge equal their
-# reset value; setup or hold at a flop of a site within two site periods after that site's reset
-# fell, where flops that the reset does not clear see the cleared ones change at any moment. The
-# testbench logs each fall of a site reset.
+# reset value; setup or hold at a flop of a site, or of the top's port registers of that site,
+# within two site periods after that site's reset fell, where flops that the reset does not clear
+# see the cleared ones change at any moment; any miss before the site resets are first released,
+# while every domain is in reset from power-up (as in the stop and restart run). The testbench
+# logs each fall of a site reset and the first release.
 RUNT_JUDGE = status=0; log=$(1)/runt_overlap.log; checks=$(1)/timing_checks.tsv; \
     grep '^\[sdf\]' $$log | sed 's/; coverage.*//'; \
     grep -q '^\[sdf\].*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).*parse errors 0' $$log \
@@ -143,21 +145,25 @@ RUNT_JUDGE = status=0; log=$(1)/runt_overlap.log; checks=$(1)/timing_checks.tsv;
     grep '^runt: overlap\|^FIGURE\|^runt_overlap:' $$log; \
     grep -q '^runt_overlap: PASS' $$log || { grep '^BENCH FAIL' $$log | head -8; status=1; }; \
     [ "$$(grep -v '^- \|^\[' $$log | tail -1)" = "BENCH PASS" ] || status=1; \
+    release=$$(sed -n 's/^bench: site resets first released at \([0-9.]*\) ns$$/\1/p' $$log | head -1); \
+    [ -n "$$release" ] || { echo "timing checks: no first release of the site resets in the log"; status=1; release=0; }; \
     if [ -f $$checks ]; then \
-        awk -F'\t' -v period=7142 \
+        awk -F'\t' -v period=7142 -v release_ns=$$release \
             'FNR == NR { if ($$0 ~ /^runt: site [0-3] reset falls at [0-9]+ ps$$/) { split($$0, word, " "); \
                   falls[word[3]] = falls[word[3]] " " word[7] } next } \
-            FNR == 1 { next } \
+            FNR == 1 { release_ps = release_ns * 1000; next } \
             NF != 8 { print "timing checks: unparsed line " FNR; bad++; next } \
             { total++ } \
+            $$1 < release_ps && $$5 < release_ps && $$6 < release_ps { early++; next } \
             $$2 ~ /_sync\.stage1(\[[0-9]+\])?\$$/ { first++; next } \
             $$4 ~ /^\$$(recovery|removal)$$/ && $$2 ~ /\.u_reset\.(u_release_sync\.stage2|release_run)\$$/ { released++; next } \
-            $$4 ~ /^\$$(setup|hold)$$/ && match($$2, /\.u_site[0-3]\./) { \
-                count = split(falls[substr($$2, RSTART + 7, 1)], fall, " "); \
+            $$4 ~ /^\$$(setup|hold)$$/ && match($$2, /\.u_(site|port)[0-3]\./) { \
+                count = split(falls[substr($$2, RSTART + RLENGTH - 2, 1)], fall, " "); \
                 for (i = 1; i <= count; i++) if ($$1 >= fall[i] && $$1 - fall[i] <= 2 * period) { asserted++; next } } \
             { print "timing check " $$4 " missed at " $$2 " at " $$1 " ps"; bad++ } \
-            END { printf "timing checks: %d misses: %d at synchroniser first stages, %d at release flops, " \
-                      "%d after a site reset fell, %d elsewhere\n", total, first, released, asserted, bad; \
+            END { printf "timing checks: %d misses: %d before the first release, %d at synchroniser first stages, " \
+                      "%d at release flops, %d after a site reset fell, %d elsewhere\n", \
+                      total, early, first, released, asserted, bad; \
                   exit (bad > 0) }' \
             $$log $$checks || status=1; \
     else echo "timing checks: no report"; status=1; fi; \
