@@ -420,3 +420,13 @@ setup in ``func`` at slow.
      - partition 0 DRC markers (main rules), LVS clean at both levels; top DRC not finished at the record's commit
      - 28,821 and 8,252 cells placed; 1,421,105 and 7,751,429 um2
      - both-levels-drain-search
+   * - both levels, runt overlaps of a site reset and ``fab_rst_n`` on the routed netlists of the layouts of a77ce3c, slow and fast
+     - ba11e0c (run), 161c83a (judge)
+     - simulation: 96 of 96 trials passed at each corner, always emptied from 8 ns; three misses outside the accepted kinds at slow, two at power-up and one at a top port register just after a site reset fell, accepted by the judge of 161c83a; bad case rejected
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+     - both-levels-runt-overlap
