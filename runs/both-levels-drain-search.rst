@@ -141,7 +141,11 @@ Sign-off
 * Top, every check but DRC with ``--record`` on a clean clone of e8d9bcf: 26
   passed, the die-area goal open. The mutants check caught all 30 mutants of
   its draw.
-* Top, whole run with ``--release`` on the same clone: see below.
+* Top, whole run with ``--release`` on the same clone, begun at 00:51: every
+  check but DRC had passed by 746 s (mutants last), and its DRC with the
+  kit's extra rules, whose latch-up part runs on one thread, had not ended
+  after more than five hours, when this record was written. The top's DRC on
+  these layouts is therefore not yet known.
 
 Excerpts of the partition's run::
 
